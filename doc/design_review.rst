@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work began by readers who had no part in
+it. Each finding below was worked through the plan with a concrete case, and
+the plan was then fixed. A second reading of the plan later added the cases
+R15 to R19. The last column names the bench run (see doc/verification.rst) or
+run record (runs/) that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Back-to-back bursts at full rate. A preamble beat claimed the multiplier one cycle after the north register, while rotator beats start their reads two cycles ahead, so they collided at every preamble start and the payload lag grew from burst to burst until the latency limit and the buffer failed.
+     - Preamble beats are delayed by the rotator's issue depth (two cycles) and the training read is addressed from that delay line. The arbiter decides every slot from registered state and the rotator never loses a usable slot.
+     - bench run ``workload`` (16 or more bursts back to back, valid low before every preamble start, same latency for every burst, occupancy check, both figures)
+   * - R2
+     - high
+     - DC bin masked in both blocks with a delay of 70 to 100 samples. The step across the gap wrapped and the delay was off by 1.5 to 3 samples, with no flag.
+     - Differences across a gap are taken against a prediction from the beat step, feed-forward. Commit records the widest gap and refuses gaps over 31 bins; the specification states the supported delay range.
+     - bench run ``gaps`` (DC masked at plus and minus 70 and 100 samples, three-bin notch at 40 samples); model check
+   * - R3
+     - high
+     - A mask with fewer than two unmasked bins in a block gives a zero fit denominator.
+     - Commit refuses such a mask, and bursts are then flagged as measured without a valid commit.
+     - bench run ``commit_refused``
+   * - R4
+     - high
+     - A descriptor written a few cycles before its burst was not yet visible, so every later burst took the previous burst's descriptor. A dsp reset with descriptors queued, or a burst cut short, slipped the pairing the same way.
+     - Pairing in order with a deadline at the last preamble beat, a stated lead time, aborted results for bursts cut short after taking a descriptor, a sticky error and a flush.
+     - bench runs ``late_descriptor`` and ``descriptors`` (one cycle before and after the deadline, preamble cut short, dsp reset with three descriptors queued, flush and resume)
+   * - R5
+     - high
+     - Reset released or enable set during a payload block. Later blocks waited for a slope that never came, the buffer filled and the south port stopped.
+     - Ingress starts at the next sob, and the rest of a burst whose first block was not taken is idle.
+     - bench run ``resets`` (each reset alone and enable off and on inside preamble and payload, access in the first cycle after each)
+   * - R6
+     - medium
+     - A commit written during a preamble competed with the correlator for the training macros.
+     - Commit is served only while stopped, owns the training store until done, and enable is refused while it runs.
+     - bench run ``registers`` (commit during a preamble, enable one cycle after commit)
+   * - R7
+     - medium
+     - Two preambles with equal magnitudes, one on a line and one scrambled, reported the same quality.
+     - Quality combines the mean magnitude with the fit's residual from sums of squared unwrapped phases.
+     - bench run ``quality``; model check (clean, collision-like, noise-only in falling order)
+   * - R8
+     - medium
+     - A delay of 127.7 samples rounded to 128 and read back as -128.
+     - The integer delay is the floor and the fraction the unsigned remainder.
+     - bench run ``delays`` (127.7, -128 and -0.3 samples)
+   * - R9
+     - high
+     - Three dependent CORDIC iterations a stage needed about 1.0 ns at the slow corner.
+     - At most two iterations a stage, seven stages.
+     - placed timing at the slow corner (runs/ record of the first placement)
+   * - R10
+     - medium
+     - The centre logic had no room of its own and reached 73% local density.
+     - A centre column of about 54 um, lanes about 30 um.
+     - density map and per-region utilization of the first placement (runs/)
+   * - R11
+     - medium
+     - The slope step with an intercept per block needed five cycles against three.
+     - Commit computes the reciprocal and its products with each block's mean frequency, so the slope is one multiply-add tree.
+     - placed timing of the slope stage (runs/) and the latency figure of ``workload``
+   * - R12
+     - medium
+     - A macro clock offset of -50 ps with its 25 ps tolerance left the 60 ps window, and an offset built from buffers shrinks at the fast corner.
+     - Plan -35 ps, macro clock pins tapped early from the register tree, hold cells budgeted on macro inputs.
+     - own schedule script after routing at SS and FF (not run yet)
+   * - R13
+     - medium
+     - scan_clk on the west edge added about 100 ps of shift-mode insertion.
+     - scan_clk and test_mode enter at the north edge centre beside clk_dsp.
+     - pin placement check in CI; own insertion script in shift mode (not run yet)
+   * - R14
+     - medium
+     - With COEF_WIDTH 8 an idle beat with I = 127 left as 126.
+     - Zero-rotation beats pass around the multiplier into the south register.
+     - bench run ``extremes``, also built at COEF_WIDTH 8 and 12 by ``make bench-widths``
+   * - R15
+     - high
+     - Bursts that pass while the block is disabled popped no descriptor, so after enable every burst took an older burst's tag, with no error.
+     - Burst control pairs descriptors while disabled, and each such burst returns an aborted result.
+     - bench run ``resets`` (bursts while disabled)
+   * - R16
+     - high
+     - A dsp reset discarded accepted descriptors without telling the MAC, and the plan both promised and denied an aborted result for a burst hit by the reset.
+     - A dsp reset returns no aborted results. When it ends, one reset result (status 0011) is pushed, and the MAC discards its outstanding tags.
+     - bench run ``descriptors`` (dsp reset with descriptors queued)
+   * - R17
+     - high
+     - The reset synchronizer's output fell asynchronously into the data pins of synchronous-reset flops, also in running domains, and could make a FIFO pointer or a valid output metastable.
+     - Both edges of every internal reset are synchronous, each pin is synchronized into every domain it clears, and a side clears its shared pointer only after the far side has entered reset.
+     - bench run ``reset_lengths`` (minimum lengths, alone and together, edge swept over transfers)
+   * - R18
+     - medium
+     - A gap prediction from one step multiplied the noise of that step and made whole-turn unwrap errors at zero delay.
+     - The prediction uses the beat step, the mean of eight adjacent steps.
+     - bench run ``gaps`` (noisy bin before an eight-bin gap); model check
+   * - R19
+     - high
+     - A preamble-only burst left a slope that the next burst's payload took.
+     - Every buffered block carries a burst number, and a beat's slope is known only from its own burst's entry of the slope table.
+     - bench run ``extremes`` (preamble-only burst followed by a payload burst)
