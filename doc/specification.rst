@@ -559,7 +559,9 @@ Each domain has its own reset pin (``rst_dsp_n``, ``rst_mac_n``,
 every domain that it clears, so both edges of every internal reset are
 synchronous to the clock that uses it and no reset reaches a data pin between
 edges. Clocks must run while a reset is held. No register has an asynchronous
-reset.
+reset. Each internal copy asserts on the second rising edge of its clock after
+the pin falls and releases on the second edge after the pin rises, or on the
+third when the first stage resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +581,9 @@ reset.
 
 A port accepts nothing while the logic behind it is in reset: ``mac_desc_ready``
 is low and ``mac_res_valid`` is low while either side of the FIFO is in reset,
-and ``cfg_ack`` stays low while ``rst_cfg_n`` is active. The north port takes
-no block until ``rst_dsp_n`` has ended and the next ``sob`` arrives.
+and ``cfg_ack`` stays low while the ``clk_cfg`` copy of ``rst_cfg_n`` is
+active. The north port takes no block until ``rst_dsp_n`` has ended and the
+next ``sob`` arrives.
 
 Shared pointers are cleared in a fixed order, so that the far side never sees a
 pointer jump while it runs. A side freezes its pointer as soon as its copy of
@@ -594,9 +597,11 @@ pointer.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-A reset must be held long enough for every domain that it clears to enter
-reset, clear its pointers, and let the cleared pointers reach the far
-synchronizers. With three cycles for each synchronizer:
+A reset must be held until every side that it clears has cleared its
+pointers, because the far synchronizers sample the cleared pointers on their
+first edge after the pin rises. A side clears at most ``3 + CLEAR_DELAY``
+cycles of its own clock after the pin falls. The minimum low times round the
+longest of these up with margin.
 
 .. list-table::
    :header-rows: 1
@@ -605,13 +610,13 @@ synchronizers. With three cycles for each synchronizer:
      - longest chain
      - minimum low time
    * - rst_dsp_n
-     - cfg side of the bridge: 3 cfg cycles to enter, 2 to clear, 3 for the cleared toggle to reach clk_dsp; and 3 + 40 dsp cycles for the bridge's dsp side
+     - cfg side of the bridge, 3 + 2 cfg cycles (50 ns); dsp side of the bridge, 3 + 40 dsp cycles (38.2 ns)
      - 80 ns (8 cfg cycles)
    * - rst_mac_n
-     - mac side: 3 + 2 mac cycles, then 3 dsp cycles; dsp side 3 + 16 dsp cycles
+     - dsp sides of the FIFOs, 3 + 16 dsp cycles (16.9 ns); mac sides, 3 + 2 mac cycles (16.1 ns)
      - 20 ns
    * - rst_cfg_n
-     - cfg side: 3 + 2 cfg cycles; dsp side of the bridge 3 + 40 dsp cycles (38 ns), then 3 cfg cycles
+     - cfg side of the bridge, 3 + 2 cfg cycles (50 ns); dsp side of the bridge, 3 + 40 dsp cycles (38.2 ns)
      - 80 ns
 
 After a reset ends, every port can be used in the first cycle of its own
