@@ -1,0 +1,216 @@
+Own sign-off checks
+===================
+
+The ``signoff`` command does not measure the clock tree against the block's
+own targets, the share of hold cells and SLVT cells, the outputs in a
+four-state reset simulation, or the scan chains. Four short scripts in
+scripts/ cover these. Each one prints its progress as it runs and ends with
+one line for each figure that it judges::
+
+    CHECK clock_skew PASS 41.3 ps (clk_dsp, func, slow, limit 80)
+
+A script exits with a non-zero status when any of its lines says FAIL. It
+also fails when it cannot read its input, for example a missing database, an
+unparsed line in a table or a session that stops. While a figure misses its
+limit, it stands in signoff/pending under the key of its line, with the
+figure that the line gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - script
+     - key
+     - limit
+   * - clock_report.tcl
+     - clock_insertion
+     - at most 350 ps at every register and macro clock pin, in both modes
+   * -
+     - clock_port_window
+     - north and south port registers from 280 to 350 ps
+   * -
+     - clock_skew
+     - at most 80 ps among the unscheduled registers of one clock
+   * -
+     - clock_schedule
+     - every macro clock pin within 25 ps of its planned offset (-35 ps) and within 60 ps of nominal
+   * -
+     - clock_tree_slew
+     - every clock tree pin within the SDC's clock-path transition limit, at each corner and mode
+   * - cell_shares.tcl
+     - hold_cell_area
+     - hold buffers and delay cells under 10% of standard-cell area
+   * -
+     - slvt_cell_share
+     - SLVT at most 28% of cells
+   * - reset_x.sh
+     - reset_x
+     - no unknown control output after reset
+   * - scan_shift.sh
+     - scan_shift
+     - every chain gives its pattern back after exactly its length
+
+The limits are those of the specification, section Clock tree and skew
+schedule, and of its section Floorplan.
+
+Clock tree report
+-----------------
+
+scripts/clock_report.tcl runs one OpenROAD session for each mode and corner,
+because a session holds one corner. The slow corner reads the SS Liberty of
+the LVT, RVT and SLVT cells, the fast corner the FF Liberty, and both read the
+Liberty of the three macro types. Each session reads the database, sets
+``::clock_tree_built`` so that the SDC propagates the clocks, and reads
+constraints/func.sdc or constraints/shift.sdc. Parasitics come from a SPEF
+file when you name one for the corner, and are otherwise estimated from the
+placement with the platform's layer RC.
+
+The arrival at a clock pin is the late arrival of its rising edge, with the
+SDC's derates applied. You can run the script on any database that has a
+clock tree, after clock tree synthesis or after routing::
+
+    CLOCK_ODB=build/flow/results/asap7/bta/base/4_cts.odb \
+        openroad -exit -no_init scripts/clock_report.tcl
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - variable
+     - meaning
+   * - CLOCK_ODB
+     - database, by default the final one
+   * - CLOCK_SPEF_SLOW, CLOCK_SPEF_FAST
+     - SPEF for each corner, such as the parasitics that ``signoff`` extracts
+   * - CLOCK_OUT
+     - output folder, by default build/checks/clock_report
+   * - CLOCK_CORNERS
+     - corners to run, by default ``slow fast``
+
+The figures are judged at the slow corner, where the targets stand. The fast
+corner is measured and reported beside them. The checks work as follows:
+
+* Insertion delay is the largest arrival over every register and macro
+  clock pin, in each mode. A clock pin that no clock reaches also fails.
+* Port registers are the registers in the fan-out of the ``fft_*`` inputs
+  and in the fan-in of the ``ifft_*`` outputs. Their window is judged in the
+  func mode, where the neighbouring blocks exchange data.
+* Skew is the spread of arrivals among the registers of one functional clock.
+  In the shift mode the registers are grouped by their functional clock as
+  well, so that the three trees are not compared with each other. Macro clock
+  pins are scheduled, so they are left out.
+* Nominal is the mean arrival of the ``clk_dsp`` registers in the func mode.
+  Every macro clock pin (17 pins, since each register file has a read and a
+  write clock) is measured against it.
+* The slew at every pin of each clock tree (ports, buffers, gates, muxes and
+  clock pins) is read at each corner and mode. It is judged only where the
+  SDC sets ``set_max_transition`` on a clock, with ``-clock_path`` or without
+  ``-data_path``. Without such a limit the line gives the highest slew and
+  passes.
+
+The output folder holds the arrival at every clock pin
+(arrivals_MODE_CORNER.tsv), the slew at every clock tree pin
+(slews_MODE_CORNER.tsv), and the schedule table skew_schedule.tsv, with the
+planned and the achieved offset of each macro clock pin at each corner. The
+skew schedule page takes its achieved offsets from that table.
+
+The report does not cover the typical corner, the clock-pin slew and port
+register alignment that ``signoff`` judges itself, or the enable pins of clock
+gates. The plan has one scheduled group, the macro clock pins at -35 ps. A new
+group needs its own entry in the script.
+
+Hold cells and SLVT share
+-------------------------
+
+scripts/cell_shares.tcl reads a database and counts its logic cells, which
+are the cells of LEF class CORE, including tie cells. Taps, fill, decap and
+macros are left out. A hold cell is a buffer that ``repair_timing -hold``
+inserted, which the resizer names ``holdN``, or any delay cell. ASAP7 has four
+delay cells, HB1xp67 to HB4xp67, and no DLY cells. The flow's don't-use list
+keeps the HB cells out, so the resizer inserts plain buffers. Their area is
+given as a share of the logic cells' area. The SLVT share is the number of
+cells whose name ends in ``_ASAP7_75t_SL``, as a share of the logic cells::
+
+    CELL_SHARES_ODB=build/flow/results/asap7/bta/base/6_final.odb \
+        openroad -exit -no_init scripts/cell_shares.tcl
+
+A buffer that is inserted by hand under another name, for example with
+``insert_buffer -buffer_name``, is not counted unless it is a delay cell.
+
+Reset simulation
+----------------
+
+scripts/reset_x.sh compiles the RTL that design.json lists, the macro models
+in tb/macros and tests/reset_x_tb.sv with Icarus (``iverilog -g2012``), and
+runs it in four-state logic, so every register starts unknown. All clocks run
+at their periods. Each reset is held low from time zero for its minimum
+length (80 ns for ``rst_dsp_n`` and ``rst_cfg_n``, 20 ns for ``rst_mac_n``),
+with every other input at 0 and scan off. From the second edge of its clock
+after its reset pin rises, each domain's outputs are sampled in the middle of
+every cycle for 2 us:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - control outputs
+     - data, while its valid is high
+   * - clk_dsp
+     - ifft_valid, ifft_sob, ifft_burst, ifft_first
+     - ifft_data
+   * - clk_mac
+     - mac_desc_ready, mac_res_valid
+     - mac_res_tag, mac_res_int, mac_res_frac, mac_res_quality, mac_res_status
+   * - clk_cfg
+     - cfg_ack
+     - cfg_rdata
+   * - scan_clk
+     - scan_out, once every domain is out of reset
+     -
+
+Every X or Z in a sample is a miss. Run it from the repository root::
+
+    scripts/reset_x.sh design.json
+
+Because the inputs stay at 0, no beat leaves the south port and the
+``ifft_data`` check has nothing to judge. The reset result that follows
+``rst_dsp_n`` exercises the ``mac_res_*`` check. Resets in mid-traffic, alone
+and together, are the testbench's.
+
+Scan shift
+----------
+
+scripts/scan_shift.sh simulates the final netlist with Icarus and shifts a
+pseudo-random pattern through every chain. It reads the chain list that the
+stitching script writes, build/flow/scan_chains.tsv, whose tab-separated
+columns are chain, length, first and last, under an optional header line.
+The chain number selects ``scan_in`` and ``scan_out``, and the list must have
+16 chains::
+
+    scripts/scan_shift.sh build/flow/results/asap7/bta/base/6_final.v
+
+The bench (tests/scan_shift_tb.sv) holds ``test_mode`` and ``scan_en`` high,
+the functional clocks low and the resets inactive. It shifts the longest
+chain's length plus 96 cycles of ``scan_clk`` and checks that each
+``scan_out`` gives back the bits of its ``scan_in`` exactly its length later.
+Every SDFH stage inverts, because the cell has only QN, so a chain may give
+back the pattern or its complement, as long as the same polarity holds for
+every bit.
+
+The kit ships Verilog models of RVT cells only, so the script maps every LVT
+and SLVT cell of a copy of the netlist onto the RVT name. The combinational
+models are read in place from the platform's verilog/stdcell folder. Flip-flops,
+latches and clock gates are modelled in tests/asap7_sequential.v instead,
+because the kit's models update their outputs in the active region: in a zero-delay
+simulation a stage whose clock passes more buffers than its neighbour's
+then takes the neighbour's new bit. The macros use their models in tb/macros.
+
+tests/cases/scan_shift_tiny holds a netlist with two short chains of
+SDFHx1 cells behind an uneven clock tree and a clock gate, with its chain
+list. You can run it with ``SCAN_CHAIN_COUNT=2``.
+
+The simulation has no delays, so it shows the chains' connection and not
+their timing, which the shift mode's hold and setup checks cover. The first
+and last columns of the chain list are not compared with the netlist, and
+capture is not simulated.

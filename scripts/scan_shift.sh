@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# Scan shift simulation on the final netlist
+
+set -uo pipefail
+
+netlist=${1:-}
+chain_list=${2:-build/flow/scan_chains.tsv}
+expected_chains=${SCAN_CHAIN_COUNT:-16}
+build=${SCAN_SHIFT_BUILD:-build/checks/scan_shift}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+fail() {
+  echo "scan_shift: $*"
+  echo "CHECK scan_shift FAIL $*"
+  exit 1
+}
+
+[ -n "$netlist" ] || fail "usage: scripts/scan_shift.sh NETLIST [CHAIN_LIST]"
+[ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f "$chain_list" ] || fail "no chain list $chain_list"
+mkdir -p "$build" || fail "cannot create $build"
+
+# Read the chain list (chain, length, first, last)
+echo "scan_shift: reading $chain_list"
+plusargs=$(awk -F'\t' -v expected="$expected_chains" '
+  /^[[:space:]]*$/ || /^#/ { next }
+  $1 == "chain" && !header_seen { header_seen = 1; next }
+  {
+    if (NF != 4 || $1 !~ /^[0-9]+$/ || $2 !~ /^[0-9]+$/ || $2 == 0 || $1 >= 16) {
+      printf "line %d is not a chain, length, first, last row: %s\n", NR, $0 > "/dev/stderr"
+      bad = 1
+      exit 1
+    }
+    if ($1 in seen) {
+      printf "chain %d is listed twice\n", $1 > "/dev/stderr"
+      bad = 1
+      exit 1
+    }
+    seen[$1] = 1
+    count++
+    total += $2
+    printf "+length%d=%d ", $1, $2
+  }
+  END {
+    if (bad) exit 1
+    if (count != expected) {
+      printf "%d chains listed, %d expected\n", count, expected > "/dev/stderr"
+      exit 1
+    }
+    printf "\n%d %d\n", count, total
+  }' "$chain_list" 2> "$build/chain_errors.txt")
+[ $? -eq 0 ] || fail "cannot read $chain_list: $(cat "$build/chain_errors.txt")"
+read -r chains stages <<< "$(echo "$plusargs" | tail -1)"
+plusargs=$(echo "$plusargs" | head -1)
+echo "scan_shift: $chains chains, $stages stages"
+
+# Map LVT and SLVT cells onto the RVT models, the only flavour that the kit ships as Verilog
+echo "scan_shift: preparing $netlist"
+sed -E 's/\b([A-Za-z0-9_]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$build/netlist.v" ||
+  fail "cannot copy $netlist"
+
+# Collect the models
+models=()
+for group in AO INVBUF OA SIMPLE; do
+  model=$(ls "$cells"/asap7sc7p5t_${group}_RVT_TT_*.v 2>/dev/null | head -1)
+  [ -n "$model" ] || fail "no $group models in $cells"
+  models+=("$model")
+done
+[ -f "$cells/empty.v" ] || fail "no empty.v in $cells"
+models+=("$cells/empty.v" tests/asap7_sequential.v)
+for model in tb/macros/fake*.sv; do
+  models+=("$model")
+done
+
+# Compile
+echo "scan_shift: compiling with Icarus"
+if ! iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb \
+    tests/scan_shift_tb.sv "${models[@]}" "$build/netlist.v" > "$build/compile.log" 2>&1; then
+  head -20 "$build/compile.log"
+  fail "Icarus cannot compile the netlist, see $build/compile.log"
+fi
+
+# Shift
+echo "scan_shift: shifting"
+# shellcheck disable=SC2086
+vvp -n "$build/scan_shift.vvp" $plusargs > "$build/sim.log" 2>&1
+status=$?
+cat "$build/sim.log"
+[ $status -eq 0 ] || fail "vvp exited with $status"
+
+summary=$(grep -o 'scan_shift: done, [0-9]* errors' "$build/sim.log" | tail -1)
+[ -n "$summary" ] || fail "simulation ended without a summary"
+errors=$(echo "$summary" | grep -o '[0-9]*' | head -1)
+if [ "$errors" -ne 0 ]; then
+  echo "CHECK scan_shift FAIL $errors wrong bits over $chains chains"
+  exit 1
+fi
+echo "CHECK scan_shift PASS $chains chains, $stages stages"
