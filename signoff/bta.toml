@@ -38,3 +38,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# Scan shift budgets: the functional ports are quiet in shift mode and are
+# given a tester budget of 3 ns on scan_clk.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]

@@ -1,0 +1,233 @@
+Floorplan
+=========
+
+``bta`` is a strip between the FFT block to the north and the IFFT block to
+the south, which take the die's width. Data enters along the north edge and
+leaves along the south edge, so every lane is a column that runs from its 16
+input bits down to its 16 output bits. The centre logic (unwrap, fit, commit,
+burst control) has a column of its own between lanes 3 and 4. The MAC port is
+at the east end and the register port at the west end.
+
+The flow scripts in flow/scripts build this floorplan by query from the
+synthesized netlist, so you never edit coordinates by hand. ``make floorplan``
+builds it and ``make place`` places the standard cells.
+
+Core size
+---------
+
+The core holds the standard cells and the macros at 52% utilization in a
+4:1 strip:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   W = 2\sqrt{A_{core}}, \qquad H = \frac{W}{4}
+
+The standard-cell area is counted after the scan swap, so the scan flops are
+inside the 52%. The macro area comes from the LEF outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um2)
+   * - standard cells from synthesis
+     - 114,527
+     - 14,098.2
+   * - added by the scan swap (SDFH for DFFHQN)
+     - 9,473 flops
+     - 690.6
+   * - fakeram7_256x32, 8.36 x 42.0 um
+     - 8
+     - 2,809.0
+   * - fakeram7_64x28, 14.63 x 6.0 um
+     - 5
+     - 438.9
+   * - fakeregfile_128x64, 8.36 x 33.6 um
+     - 2
+     - 561.8
+   * - total
+     -
+     - 18,598.5
+   * - core at 52%
+     -
+     - 35,766.3
+
+The floorplan snaps this to 349 rows of 0.27 um and to the 54 nm site, which
+gives a core of 378.162 x 94.230 um (52.2%) and, with a 2 um margin, a die of
+382.239 x 98.560 um. These figures come from run place-2, the synthesis and
+placement of the full RTL. The core follows the synthesized area until the
+outline is fixed at RTL freeze.
+
+Timing repair at the floorplan and one tie cell for each unstitched scan
+input raise the utilization to 53.5% before placement, and placement
+buffering raises it to 59%. The tie cells go when the chains are stitched.
+
+Columns
+-------
+
+The centre column is planned at 54 um, enough for the centre logic at the
+strip's density. The eight lane columns share the rest equally, rounded down
+to the site grid, and the centre column takes the remainder. In run place-2
+each lane column is 40.500 um wide and the centre column 54.162 um.
+
+Macros
+------
+
+Every macro is found by its master, and its lane or bank by the index in its
+instance name. Macros are fixed and keep a 2 um halo on every side, where
+the rows are cut so that no standard cell comes closer. The fakeram and register file pins all lie on one short edge
+on M4, so the orientation decides which way the pins face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - reason
+   * - cos/sin table of lane j (fakeram7_256x32)
+     - against the south edge, at the outer side of lane j's column
+     - MY in lanes 0 to 3, R0 in lanes 4 to 7
+     - pins face the lane's own logic, and the table feeds the rotator whose output register drives the south pins
+   * - payload buffer, lanes 0 to 3 (fakeregfile_128x64)
+     - against the south edge, back to back with the table of lane 2, inside lane 1's column
+     - R0
+     - central to the four lanes that it serves, pins toward lane 1
+   * - payload buffer, lanes 4 to 7
+     - the mirror image, back to back with the table of lane 5, inside lane 6's column
+     - MY
+     - as above, pins toward lane 6
+   * - training bank m (fakeram7_64x28)
+     - a row with its lower edge at 60% of the core height, centred over the lane bits it holds
+     - MY for banks 0 and 1, R0 for banks 2 to 4
+     - bank m holds beat bits 28m to 28m + 27 and lane j uses bits 17j to 17j + 16, so banks 0, 1, 3 and 4 sit over lanes 0, 2, 5 and 7, and bank 2, which straddles lanes 3 and 4, sits in the centre column next to commit
+
+A table (42 um) and a payload macro (33.6 um) cannot stack in a 94.2 um core
+with the training row above them, which is why the payload macros stand
+beside the tables. Rotating a macro by 90 degrees is avoided because its M4
+supply bars would then run parallel to the M5 straps that feed them.
+
+Pins
+----
+
+North and south pins are on M5 and east and west pins on M4, all on the die
+edge. The pin placer of the flow is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - order
+   * - north
+     - fft_data[16j+15:16j]
+     - evenly over lane j's column, low bit to the west
+   * - north
+     - fft_valid, fft_sob, rst_dsp_n, test_mode, clk_dsp, scan_clk, fft_burst, fft_first
+     - in this order over the centre column, so that clk_dsp and scan_clk meet at its middle
+   * - south
+     - ifft_data[16j+15:16j]
+     - evenly under lane j's column, low bit to the west
+   * - south
+     - ifft_valid, ifft_sob, ifft_burst, ifft_first
+     - under the centre column
+   * - east
+     - mac_desc_*, clk_mac, rst_mac_n, mac_res_*
+     - from north to south, above the table of lane 7
+   * - west
+     - cfg_*, clk_cfg, rst_cfg_n, scan_en, scan_in[15:0], scan_out[15:0]
+     - from north to south, above the table of lane 0
+
+The east and west pins start 4 um above the tables, which stand against those
+edges, and stop 2 um below the core's top edge.
+
+Power grid
+----------
+
+Signals use M1 to M7. The supply straps on M8 and M9 are the block pins, so
+the chip feeds the block from above over its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails under the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - first strap, and the connection to each macro's M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - strap
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - strap
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - supply strap
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - supply strap and block pin
+
+The V6 cuts between M6 and M7 are spaced at 78 nm and the V8 cuts between M8
+and M9 at 114 nm, because the default via arrays break the deck's cut spacing
+there. The platform gives M8 and M9 no resistance, so any drop analysis in the
+flow must first set them (8.4 and 8.9 mohm/um are used here).
+
+The limit is 3% static drop on each rail, 21 mV at the typical corner's
+0.7 V. The block owns the whole budget from its M9 pins down. The macros count
+at their stated full-activity power (8 x 2.0 + 5 x 1.0 + 2 x 3.5 = 28 mW). The
+standard cells gave 26.9 mW in an estimate on the placed design of run
+place-2 at 20% input activity, before the clock tree. With 52.7 mW in total,
+the drop was 9.2 mV on VDD and 10.9 mV on VSS (1.6%), with the M9 straps as
+sources. These are estimates, because the macro figures are stated ones, the
+SRAM views are typical only and the activity is assumed. The drop scales with
+current, so the grid holds the limit up to about 100 mW, which leaves room for
+the clock tree.
+
+Clock roots
+-----------
+
+Each functional clock passes a root mux that selects scan_clk when test_mode
+is high. clk_dsp, scan_clk and test_mode enter together at the middle of the
+north edge, so the clk_dsp root is at its pins and shift-mode insertion on the
+largest tree stays short. The clk_mac root is at the east end and the clk_cfg
+root at the west end, and scan_clk runs about 190 um along the strip to each
+of them. Note that synthesis maps the three roots to AO21 cells that share one
+AND2 of scan_clk and test_mode.
+
+Running and checking
+--------------------
+
+``make synth``, ``make floorplan`` and ``make place`` run the stages with 8
+threads. Each stage is redone only when the content of its inputs changes
+(the RTL files named in design.json, flow/config.mk, the stage's scripts and
+the functional constraints), and then every later stage is redone too. A
+changed date alone redoes nothing.
+
+``make check-floorplan`` holds the placed design to this plan. It checks the
+utilization at the floorplan, the aspect ratio, all 15 macros (placed, fixed,
+apart, inside the core, in their columns and orientations, with halos clear
+of standard cells and a supply via over each), every pin on its edge and each
+lane's data bits over its column, the routing and supply layers, and that
+only synchronizer stages remain plain flops. It stops with a failure when it
+cannot read its inputs.
