@@ -539,7 +539,7 @@ def main():
 
     # Build the extremes case at the widths the project also tests
     if not args.cases and args.coef_width is None:
-        for extra in (8, 12):
+        for extra in (10, 12):
             case_extremes(args.out, extra, "extremes_cw%d" % extra)
 
 

@@ -6,15 +6,14 @@ package bta_pkg;
 `ifdef BTA_COEF_WIDTH
   parameter int COEF_WIDTH = `BTA_COEF_WIDTH;
 `else
-  parameter int COEF_WIDTH = 10;
+  parameter int COEF_WIDTH = 8;
 `endif
 
   // Lane latencies, from operand select to the output register
   localparam int LANE_CORR_LATENCY = 10;
   localparam int LANE_ROT_LATENCY = 4;
 
-  // Block geometry
+  // Bins a beat
   localparam int LANES = 8;
-  localparam int BEATS = 32;
 
 endpackage

@@ -1,0 +1,51 @@
+# Burst timing aligner
+
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 4
+
+.PHONY: all cases check-model lint bench bench-widths test ci-signoff early check-floorplan signoff clean
+
+all: place
+
+# Reference model and generated cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-model:
+	$(PYTHON) model/check_model.py
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module bta $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/macros/*.sv
+
+# Testbench on the RTL
+bench:
+	$(PYTHON) scripts/run_bench.py --build build/bench --threads $(THREADS)
+
+# Zero-rotation exactness at the ends of the coefficient range
+bench-widths:
+	$(PYTHON) scripts/run_bench.py --build build/bench_cw8 --threads $(THREADS) --define BTA_COEF_WIDTH=8 --only cw8
+	$(PYTHON) scripts/run_bench.py --build build/bench_cw12 --threads $(THREADS) --define BTA_COEF_WIDTH=12 --only cw12
+
+include flow/flow.mk
+
+# Sign-off groups that CI runs
+ci-signoff:
+	signoff run signoff/bta.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+early: place
+	signoff run signoff/bta.toml --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: place
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# What CI runs
+test: check-model ci-signoff place early check-floorplan
+
+# Whole sign-off, from a clean checkout to GDS
+signoff: route
+	signoff run signoff/bta.toml --out build/signoff/bta
+
+clean:
+	rm -rf build/*

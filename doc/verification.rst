@@ -1,0 +1,253 @@
+Verification
+============
+
+The top-level testbench ``bta_tb`` checks ``bta`` at its ports against the
+specification and the interface description. It instantiates the design once
+as ``dut``, drives ``clk_dsp`` (888.889 ps), ``clk_mac`` (3215.02 ps),
+``clk_cfg`` (10 ns) and ``scan_clk`` (10 ns) with unrelated phases, and holds
+``test_mode`` and ``scan_en`` low. It reads no internal signal, uses no DPI,
+writes no file and overrides no parameter. Every run ends with ``BENCH PASS``
+or with ``BENCH FAIL`` and the reason, and a watchdog on simulated time ends a
+run that hangs.
+
+The expected outputs come from two sources. The generated cases in
+tests/cases are written by the reference model in model/, which computes the
+arithmetic of the specification bit for bit. The directed runs derive their
+expectations in the bench itself from the rules of the interface description,
+so they do not depend on the model.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - tb/bta_tb.sv
+     - the bench top: clocks, port drivers and monitors, assertions, the bench's model of the port rules, and the runs
+   * - tb/bta_tb_pkg.sv
+     - the arithmetic that the directed runs need: the CORDIC, the zero-delay rotation and the mask summary
+   * - tb/macros/\*.sv
+     - simulation models of the kit macros and the clock gate cell
+
+Running the bench
+-----------------
+
+``make bench`` builds the bench with Verilator and runs every entry of the
+``plusargs`` list in design.json. You can also build it by hand from the
+repository root. The RTL files are those of design.json, in their order:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps \
+     --top-module bta_tb -Mdir build/bench -o bta_bench \
+     rtl/bta_pkg.sv <the other files of design.json> \
+     tb/macros/*.sv tb/bta_tb_pkg.sv tb/bta_tb.sv
+   build/bench/bta_bench +test=workload +period_ns=0.88889
+
+Run the binary from the repository root, because the cases are read from
+tests/cases by relative path. The build takes about three minutes on three
+threads, and all runs together take about 20 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - ``workload``, ``case``, ``pairing``, ``resets``, ``commit`` or ``sweep``
+   * - ``+case=NAME[,NAME]``
+     - the generated cases of a ``case`` run, each after a reset of every domain
+   * - ``+seed=N``
+     - the clock phases, the valid-low gaps, the result ready pattern and the traffic phase of the sweeps
+   * - ``+period_ns=T``
+     - the ``clk_dsp`` period, 0.888889 ns when it is absent
+   * - ``+sweep_step=N``
+     - the step in ``clk_dsp`` cycles of the reset sweep over a table access, 2 by default
+
+The generated cases hold the default ``COEF_WIDTH``. To test another width,
+build with ``+define+BTA_COEF_WIDTH=8`` (or 12) and run
+``+test=case +case=extremes_cw8`` (or ``extremes_cw12``). The directed runs pass
+at every width without change.
+
+Runs
+----
+
+design.json lists these runs. The last column names the finding of the
+design review that each run answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run covers
+     - review finding
+   * - ``+test=workload``
+     - The workload case twice, without a reset between the passes and with a flush of the descriptor FIFO before the second. Pass 1 has ``fft_valid`` high in every cycle from the first beat to the last and gives both figures. Pass 2 has ``fft_valid`` low once before each burst, 0 beats ahead of its first block for the first burst, 1 for the second and so on. Both passes check every south beat and result, the same latency for every burst, and that the south port never falls more than one block behind. This run gives the activity for power.
+     - R1, R11
+   * - ``+test=case +case=gaps +seed=1``
+     - DC bin masked in both blocks, a three-bin notch and an eight-bin gap after a noisy bin, with recommits in the stream
+     - R2
+   * - ``+test=case +case=delays +seed=2``
+     - delays near both ends of the range, the fraction and the floor of the integer delay, and the clamp
+     - R8
+   * - ``+test=case +case=quality +seed=3``
+     - clean, collision-like and noise-only preambles
+     - R7
+   * - ``+test=case +case=commit_refused +seed=4``
+     - a mask with one unmasked bin in a block, a mask with a 32-bin gap, then a valid commit
+     - R3
+   * - ``+test=case +case=extremes +seed=5``
+     - full-scale I and Q with apply low and on idle blocks, a preamble-only burst, an orphan burst block, aborts with and without a descriptor
+     - R14, R5
+   * - ``+test=case +case=late_descriptor +seed=6``
+     - descriptors released inside the preamble and after the deadline
+     - R4
+   * - ``+test=pairing +seed=7``
+     - apply high and low, a descriptor on the latest ``clk_mac`` edge that is visible by the deadline and one on the first edge after it, preambles cut short by an idle block and by a new burst, a preamble-only burst into a payload burst, bursts while disabled, the ninth result dropped with the result FIFO full, ``rst_dsp_n`` with three descriptors queued and the reset result, flush, and flush while a burst waits
+     - R4
+   * - ``+test=resets +seed=8``
+     - each reset alone in preamble block 0, preamble block 1 (not ``rst_cfg_n``) and a payload block, with traffic going on; a transfer in the first cycle after each reset; a block start on the fourth ``clk_dsp`` edge after ``rst_dsp_n``; enable off and on inside preamble block 0 and inside payload blocks
+     - R5
+   * - ``+test=commit +seed=9``
+     - the register map, table and training access while running, commit written during a preamble, enable in the cycle after a commit request, enable and commit in one write, training access during a commit, a training write that clears the commit, and a refused commit
+     - R6, R3
+   * - ``+test=sweep +seed=10``
+     - every reset at its minimum length, alone and all together, with its falling edge swept over each ``clk_dsp`` cycle of a descriptor transfer (9 positions), of a result transfer (18 positions) and, every second cycle, of a table access (about 35 positions), from a traffic phase set by the seed
+     - R4, R5
+
+Every run also checks these assertions at the ports:
+
+* ``ifft_sob`` is high only with ``ifft_valid``.
+* ``ifft_valid`` is low from the fourth ``clk_dsp`` edge of ``rst_dsp_n``.
+* ``mac_desc_ready`` and ``mac_res_valid`` are low from the third ``clk_mac`` edge of ``rst_mac_n`` or ``rst_dsp_n``.
+* ``cfg_ack`` is high for one cycle, only with ``cfg_req``, and low from the third ``clk_cfg`` edge of ``rst_cfg_n``.
+* A result that is not taken stays valid and unchanged.
+* No control output is unknown after the first reset.
+
+How the bench drives and samples
+--------------------------------
+
+Every input changes on the falling edge of its clock and every output is
+sampled on the falling edge, so neither side races the rising edge. A north
+beat counts in the cycle of the rising edge that samples it, and a south beat
+in the cycle of the rising edge that loads it into the south register.
+
+While ``fft_valid`` is low the bench drives random data and flags. In the
+``case``, ``pairing`` and ``commit`` runs it adds valid-low gaps of one to
+three cycles at random, also inside blocks, except where a directed step
+needs exact timing. A descriptor is held until it is taken. In ``case`` runs
+``mac_res_ready`` is low in about one cycle in four.
+
+The register host holds each request until ``cfg_ack`` and presents the next
+one in the cycle after the acknowledge. It checks that a register access
+(0x000 to 0x006) is acknowledged in the second cycle of the request and that
+every other access is acknowledged within 12 cycles.
+
+A generated case is run as follows. The bench resets every domain, takes the
+reset result, and applies ``config.hex``. After a write of ``CTRL`` with the
+commit bit it polls ``STATUS`` until the commit ends, after a write that clears
+enable it polls until ``STATUS.stopped`` is set, and after a write that sets
+enable it waits six ``clk_dsp`` cycles. A write to the unmapped address 0x3FF
+is a pause mark: the writes after it are applied when as many north beats as
+its data have been sent, with the north stream held meanwhile. Descriptor
+``k`` is offered once its release count of north beats has been sent. The
+first entry of ``results.hex`` is the reset result of the case's power-up
+reset, which the bench has already checked. When the traffic has drained the
+bench watches for 600 cycles more and then compares the registers of
+``expect.hex``.
+
+Directed expectations
+~~~~~~~~~~~~~~~~~~~~~
+
+The directed runs load a training spectrum equal to the conjugate of the
+preamble, with every bin at ``|x|^2`` of 1100 or more. Every correlator
+product is then real and positive, its CORDIC phase is exactly 0, the fit sums
+vanish, and every complete burst with a valid commit reports a delay of 0 and
+a quality of ``64 * ((Sm * RN2) >> 24)``, where ``Sm`` is the sum of the
+magnitudes of the unmasked bins. The mask removes the bins with ``|f| >= 120``
+and DC in both blocks and bins 40 to 42 in block 1, which gives
+``COMMIT_INFO`` with 238 and 235 unmasked bins and a widest gap of 3. Word 0 of
+each lane's table holds cosine and sine values that are multiples of 512, so a
+payload rotated by a delay of 0 leaves the same at every ``COEF_WIDTH``.
+
+The bench's model of the port rules classifies each block at its ``sob``,
+pairs descriptors with bursts, and expects the result of each burst in order.
+It uses these bounds, each taken from the specification with the margin
+shown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bound used by the bench
+   * - a descriptor is visible in ``clk_dsp``
+     - one ``clk_mac`` cycle and four ``clk_dsp`` cycles (6.8 ns) after the edge that takes it, one ``clk_dsp`` cycle more than the specification for edge alignment
+   * - a change of ``CTRL.enable`` reaches ingress
+     - six ``clk_dsp`` cycles after the acknowledge
+   * - a flush empties the descriptor FIFO
+     - 40 ``clk_dsp`` cycles after the acknowledge
+   * - ``rst_cfg_n`` clears the enable at ingress
+     - four ``clk_dsp`` cycles after the pin falls
+   * - a block start after ``rst_dsp_n`` is taken
+     - from the fourth ``clk_dsp`` edge after the pin rises; the bench starts no block on the three edges before
+   * - a descriptor offered through ``rst_mac_n`` or ``rst_dsp_n`` is taken
+     - within eight ``clk_mac`` cycles of the release
+   * - a register read held through ``rst_cfg_n`` completes
+     - within five ``clk_cfg`` cycles of the release
+
+The directed runs let every descriptor become visible before the next burst
+starts, so that the burst takes it at its first beat. A directed step that
+would place a descriptor, a block start or an enable
+change inside one of these windows stops the run as a bench error, so the
+outcome that a run checks is never open. Where a reset meets a transfer in
+the sweep, the bench accepts each outcome that the specification allows: a
+result in flight arrives whole or not at all, a table read returns the stored
+word or, with ``rst_dsp_n``, 0, a table write takes effect or not, and every
+port works normally afterwards.
+
+Figures
+-------
+
+The workload run prints two figures, both measured at the ports in pass 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - definition
+     - limit
+   * - ``FIGURE cycles_per_block``
+     - the largest, over consecutive bursts with payload, of the cycles between their first payload beats at the south port, divided by the number of blocks sent at the north port from the first block of the earlier burst to the first block of the later one
+     - 32
+   * - ``FIGURE latency_cycles``
+     - the largest, over bursts, of the cycles from the rising edge that samples the last preamble beat at the north port to the rising edge that loads the first payload beat into the south register
+     - 32
+
+The figures become ``bench_cycles_per_block`` and ``bench_latency_cycles`` of
+the sign-off report. The run also prints the latency of every burst and the
+largest lag of the south port behind the north port, in beats.
+
+What the bench does not check
+-----------------------------
+
+* Scan. ``test_mode`` and ``scan_en`` stay low, and ``scan_out`` is not read.
+* Unknown values. Verilator simulates two states, so the assertion on unknown
+  control outputs only has force in a four-state simulator.
+* The fit arithmetic in the directed runs, whose delays are all 0. Nonzero
+  delays, rotation at other table words, the clamp and the quality of
+  noisy preambles are checked only against the generated cases.
+* The exact ``clk_dsp`` cycle in which a descriptor becomes visible, the
+  exact cycle in which an enable change or a reset takes effect, and
+  outcomes inside the windows of the table above.
+* Disabling the datapath or asserting ``rst_cfg_n`` inside preamble block 1,
+  and a write of ``CTRL`` with enable and commit both set while the datapath
+  runs.
+* Status bit 2 of an aborted result while no commit is valid, and status
+  bit 3 of the first result after a result has met ``rst_mac_n`` alone, which
+  the bench masks. The specification does not say whether such a result
+  counts as dropped.
+* Result order beyond burst order. The bench expects results in the order of
+  their bursts.
+* Timing, power and anything that a gate-level netlist adds.
