@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 4
 
+# Whole-run targets
+.PHONY: route reset-x cell-shares
 .PHONY: all cases check-model lint bench bench-widths test ci-signoff early check-floorplan signoff clean
 
 all: place
@@ -43,7 +45,18 @@ check-floorplan: place
 # What CI runs
 test: check-model ci-signoff place early check-floorplan
 
-# Whole sign-off, from a clean checkout to GDS
+# Own checks that signoff does not make
+reset-x:
+	scripts/reset_x.sh
+
+cell-shares: place
+	CELL_SHARES_ODB=$(PLACED_ODB) openroad -exit -no_init scripts/cell_shares.tcl
+
+# Whole sign-off. The clock tree, routing and GDS stages are not in the flow
+# yet, so this target stops at route with a message and fails.
+route: place
+	@echo "route: the clock tree, routing and GDS stages are not written yet"; exit 1
+
 signoff: route
 	signoff run signoff/bta.toml --out build/signoff/bta
 

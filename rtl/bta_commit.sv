@@ -18,8 +18,8 @@ module bta_commit (
 
   output logic [5:0]         exponent,
   output logic [17:0]        cr,
-  output logic signed [25:0] cg0,
-  output logic signed [25:0] cg1,
+  output logic signed [26:0] cg_offset0,
+  output logic signed [26:0] cg_offset1,
   output logic [23:0]        rn0,
   output logic [23:0]        rn1,
   output logic [22:0]        rn2,
@@ -38,9 +38,9 @@ module bta_commit (
   // Operation sequence
   localparam logic [3:0] OP_NQ0 = 4'd0;
   localparam logic [3:0] OP_W0 = 4'd1;
-  localparam logic [3:0] OP_NQ1 = 4'd2;
-  localparam logic [3:0] OP_W1 = 4'd3;
-  localparam logic [3:0] OP_DN0 = 4'd4;
+  localparam logic [3:0] OP_DN0 = 4'd2;
+  localparam logic [3:0] OP_NQ1 = 4'd3;
+  localparam logic [3:0] OP_W1 = 4'd4;
   localparam logic [3:0] OP_DN1 = 4'd5;
   localparam logic [3:0] OP_P = 4'd6;
   localparam logic [3:0] OP_CR = 4'd7;
@@ -80,8 +80,7 @@ module bta_commit (
   logic [5:0]         widest;
   logic               refuse;
 
-  logic [28:0]        w0;
-  logic [28:0]        w1;
+  logic [28:0]        w_block;
   logic [38:0]        dn;
   logic [16:0]        p;
   logic [13:0]        magnitude0;
@@ -104,6 +103,7 @@ module bta_commit (
   logic               negative;
   logic [21:0]        magnitude_product;
   logic signed [27:0] floor_double;
+  logic signed [26:0] cg_offset;
 
   logic [6:0]         constant_write;
   logic [6:0]         clk_constant;
@@ -266,11 +266,11 @@ module bta_commit (
         multiply_b = magnitude1;
       end
       OP_DN0: begin
-        multiply_a = w0;
+        multiply_a = w_block;
         multiply_b = 14'(used_count[1]);
       end
       OP_DN1: begin
-        multiply_a = w1;
+        multiply_a = w_block;
         multiply_b = 14'(used_count[0]);
       end
       OP_P: begin
@@ -316,8 +316,8 @@ module bta_commit (
     endcase
   end
 
-  // The CR division also finds E. After 17 steps the quotient is floor(P / Dn), and
-  // each later step doubles it, so E + 5 is the first step count past 21 that sets bit 17.
+  // The CR division also finds E. After 17 + s steps the quotient is floor(P 2^s / Dn),
+  // and the first s of 5 or more that sets bit 17 is E + 5, with CR before rounding.
   always_comb begin
     if (!is_divide) begin
       finished = (count == 7'd7);
@@ -361,14 +361,15 @@ module bta_commit (
     .quotient       (quotient)
   );
 
-  // Keep the intermediate products
+  // Keep the intermediate products. W[0] is used up before W[1] is formed, so they
+  // share one register.
   always_ff @(posedge clk_work) begin
     if (state == COMMIT_WRITE) begin
       case (op)
-        OP_NQ0: w0 <= 29'(product);
-        OP_W0: w0 <= w0 - 29'(product);
-        OP_NQ1: w1 <= 29'(product);
-        OP_W1: w1 <= w1 - 29'(product);
+        OP_NQ0: w_block <= 29'(product);
+        OP_W0: w_block <= w_block - 29'(product);
+        OP_NQ1: w_block <= 29'(product);
+        OP_W1: w_block <= w_block - 29'(product);
         OP_DN0: dn <= product;
         OP_DN1: dn <= dn + product;
         OP_P: p <= 17'(product);
@@ -410,12 +411,15 @@ module bta_commit (
     exponent <= 6'(count - 7'd22);
   end
 
+  // Keep CG less 128 CR, which pairs with Sfu less 128 Su in the slope
+  assign cg_offset = 27'((floor_double + 28'sd1) >>> 1) - 27'({cr, 7'd0});
+
   always_ff @(posedge clk_constant[1]) begin
-    cg0 <= 26'((floor_double + 28'sd1) >>> 1);
+    cg_offset0 <= cg_offset;
   end
 
   always_ff @(posedge clk_constant[2]) begin
-    cg1 <= 26'((floor_double + 28'sd1) >>> 1);
+    cg_offset1 <= cg_offset;
   end
 
   always_ff @(posedge clk_constant[3]) begin

@@ -34,6 +34,7 @@ module bta_quality (
     LINE_FIRST,
     LINE_SECOND,
     LINE_WAIT,
+    LINE_RESIDUAL,
     LINE_SPREAD
   } line_state_t;
 
@@ -178,10 +179,9 @@ module bta_quality (
   // The Dc products stop after 8 steps, since |Dc| has 16 bits.
   assign dc_magnitude = slope_dc[15] ? 16'(-slope_dc) : 16'(slope_dc);
   assign line_short = 55'(line_product >> 8);
-  assign explained = 45'(block_share) + 45'(line_share);
   assign residual_floor = (explained > 45'(square_hold)) ? 36'd0 : 36'(45'(square_hold) - explained);
   assign line_steps = (line_state == LINE_SPREAD) ? 4'd12 : 4'd8;
-  assign line_step = (line_state != LINE_IDLE) && (line_state != LINE_WAIT) && (line_count != line_steps);
+  assign line_step = (line_state == LINE_FIRST || line_state == LINE_SECOND || line_state == LINE_SPREAD) && (line_count != line_steps);
 
   always_comb begin
     line_load = 1'b0;
@@ -195,8 +195,8 @@ module bta_quality (
         line_load = (line_count == line_steps);
         line_operand = line_short[38:0];
       end
-      LINE_WAIT: begin
-        line_load = block_ready;
+      LINE_RESIDUAL: begin
+        line_load = 1'b1;
         line_operand = 39'(residual_floor);
         line_multiplier = 24'(rn2);
       end
@@ -240,9 +240,12 @@ module bta_quality (
           end
         end
         LINE_WAIT: begin
-          if (line_load) begin
-            line_state <= LINE_SPREAD;
+          if (block_ready) begin
+            line_state <= LINE_RESIDUAL;
           end
+        end
+        LINE_RESIDUAL: begin
+          line_state <= LINE_SPREAD;
         end
         LINE_SPREAD: begin
           if (line_count == line_steps) begin
@@ -262,6 +265,9 @@ module bta_quality (
     end
     if (line_state == LINE_SECOND && line_count == line_steps) begin
       line_share <= line_short[54:20];
+    end
+    if (line_state == LINE_WAIT) begin
+      explained <= 45'(block_share) + 45'(line_share);
     end
   end
 

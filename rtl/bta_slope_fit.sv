@@ -38,8 +38,8 @@ module bta_slope_fit (
 
   logic [5:0]         exponent;
   logic [17:0]        cr;
-  logic signed [25:0] cg0;
-  logic signed [25:0] cg1;
+  logic signed [26:0] cg_offset0;
+  logic signed [26:0] cg_offset1;
   logic [23:0]        rn0;
   logic [23:0]        rn1;
   logic [22:0]        rn2;
@@ -67,26 +67,37 @@ module bta_slope_fit (
   logic [15:0]        beat_mag;
 
   logic               block_restart;
-  logic signed [5:0]  beat_offset;
+  logic signed [27:0] sum_u_base;
   logic               sum_valid;
   logic               sum_block;
   logic [4:0]         sum_beat;
   logic signed [27:0] sum_u;
-  logic signed [35:0] sum_fu;
+  logic signed [35:0] sum_d;
   logic signed [21:0] sum_v;
   logic [21:0]        sum_m;
+  logic [29:0]        square_beat;
   logic [29:0]        square_total;
   logic [35:0]        sum_vv;
   logic               block_end;
 
-  logic               product_valid;
+  logic               clk_hold;
+  logic               clk_partial;
+  logic               product_low;
+  logic               product_high;
   logic               product_block;
-  logic signed [54:0] product_fu;
-  logic signed [53:0] product_u;
-  logic signed [25:0] cg_block;
+  logic signed [35:0] hold_d;
+  logic signed [27:0] hold_u;
+  logic [12:0]        cg_low;
+  logic signed [13:0] cg_high;
+  logic signed [35:0] factor_d;
+  logic signed [27:0] factor_u;
+  logic signed [9:0]  part_cr;
+  logic signed [13:0] part_cg;
+  logic signed [45:0] product_d;
+  logic signed [41:0] product_u;
+  logic signed [55:0] partial;
 
   logic               total_valid;
-  logic               total_block;
   logic signed [55:0] rounding;
   logic signed [55:0] total;
   logic signed [55:0] shifted;
@@ -126,15 +137,15 @@ module bta_slope_fit (
     .cm_rd_data       (cm_rd_data),
     .exponent         (exponent),
     .cr               (cr),
-    .cg0              (cg0),
-    .cg1              (cg1),
+    .cg_offset0       (cg_offset0),
+    .cg_offset1       (cg_offset1),
     .rn0              (rn0),
     .rn1              (rn1),
     .rn2              (rn2),
     .dq               (dq)
   );
 
-  // Clock gates for the beat sums, block sums, products and total
+  // Clock gates, one for each group of wide registers
   bta_clock_gate u_gate_beat (
     .clk         (clk),
     .enable      (uw_valid),
@@ -156,16 +167,30 @@ module bta_slope_fit (
     .gclk        (clk_square)
   );
 
-  bta_clock_gate u_gate_product (
+  bta_clock_gate u_gate_hold (
     .clk         (clk),
     .enable      (block_end),
+    .test_enable (scan_en),
+    .gclk        (clk_hold)
+  );
+
+  bta_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (block_end || product_low),
     .test_enable (scan_en),
     .gclk        (clk_product)
   );
 
+  bta_clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (product_low),
+    .test_enable (scan_en),
+    .gclk        (clk_partial)
+  );
+
   bta_clock_gate u_gate_total (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (product_high),
     .test_enable (scan_en),
     .gclk        (clk_total)
   );
@@ -175,17 +200,34 @@ module bta_slope_fit (
     if (!rst_n) begin
       beat_valid <= 1'b0;
       sum_valid <= 1'b0;
-      product_valid <= 1'b0;
+      product_low <= 1'b0;
+      product_high <= 1'b0;
       total_valid <= 1'b0;
       slope_valid <= 1'b0;
     end else begin
       beat_valid <= uw_valid && !fit_abort;
       sum_valid <= beat_valid && !fit_abort;
-      product_valid <= block_end;
-      total_valid <= product_valid;
-      slope_valid <= total_valid && total_block;
+      product_low <= block_end;
+      product_high <= product_low;
+      total_valid <= product_high && product_block;
+      slope_valid <= total_valid;
     end
   end
+
+  // Square from the magnitude, taking each cross term once. Rows are masked
+  // before the sum, so that they add in one tree.
+  function automatic logic [26:0] square(logic signed [13:0] value);
+    logic [13:0] magnitude;
+    logic [26:0] row;
+    logic [26:0] result;
+    magnitude = value[13] ? 14'(-value) : 14'(value);
+    result = '0;
+    for (int index = 0; index < 14; index++) begin
+      row = (27'(1) << (2 * index)) | ((27'(magnitude) >> (index + 1)) << (2 * index + 2));
+      result = result + (magnitude[index] ? row : 27'd0);
+    end
+    return result;
+  endfunction
 
   // Sum the beat's unmasked phases, their frequency weights and squares
   always_comb begin
@@ -213,24 +255,33 @@ module bta_slope_fit (
     beat_weighted <= weighted_total;
     beat_coarse <= coarse_total;
     for (int lane = 0; lane < 8; lane++) begin
-      beat_square[lane] <= 27'(coarse[lane] * coarse[lane]);
+      beat_square[lane] <= square(coarse[lane]);
     end
     beat_mag <= uw_mag_sum;
   end
 
-  // Accumulate the block sums. Sfu takes f = 8 (b - 16) + lane, so the beat adds
-  // 8 (b - 16) times its phase sum to its lane-weighted sum.
+  // Add the beat's squares
+  always_comb begin
+    square_beat = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      square_beat = square_beat + 30'(beat_square[lane]);
+    end
+  end
+
+  // Accumulate the block sums. With f = 8 (b - 16) + lane, Sfu = 128 Su + D, where D
+  // adds each beat's lane-weighted sum less 8 times the running Su. D needs no
+  // multiplier, and the 128 Su term is folded into the CG constants.
   assign block_restart = (beat_index == 5'd0);
-  assign beat_offset = $signed({1'b0, beat_index}) - 6'sd16;
+  assign sum_u_base = block_restart ? 28'sd0 : sum_u;
 
   always_ff @(posedge clk_sum) begin
     sum_block <= beat_block;
     sum_beat <= beat_index;
-    sum_u <= (block_restart ? 28'sd0 : sum_u) + 28'(beat_phase);
-    sum_fu <= (block_restart ? 36'sd0 : sum_fu) + 36'(beat_offset * beat_phase) * 36'sd8 + 36'(beat_weighted);
+    sum_u <= sum_u_base + 28'(beat_phase);
+    sum_d <= (block_restart ? 36'sd0 : sum_d) + 36'(beat_weighted) - (36'(sum_u_base) <<< 3) - (36'(beat_phase) <<< 3);
     sum_v <= (block_restart ? 22'sd0 : sum_v) + 22'(beat_coarse);
     sum_m <= (block_restart && !beat_block ? 22'd0 : sum_m) + 22'(beat_mag);
-    square_total <= 30'(beat_square[0]) + 30'(beat_square[1]) + 30'(beat_square[2]) + 30'(beat_square[3]) + 30'(beat_square[4]) + 30'(beat_square[5]) + 30'(beat_square[6]) + 30'(beat_square[7]);
+    square_total <= square_beat;
   end
 
   assign block_end = sum_valid && (sum_beat == 5'd31);
@@ -241,21 +292,35 @@ module bta_slope_fit (
   end
 
   // Multiply each block's sums with its constants as the block ends, so block 0's
-  // products are ready while block 1 passes
-  assign cg_block = sum_block ? cg1 : cg0;
+  // products are ready while block 1 passes. One half-width array takes the low
+  // halves of CR and CG in the first cycle and the high halves in the second.
+  assign cg_low = sum_block ? cg_offset1[12:0] : cg_offset0[12:0];
+  assign factor_d = product_low ? hold_d : sum_d;
+  assign factor_u = product_low ? hold_u : sum_u;
+  assign part_cr = product_low ? $signed({1'b0, cr[17:9]}) : $signed({1'b0, cr[8:0]});
+  assign cg_high = product_block ? cg_offset1[26:13] : cg_offset0[26:13];
+  assign part_cg = product_low ? cg_high : $signed({1'b0, cg_low});
+
+  always_ff @(posedge clk_hold) begin
+    hold_d <= sum_d;
+    hold_u <= sum_u;
+    product_block <= sum_block;
+  end
 
   always_ff @(posedge clk_product) begin
-    product_block <= sum_block;
-    product_fu <= sum_fu * $signed({1'b0, cr});
-    product_u <= sum_u * cg_block;
+    product_d <= factor_d * part_cr;
+    product_u <= factor_u * part_cg;
   end
 
   // Start from the rounding term at block 0 and add block 1 to it
   assign rounding = 56'sd1 <<< (exponent - 6'd1);
 
+  always_ff @(posedge clk_partial) begin
+    partial <= (product_block ? total : rounding) - 56'(product_d) + 56'(product_u);
+  end
+
   always_ff @(posedge clk_total) begin
-    total_block <= product_block;
-    total <= (product_block ? total : rounding) - 56'(product_fu) + 56'(product_u);
+    total <= partial - (56'(product_d) <<< 9) + (56'(product_u) <<< 13);
   end
 
   // Scale by 2^-E and saturate to 16 bits
@@ -263,7 +328,7 @@ module bta_slope_fit (
   assign delay = (shifted[55:15] == {41{shifted[55]}}) ? shifted[15:0] : (shifted[55] ? 16'h8000 : 16'h7fff);
 
   always_ff @(posedge clk) begin
-    if (total_valid && total_block) begin
+    if (total_valid) begin
       slope_dc <= delay;
     end
   end
@@ -276,7 +341,7 @@ module bta_slope_fit (
     .block_id      (sum_block),
     .coarse_total  (sum_v),
     .mag_total     (sum_m),
-    .square_end    (product_valid && product_block),
+    .square_end    (product_low && product_block),
     .square_total  (sum_vv),
     .slope_valid   (slope_valid),
     .slope_dc      (slope_dc),

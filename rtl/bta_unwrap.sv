@@ -66,6 +66,7 @@ module bta_unwrap (
   logic signed [14:0] predict_step;
   logic [15:0]        predict_mag_sum;
 
+  logic signed [22:0] gap_product [8];
   logic signed [22:0] offset [8];
   logic               turn_valid;
   logic               turn_block;
@@ -215,7 +216,8 @@ module bta_unwrap (
   // step -floor((8 r - g p + 16387) / 2^15) is the wrap of r - q with q's rounding folded in.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      offset[lane] = (23'(difference[lane]) <<< 3) + 23'sd16387 - (predict_carried[lane] ? 23'(predict_carry_product) : 23'sd0) - 23'($signed({1'b0, lead[lane]}) * predict_step);
+      gap_product[lane] = 23'($signed({1'b0, lead[lane]}) * predict_step) + (predict_carried[lane] ? 23'(predict_carry_product) : 23'sd0);
+      offset[lane] = (23'(difference[lane]) <<< 3) + 23'sd16387 - gap_product[lane];
     end
   end
 
