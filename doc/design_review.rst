@@ -25,17 +25,17 @@ run record (runs/) that covers the finding.
      - high
      - DC bin masked in both blocks with a delay of 70 to 100 samples. The step across the gap wrapped and the delay was off by 1.5 to 3 samples, with no flag.
      - Differences across a gap are taken against a prediction from the beat step, feed-forward. Commit records the widest gap and refuses gaps over 31 bins; the specification states the supported delay range.
-     - bench run ``gaps`` (DC masked at plus and minus 70 and 100 samples, three-bin notch at 40 samples); model check
+     - bench run ``case gaps`` (DC masked at plus and minus 70 and 100 samples, three-bin notch at 40 samples); model check
    * - R3
      - high
      - A mask with fewer than two unmasked bins in a block gives a zero fit denominator.
      - Commit refuses such a mask, and bursts are then flagged as measured without a valid commit.
-     - bench run ``commit_refused``
+     - bench runs ``case commit_refused`` and ``commit``
    * - R4
      - high
      - A descriptor written a few cycles before its burst was not yet visible, so every later burst took the previous burst's descriptor. A dsp reset with descriptors queued, or a burst cut short, slipped the pairing the same way.
      - Pairing in order with a deadline at the last preamble beat, a stated lead time, aborted results for bursts cut short after taking a descriptor, a sticky error and a flush.
-     - bench runs ``late_descriptor`` and ``descriptors`` (one cycle before and after the deadline, preamble cut short, dsp reset with three descriptors queued, flush and resume)
+     - bench runs ``case late_descriptor`` and ``pairing`` (descriptors on the last edge before and the first after the deadline, preamble cut short, dsp reset with three descriptors queued, flush and resume)
    * - R5
      - high
      - Reset released or enable set during a payload block. Later blocks waited for a slope that never came, the buffer filled and the south port stopped.
@@ -45,17 +45,17 @@ run record (runs/) that covers the finding.
      - medium
      - A commit written during a preamble competed with the correlator for the training macros.
      - Commit is served only while stopped, owns the training store until done, and enable is refused while it runs.
-     - bench run ``registers`` (commit during a preamble, enable one cycle after commit)
+     - bench run ``commit`` (commit during a preamble, enable one cycle after commit)
    * - R7
      - medium
      - Two preambles with equal magnitudes, one on a line and one scrambled, reported the same quality.
      - Quality combines the mean magnitude with the fit's residual from sums of squared unwrapped phases.
-     - bench run ``quality``; model check (clean, collision-like, noise-only in falling order)
+     - bench run ``case quality``; model check (clean, collision-like, noise-only in falling order)
    * - R8
      - medium
      - A delay of 127.7 samples rounded to 128 and read back as -128.
      - The integer delay is the floor and the fraction the unsigned remainder.
-     - bench run ``delays`` (127.7, -128 and -0.3 samples)
+     - bench run ``case delays`` (127.7, -127.5 and -0.3 samples; an exact -128 samples reads as +127.996, as the specification's Slope and delay section states)
    * - R9
      - high
      - Three dependent CORDIC iterations a stage needed about 1.0 ns at the slow corner.
@@ -85,29 +85,29 @@ run record (runs/) that covers the finding.
      - medium
      - With COEF_WIDTH 8 an idle beat with I = 127 left as 126.
      - Zero-rotation beats pass around the multiplier into the south register.
-     - bench run ``extremes``, also built at COEF_WIDTH 8 and 12 by ``make bench-widths``
+     - bench run ``case extremes`` at COEF_WIDTH 8, also built at 10 and 12 by ``make bench-widths``
    * - R15
      - high
      - Bursts that pass while the block is disabled popped no descriptor, so after enable every burst took an older burst's tag, with no error.
      - Burst control pairs descriptors while disabled, and each such burst returns an aborted result.
-     - bench run ``resets`` (bursts while disabled)
+     - bench run ``pairing`` (bursts while disabled)
    * - R16
      - high
      - A dsp reset discarded accepted descriptors without telling the MAC, and the plan both promised and denied an aborted result for a burst hit by the reset.
      - A dsp reset returns no aborted results. When it ends, one reset result (status 0011) is pushed, and the MAC discards its outstanding tags.
-     - bench run ``descriptors`` (dsp reset with descriptors queued)
+     - bench run ``pairing`` (dsp reset with three descriptors queued, then the reset result)
    * - R17
      - high
      - The reset synchronizer's output fell asynchronously into the data pins of synchronous-reset flops, also in running domains, and could make a FIFO pointer or a valid output metastable.
      - Both edges of every internal reset are synchronous, each pin is synchronized into every domain it clears, and a side clears its shared pointer only after the far side has entered reset.
-     - bench run ``reset_lengths`` (minimum lengths, alone and together, edge swept over transfers)
+     - bench run ``sweep`` (minimum lengths, alone and together, edge swept over transfers); four-state reset simulation (scripts/reset_x.sh)
    * - R18
      - medium
      - A gap prediction from one step multiplied the noise of that step and made whole-turn unwrap errors at zero delay.
      - The prediction uses the beat step, the mean of eight adjacent steps.
-     - bench run ``gaps`` (noisy bin before an eight-bin gap); model check
+     - bench run ``case gaps`` (noisy bin before an eight-bin gap); model check
    * - R19
      - high
      - A preamble-only burst left a slope that the next burst's payload took.
      - Every buffered block carries a burst number, and a beat's slope is known only from its own burst's entry of the slope table.
-     - bench run ``extremes`` (preamble-only burst followed by a payload burst)
+     - bench runs ``case extremes`` and ``pairing`` (preamble-only burst followed by a payload burst)

@@ -59,7 +59,7 @@ export PDN_TCL = flow/scripts/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_timing.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
