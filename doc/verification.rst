@@ -48,7 +48,7 @@ repository root. The RTL files are those of design.json, in their order:
 
 Run the binary from the repository root, because the cases are read from
 tests/cases by relative path. The build takes about three minutes on three
-threads, and all runs together take about 20 seconds.
+threads, and all runs together take about 22 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -105,16 +105,16 @@ design review that each run answers.
      - descriptors released inside the preamble and after the deadline
      - R4
    * - ``+test=pairing +seed=7``
-     - apply high and low, a descriptor on the latest ``clk_mac`` edge that is visible by the deadline and one on the first edge after it, preambles cut short by an idle block and by a new burst, a preamble-only burst into a payload burst, bursts while disabled, the ninth result dropped with the result FIFO full, ``rst_dsp_n`` with three descriptors queued and the reset result, flush, and flush while a burst waits
+     - apply high and low, the descriptor FIFO filled to eight words from a read pointer away from zero with a ninth word held off, 40 beats past the end of a payload block and of an idle block, a descriptor on the latest ``clk_mac`` edge that is visible by the deadline and one on the first edge after it, preambles cut short by an idle block and by a new burst, a preamble-only burst into a payload burst, bursts while disabled, the ninth result dropped with the result FIFO full, ``rst_dsp_n`` with three descriptors queued and the reset result, flush, and flush while a burst waits
      - R4
    * - ``+test=resets +seed=8``
-     - each reset alone in preamble block 0, preamble block 1 (not ``rst_cfg_n``) and a payload block, with traffic going on; a transfer in the first cycle after each reset; a block start on the fourth ``clk_dsp`` edge after ``rst_dsp_n``; enable off and on inside preamble block 0 and inside payload blocks
+     - each reset alone in preamble block 0, preamble block 1 and a payload block, with traffic going on; a transfer in the first cycle after each reset; a block start on the fourth ``clk_dsp`` edge after ``rst_dsp_n``; enable off and on inside preamble block 0; disable inside preamble block 1; enable off and on inside payload blocks, with ``STATUS.stopped`` read low while the north stream pauses inside the block
      - R5
    * - ``+test=commit +seed=9``
-     - the register map, table and training access while running, commit written during a preamble, enable in the cycle after a commit request, enable and commit in one write, training access during a commit, a training write that clears the commit, and a refused commit
+     - the register map, table and training access while running, commit written during a preamble, enable and commit in one write while a payload block is in progress, enable in the cycle after a commit request, enable and commit in one write while stopped, training access during a commit, back-to-back table and training accesses, a word of every training macro read back, a training write that clears the commit, and a refused commit
      - R6, R3
    * - ``+test=sweep +seed=10``
-     - every reset at its minimum length, alone and all together, with its falling edge swept over each ``clk_dsp`` cycle of a descriptor transfer (9 positions), of a result transfer (18 positions) and, every second cycle, of a table access (about 35 positions), from a traffic phase set by the seed
+     - every reset at its minimum length, alone and all together, with its falling edge swept over each ``clk_dsp`` cycle of a descriptor transfer (9 positions), of a result transfer (18 positions) and, every second cycle, of a table access (about 35 positions), from a traffic phase set by the seed. Each swept table access follows a read of another word, so that a stale answer differs from every allowed one
      - R4, R5
 
 Every run also checks these assertions at the ports:
@@ -134,16 +134,26 @@ sampled on the falling edge, so neither side races the rising edge. A north
 beat counts in the cycle of the rising edge that samples it, and a south beat
 in the cycle of the rising edge that loads it into the south register.
 
+The ``pairing``, ``resets`` and ``commit`` runs drive the north port with a
+hold model. Each beat is driven a tenth of a ``clk_dsp`` period after the
+falling edge and held a tenth of a period past the rising edge, and every
+north input carries noise in between. A design that samples the north port on
+the falling edge then takes only noise. The other runs keep the plain timing,
+because the two extra time steps in every cycle make the simulation about
+40% slower.
+
 While ``fft_valid`` is low the bench drives random data and flags. In the
 ``case``, ``pairing`` and ``commit`` runs it adds valid-low gaps of one to
 three cycles at random, also inside blocks, except where a directed step
 needs exact timing. A descriptor is held until it is taken. In ``case`` runs
 ``mac_res_ready`` is low in about one cycle in four.
 
-The register host holds each request until ``cfg_ack`` and presents the next
-one in the cycle after the acknowledge. It checks that a register access
-(0x000 to 0x006) is acknowledged in the second cycle of the request and that
-every other access is acknowledged within 12 cycles.
+The register host holds each request until ``cfg_ack``. When a further
+request is already queued, the host presents it in the cycle after the
+acknowledge, with ``cfg_req`` kept high. Otherwise one idle cycle passes. The
+host checks that a register access (0x000 to 0x006) is acknowledged in the
+second cycle of the request and that every other access is acknowledged
+within 12 cycles.
 
 A generated case is run as follows. The bench resets every domain, takes the
 reset result, and applies ``config.hex``. After a write of ``CTRL`` with the
@@ -241,9 +251,16 @@ What the bench does not check
 * The exact ``clk_dsp`` cycle in which a descriptor becomes visible, the
   exact cycle in which an enable change or a reset takes effect, and
   outcomes inside the windows of the table above.
-* Disabling the datapath or asserting ``rst_cfg_n`` inside preamble block 1,
-  and a write of ``CTRL`` with enable and commit both set while the datapath
-  runs.
+* ``CTRL.enable`` after a write of enable and commit together while the
+  datapath runs. The interface description says that the enable is refused
+  but not whether the bit then reads 0 or keeps its 1, so the bench prints it
+  and writes the enable again before the next block starts.
+* The order in which the two sides of the table bridge clear their pointers
+  (``CLEAR_DELAY``). It matters only when the far side's reset synchronizer
+  resolves on its third edge. In a two-state simulation every synchronizer
+  resolves on its first edge, so the far side always enters reset no later
+  than it could see a pointer cleared early, and nothing differs at the
+  ports.
 * Status bit 2 of an aborted result while no commit is valid, and status
   bit 3 of the first result after a result has met ``rst_mac_n`` alone, which
   the bench masks. The specification does not say whether such a result

@@ -366,9 +366,22 @@ module bta_tb;
   longint north_leaving_sampled = 0;
   longint last_preamble_cycles[$];
 
+  // Keep a noise source of its own, so that the hold model leaves the traffic's random choices unchanged
+  bit north_hold_model = 1'b0;
+  logic [31:0] noise_state = 32'h2545_F491;
+
+  function automatic logic [31:0] noise32();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return noise_state;
+  endfunction
+
   always @(negedge clk_dsp) begin : north_driver
     north_entry_t entry;
     bit send;
+    logic [131:0] drive;
+    bit leaves;
     send = 1'b0;
     if (north_queue.size() > 0) begin
       if (north_gap_left == 0 && north_gap_permille > 0 && north_queue[0].valid
@@ -383,12 +396,8 @@ module bta_tb;
       end
     end
     if (send && entry.valid) begin
-      fft_valid = 1'b1;
-      fft_sob = entry.sob;
-      fft_burst = entry.burst;
-      fft_first = entry.first;
-      fft_data = entry.data;
-      north_leaves_now = entry.leaves;
+      drive = {1'b1, entry.sob, entry.burst, entry.first, entry.data};
+      leaves = entry.leaves;
       north_beats_sent++;
       north_edge_time = $realtime + dsp_period / 2.0;
       if (entry.last_preamble) begin
@@ -404,12 +413,27 @@ module bta_tb;
       end
     end else begin
       // Drive noise on everything that valid qualifies
-      fft_valid = 1'b0;
-      fft_sob = random32() % 2 == 1;
-      fft_burst = random32() % 2 == 1;
-      fft_first = random32() % 2 == 1;
-      fft_data = random128();
-      north_leaves_now = 1'b0;
+      drive = {1'b0, random32() % 2 == 1, random32() % 2 == 1, random32() % 2 == 1, random128()};
+      leaves = 1'b0;
+    end
+
+    // Change the inputs a tenth of a period after the falling edge
+    if (north_hold_model) begin
+      #(dsp_period * 0.1);
+    end
+    {fft_valid, fft_sob, fft_burst, fft_first, fft_data} = drive;
+    north_leaves_now = leaves;
+  end
+
+  // Hold the inputs a tenth of a period past the rising edge, then drive noise until the next beat. A register
+  // that samples on the falling edge sees only the noise.
+  always @(posedge clk_dsp) begin : north_hold
+    logic [31:0] flags;
+    if (north_hold_model) begin
+      #(dsp_period * 0.1);
+      flags = noise32();
+      {fft_valid, fft_sob, fft_burst, fft_first} = flags[3:0];
+      fft_data = {noise32(), noise32(), noise32(), noise32()};
     end
   end
 
@@ -746,6 +770,28 @@ module bta_tb;
     end
   endtask
 
+  // Queue requests together, so that the host presents each in the cycle after the previous acknowledge
+  task automatic cfg_back_to_back(input cfg_request_t requests[$], output logic [31:0] read_data[$]);
+    int first_id;
+    first_id = cfg_next_id;
+    foreach (requests[index]) begin
+      requests[index].id = cfg_next_id;
+      cfg_next_id++;
+      cfg_queue.push_back(requests[index]);
+    end
+    wait (cfg_done_id >= cfg_next_id - 1);
+    read_data.delete();
+    for (int id = first_id; id < cfg_next_id; id++) begin
+      if (!cfg_result_acked[id]) begin
+        fail($sformatf("back-to-back request %0d to %h was not acknowledged", id - first_id,
+                       requests[id - first_id].address));
+      end
+      read_data.push_back(cfg_result_data[id]);
+      cfg_result_data.delete(id);
+      cfg_result_acked.delete(id);
+    end
+  endtask
+
   task automatic wait_status(input int bit_index, input bit value, input string what);
     logic [31:0] data;
     for (int poll = 0; poll < 400; poll++) begin
@@ -1019,6 +1065,23 @@ module bta_tb;
   function automatic void queue_idle_blocks(int count);
     for (int index = 0; index < count; index++) begin
       void'(queue_block(1'b0, 1'b0, RANDOM));
+    end
+  endfunction
+
+  // Queue valid beats without a sob past the end of a block, which ingress must drop
+  function automatic void queue_extra_beats(bit burst, int count);
+    north_entry_t entry;
+    for (int index = 0; index < count; index++) begin
+      entry.valid = 1'b1;
+      entry.sob = 1'b0;
+      entry.burst = burst;
+      entry.first = 1'b0;
+      entry.data = random128();
+      entry.leaves = 1'b0;
+      entry.last_preamble = 1'b0;
+      entry.block = -1;
+      entry.beat = 0;
+      north_queue.push_back(entry);
     end
   endfunction
 
@@ -1733,6 +1796,7 @@ module bta_tb;
 
   task automatic run_pairing();
     int block;
+    int accepted;
     realtime deadline;
     realtime target;
     int dropped_index;
@@ -1747,6 +1811,36 @@ module bta_tb;
     void'(queue_burst(2));
     queue_idle_blocks(1);
     wait_drained("apply high and low");
+
+    // Fill the descriptor FIFO to eight words, with the read pointer away from zero after two pops
+    $display("bench: descriptor FIFO filled to its eight words");
+    accepted = desc_accepted_count;
+    for (int index = 0; index < 8; index++) begin
+      void'(offer_descriptor(index % 3 != 1));
+    end
+    wait_descriptors_taken(accepted + 8);
+    void'(offer_descriptor(1'b1));
+    repeat (30) @(negedge clk_mac);
+    if (desc_accepted_count != accepted + 8 || desc_moving || mac_desc_ready !== 1'b0) begin
+      fail("the descriptor FIFO took a ninth word while it held eight");
+    end
+    for (int index = 0; index < 9; index++) begin
+      void'(queue_burst(1));
+    end
+    queue_idle_blocks(1);
+    wait_drained("nine bursts on a full descriptor FIFO");
+
+    // Send beats past beat 31 of a block, in a burst and between bursts, which must all be dropped
+    $display("bench: forty beats past the end of a payload block and of an idle block");
+    void'(offer_descriptor(1'b1));
+    wait_descriptors_taken(desc_accepted_count + 1);
+    void'(queue_burst(1));
+    queue_extra_beats(1'b1, 40);
+    void'(queue_block(1'b1, 1'b0, RANDOM));
+    queue_idle_blocks(1);
+    queue_extra_beats(1'b0, 40);
+    queue_idle_blocks(1);
+    wait_drained("beats past the end of blocks");
 
     // Descriptor at the latest edge before the deadline, then one edge after it
     $display("bench: descriptors one clk_mac edge either side of the deadline");
@@ -2067,6 +2161,7 @@ module bta_tb;
     mac_reset_in_burst(1, 2, 1'b0, "preamble block 1");
     mac_reset_in_burst(2, 10, 1'b0, "a payload block");
     cfg_reset_in_burst(0, "preamble block 0");
+    cfg_reset_in_burst(1, "preamble block 1");
     cfg_reset_in_burst(3, "payload block 1");
 
     // Disable in preamble block 0, enable in preamble block 0 of a burst seen while disabled
@@ -2099,6 +2194,22 @@ module bta_tb;
     queue_idle_blocks(1);
     wait_drained("enable off and on inside preambles");
 
+    // Disable inside preamble block 1, so the burst completes without payload
+    $display("bench: disable inside preamble block 1");
+    void'(offer_descriptor(1'b1));
+    wait_descriptors_taken(desc_accepted_count + 1);
+    void'(queue_block(1'b1, 1'b1, PREAMBLE_0));
+    block = new_block(1'b1, 1'b0, PREAMBLE_1);
+    queue_beats(block, 0, 10);
+    wait_beat(block, 10);
+    set_enable(1'b0);
+    queue_beats(block, 11, 31);
+    void'(queue_block(1'b1, 1'b0, RANDOM));
+    queue_idle_blocks(1);
+    wait_drained("disable inside preamble block 1");
+    wait_status(STOPPED, 1'b1, "stop after a disable inside preamble block 1");
+    set_enable(1'b1);
+
     // Disable and enable inside payload blocks of one burst
     $display("bench: enable off and on inside payload blocks");
     void'(offer_descriptor(1'b1));
@@ -2107,10 +2218,13 @@ module bta_tb;
     block = new_block(1'b1, 1'b0, RANDOM);
     queue_beats(block, 0, 10);
     wait_beat(block, 10);
-    fork set_enable(1'b0); join_none
+
+    // Pause the north stream inside the block, which must keep STATUS.stopped low until the block ends
+    set_enable(1'b0);
+    repeat (12) @(negedge clk_cfg);
+    reg_check(STATUS, 32'h0, 32'h1 << STOPPED, "STATUS.stopped while the block in progress has not ended");
     queue_beats(block, 11, 31);
     wait_north_sent();
-    wait (!m_enable_uncertain);
     void'(queue_block(1'b1, 1'b0, RANDOM));
     block = new_block(1'b1, 1'b0, RANDOM);
     queue_beats(block, 0, 10);
@@ -2136,6 +2250,10 @@ module bta_tb;
   task automatic run_commit();
     int block;
     logic [31:0] data;
+    cfg_request_t requests[$];
+    logic [31:0] expected[$];
+    logic [31:0] answers[$];
+    logic [139:0] word;
     logic [31:0] status;
     logic [31:0] unused;
     bit acked;
@@ -2208,6 +2326,32 @@ module bta_tb;
     queue_idle_blocks(1);
     wait_drained("burst after a refused commit request");
 
+    // Write enable and commit together while running, with the north stream paused inside a payload block
+    $display("bench: enable and commit in one write while running");
+    void'(offer_descriptor(1'b1));
+    wait_descriptors_taken(desc_accepted_count + 1);
+    void'(queue_burst(0));
+    block = new_block(1'b1, 1'b0, RANDOM);
+    queue_beats(block, 0, 10);
+    wait_beat(block, 10);
+    m_enable_uncertain = 1'b1;
+    reg_write(CTRL, 32'h3);
+    wait_status(COMMIT_BUSY, 1'b0, "answer to a commit request while running");
+    reg_check(ERROR, (32'h1 << ACCESS_REFUSED) | (32'h1 << ENABLE_REFUSED), 32'hFF,
+              "commit and enable refused in one write while running");
+    reg_check(STATUS, 32'h1 << COMMIT_VALID, 32'hE, "commit state after enable and commit while running");
+
+    // Set the enable again before the next sob, since the interface does not say whether a refused enable clears it
+    reg_read(CTRL, data);
+    $display("bench: CTRL reads %h after the refused enable", data);
+    clear_errors();
+    set_enable(1'b1);
+    queue_beats(block, 11, 31);
+    void'(queue_block(1'b1, 1'b0, RANDOM));
+    queue_idle_blocks(1);
+    wait_drained("burst through enable and commit in one write");
+    reg_check(ERROR, 32'h0, 32'hFF, "ERROR after the burst");
+
     // Enable in the cycle after a commit request is refused
     $display("bench: enable one cycle after commit");
     set_enable(1'b0);
@@ -2251,6 +2395,29 @@ module bta_tb;
     end
     reg_check(TABLE_ALL_BASE + 12'h021, 32'h0, 32'hFFFFFFFF, "TABLE_ALL read");
     reg_check(TABLE_BASE + 12'h200, table_word0[2], 32'hFFFFFFFF, "table word kept through a refused write");
+
+    // Check back-to-back accesses through the bridge, each answered with its own data
+    $display("bench: back-to-back table and training accesses");
+    requests = '{'{1'b0, TABLE_BASE + 12'h021, 32'h0, 0}, '{1'b0, TABLE_BASE + 12'h200, 32'h0, 0},
+                 '{1'b1, TABLE_BASE + 12'h344, 32'h0BAD_CAFE, 0}, '{1'b0, TABLE_BASE + 12'h121, 32'h0, 0},
+                 '{1'b0, TABLE_BASE + 12'h344, 32'h0, 0}, '{1'b0, TRAINING_BASE + 12'h045, 32'h0, 0},
+                 '{1'b0, TRAINING_BASE + 12'h0E8, 32'h0, 0}};
+    expected = '{32'hCAFE_F00D, table_word0[2], 32'h0, 32'hCAFE_F00D, 32'h0BAD_CAFE,
+                 {4'h0, training_beat(0, 5)[55:28]}, {4'h0, training_beat(1, 8)[111:84]}};
+    cfg_back_to_back(requests, answers);
+    foreach (expected[index]) begin
+      if (answers[index] != expected[index]) begin
+        fail($sformatf("back-to-back request %0d to %h returned %h, expected %h", index, requests[index].address,
+                       answers[index], expected[index]));
+      end
+    end
+
+    // Read back a word of every training macro, away from the addresses that the correlator last used
+    for (int macro = 0; macro < macro_count; macro++) begin
+      word = training_beat(macro % 2, 3 + 5 * macro);
+      reg_check(TRAINING_BASE + 12'(64 * macro + 32 * (macro % 2) + 3 + 5 * macro), {4'h0, word[28 * macro +: 28]},
+                32'hFFFFFFFF, $sformatf("training word of macro %0d", macro));
+    end
     reg_check(ERROR, 32'h0, 32'hFF, "ERROR after table access while stopped");
 
     // A training write clears the commit
@@ -2418,6 +2585,10 @@ module bta_tb;
     new_value = random32();
     write = random32() % 2 == 1;
     reg_write(address, old_value);
+
+    // Read word 0 of the next lane last, so that a stale answer differs from every allowed one
+    reg_check(TABLE_BASE + 12'(256 * ((lane + 1) % 8)), table_word0[(lane + 1) % 8], 32'hFFFFFFFF,
+              "table word 0 before a swept access");
     presented = cfg_present_count;
     fork
       cfg_access(write, address, new_value, data, acked);
@@ -2557,13 +2728,16 @@ module bta_tb;
       end
       "pairing": begin
         north_gap_permille = 30;
+        north_hold_model = 1'b1;
         run_pairing();
       end
       "resets": begin
+        north_hold_model = 1'b1;
         run_resets();
       end
       "commit": begin
         north_gap_permille = 30;
+        north_hold_model = 1'b1;
         run_commit();
       end
       "sweep": begin
