@@ -27,8 +27,8 @@ bench:
 
 # Zero-rotation exactness at the ends of the coefficient range
 bench-widths:
-	$(PYTHON) scripts/run_bench.py --build build/bench_cw8 --threads $(THREADS) --define BTA_COEF_WIDTH=8 --only cw8
-	$(PYTHON) scripts/run_bench.py --build build/bench_cw12 --threads $(THREADS) --define BTA_COEF_WIDTH=12 --only cw12
+	$(PYTHON) scripts/run_bench.py --build build/bench_cw10 --threads $(THREADS) --define BTA_COEF_WIDTH=10 --run "+test=case +case=extremes_cw10 +seed=5"
+	$(PYTHON) scripts/run_bench.py --build build/bench_cw12 --threads $(THREADS) --define BTA_COEF_WIDTH=12 --run "+test=case +case=extremes_cw12 +seed=5"
 
 include flow/flow.mk
 

@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--build", default="build/bench")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--only", action="append", default=[])
+    parser.add_argument("--run", action="append", default=[], help="plusargs of a run in place of design.json's")
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
 
@@ -44,7 +45,7 @@ def main():
     period = design["clocks"][0]["period_ns"]
     passed = 0
     failed = 0
-    for entry in bench["plusargs"]:
+    for entry in args.run or bench["plusargs"]:
         if args.only and not any(item in entry for item in args.only):
             continue
         start = time.time()

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Slacks are
+at the slow corner (SS, 0.63 V, 100 C) in func mode, in ps. Area is the
+standard-cell area without the macros. A record of each run stands beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - width-sweep
+     - synthesis at COEF_WIDTH 8, 10 and 12
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 107,997 / 114,929 / 116,491
+     - 17,100 / 17,821 / 18,100
+     - coef_width.rst
+   * - place-1
+     - commit 98cc07c RTL, COEF_WIDTH 10, no setup repair at placement
+     - detailed placement
+     - -341.1
+     - -404,043
+     - not judged
+     - not run
+     - not run
+     - 114,527
+     - 20,998 (59% of the core)
+     - place-1.rst
+   * - place-2
+     - commit b9421b5, COEF_WIDTH 8, setup repair after placement
+     - detailed placement
+     - -376.6
+     - -521,814
+     - not judged
+     - not run
+     - not run
+     - 108,149
+     - 20,125 (59% of the core)
+     - place-2.rst
