@@ -167,6 +167,12 @@ that ends without payload leaves an entry that no beat reads, and an aborted
 burst never sets its entry (it has no payload beats, since abortion happens
 inside the preamble).
 
+Note that the burst number wraps after eight bursts. At the full input rate
+the rotator's backlog of about 20 beats waits through every preamble that
+follows, so eight preamble-only bursts back to back after a burst with
+payload would let the eighth reuse the entry of beats that still wait. This
+case is outside the bench's runs and is a known limit.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
