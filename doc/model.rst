@@ -42,15 +42,15 @@ or with ``MODEL CHECK FAIL`` and exit status 1 on a miss. The checks are:
      - 1/64 sample
    * - noisy preamble with an 8-bin gap after a bin 25 degrees off, delay 0
      - 0.25 sample
-   * - rotated payload against the undelayed bins, ``COEF_WIDTH`` 10 and 12
+   * - rotated payload against the undelayed bins, ``COEF_WIDTH`` 8, 10 and 12
      - 2 LSB
    * - quality of clean, collision-like and noise-only preambles
      - strictly falling
 
 ``gen_cases.py`` writes the test cases into tests/cases/ and prints one line
 for each case. Every case is built from fixed seeds, so a second run writes
-the same files. With no arguments it writes every case at ``COEF_WIDTH`` 10
-and the extremes case also at 8 and 12. To write some cases at another width,
+the same files. With no arguments it writes every case at ``COEF_WIDTH`` 8,
+the width that the package sets, and the extremes case also at 10 and 12. To write some cases at another width,
 name them and give the width (``python3 model/gen_cases.py extremes
 --coef-width 12``), which adds ``_cw12`` to the case name.
 
@@ -134,8 +134,8 @@ Test cases
      - idle and apply-low blocks at 127 and -128, a preamble-only burst followed at once by a burst with full-scale payload, an orphan burst block, an aborted burst with a descriptor, one without a descriptor, and an aborted burst without one
      - 7
      - 736
-   * - extremes_cw8, extremes_cw12
-     - the extremes case at ``COEF_WIDTH`` 8 and 12
+   * - extremes_cw10, extremes_cw12
+     - the extremes case at ``COEF_WIDTH`` 10 and 12
      - 7
      - 736
    * - late_descriptor

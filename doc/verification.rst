@@ -66,10 +66,10 @@ threads, and all runs together take about 22 seconds.
    * - ``+sweep_step=N``
      - the step in ``clk_dsp`` cycles of the reset sweep over a table access, 2 by default
 
-The generated cases hold the default ``COEF_WIDTH``. To test another width,
-build with ``+define+BTA_COEF_WIDTH=8`` (or 12) and run
-``+test=case +case=extremes_cw8`` (or ``extremes_cw12``). The directed runs pass
-at every width without change.
+The generated cases hold the default ``COEF_WIDTH`` (8). To test another
+width, build with ``+define+BTA_COEF_WIDTH=10`` (or 12) and run
+``+test=case +case=extremes_cw10`` (or ``extremes_cw12``), as ``make
+bench-widths`` does. The directed runs pass at every width without change.
 
 Runs
 ----

@@ -186,9 +186,9 @@ def check_payload(checker, angles, rng):
                 for lane, (oi, oq) in enumerate(out):
                     value = clean[8 * beat + lane]
                     worst[width] = max(worst[width], abs(oi - value.real), abs(oq - value.imag))
-    checker.report("rotated payload within 2 LSB", worst[10] <= PAYLOAD_TOLERANCE and worst[12] <= PAYLOAD_TOLERANCE,
-                   "25 bursts, worst %d LSB at COEF_WIDTH 10, %d at 12 (%d at 8, not judged)"
-                   % (worst[10], worst[12], worst[8]))
+    checker.report("rotated payload within 2 LSB", max(worst.values()) <= PAYLOAD_TOLERANCE,
+                   "25 bursts, worst %d LSB at COEF_WIDTH 8, %d at 10, %d at 12"
+                   % (worst[8], worst[10], worst[12]))
 
 
 def check_bypass(checker, rng):
