@@ -53,3 +53,14 @@ this table.
      - 108,149
      - 20,125 (59% of the core)
      - place-2.rst
+   * - place-3
+     - commit afdd4f6, pipelined fit, CI run
+     - detailed placement
+     - -362.2
+     - -464,518
+     - not judged
+     - not run
+     - not run
+     - 102,514
+     - 19,151 (58% of the core)
+     - place-3.rst

@@ -12,7 +12,7 @@ own Tcl.
 
 ![Placed layout: eight lane columns with their cos/sin tables at the south edge, training macros in a row in the north half, placement density shown](doc/images/place.png)
 
-The picture is the placement density of run place-2 (flow/scripts/place_report.tcl).
+The picture is the placement density of run place-3 (flow/scripts/place_report.tcl).
 
 **Status: not signed off.** The design is placed at full size. The clock
 tree, routing and GDS stages are not written yet, and placed setup slack
@@ -27,8 +27,8 @@ SS is 0.63 V and 100 C.
 |---|---|---|---|---|
 | sustained rate | 32 cycles a block | 32.0 | bench `workload` | met |
 | last preamble beat to first payload beat | 32 cycles | 28 | bench `workload` | met |
-| standard cells | about 50,000 (estimate) | 108,149 at synthesis, COEF_WIDTH 8 | place-2 | over the estimate, see runs/coef_width.rst |
-| setup at SS, placed, func | 0 ps (no worse than -44 ps at placement) | -376.6 ps | place-2 | open |
+| standard cells | about 50,000 (estimate) | 102,514 at synthesis, COEF_WIDTH 8 | place-3 | over the estimate, see runs/coef_width.rst |
+| setup at SS, placed, func | 0 ps (no worse than -44 ps at placement) | -362.2 ps | place-3 | open |
 | hold at FF | 0 ps | not run | | open |
 | insertion delay | 350 ps | no clock tree yet | | open |
 | north and south port registers | 280 to 350 ps | no clock tree yet | | open |
@@ -37,8 +37,8 @@ SS is 0.63 V and 100 C.
 | hold buffers and delay cells | under 10% of cell area | not run (no hold repair yet) | | open |
 | SLVT share | at most 28% of cells | 17% at synthesis | place-1 | met at synthesis |
 | static IR drop | 3% per rail | 1.6% (estimate, placement, no clock tree) | place-1 | estimate |
-| utilization at floorplan | 52% | 53.5% | place-1 | met |
-| signal layers | M1 to M7, M8 and M9 for power | set, checked by scripts/check_floorplan.tcl | place-2 | met in settings |
+| utilization at floorplan | 52% | 52% (58% after placement) | place-3 | met |
+| signal layers | M1 to M7, M8 and M9 for power | set, checked by scripts/check_floorplan.tcl | place-3 | met in settings |
 
 ## Tools
 
