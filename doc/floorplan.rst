@@ -56,9 +56,11 @@ inside the 52%. The macro area comes from the LEF outlines.
 
 The floorplan snaps this to 349 rows of 0.27 um and to the 54 nm site, which
 gives a core of 378.162 x 94.230 um (52.2%) and, with a 2 um margin, a die of
-382.239 x 98.560 um. These figures come from run place-2, the synthesis and
-placement of the full RTL. The core follows the synthesized area until the
-outline is fixed at RTL freeze.
+382.239 x 98.560 um. These figures come from run place-1, the first synthesis and
+placement of the full RTL at ``COEF_WIDTH`` 10. The core follows the
+synthesized area until the outline is fixed at RTL freeze: at ``COEF_WIDTH`` 8
+with the pipelined fit (run place-3) it is 363.582 x 90.720 um, with lane
+columns of 38.664 um and a centre column of 54.270 um.
 
 Timing repair at the floorplan and one tie cell for each unstitched scan
 input raise the utilization to 53.5% before placement, and placement
@@ -69,7 +71,7 @@ Columns
 
 The centre column is planned at 54 um, enough for the centre logic at the
 strip's density. The eight lane columns share the rest equally, rounded down
-to the site grid, and the centre column takes the remainder. In run place-2
+to the site grid, and the centre column takes the remainder. In run place-1
 each lane column is 40.500 um wide and the centre column 54.162 um.
 
 Macros
@@ -197,7 +199,7 @@ The limit is 3% static drop on each rail, 21 mV at the typical corner's
 0.7 V. The block owns the whole budget from its M9 pins down. The macros count
 at their stated full-activity power (8 x 2.0 + 5 x 1.0 + 2 x 3.5 = 28 mW). The
 standard cells gave 26.9 mW in an estimate on the placed design of run
-place-2 at 20% input activity, before the clock tree. With 52.7 mW in total,
+place-1 at 20% input activity, before the clock tree. With 52.7 mW in total,
 the drop was 9.2 mV on VDD and 10.9 mV on VSS (1.6%), with the M9 straps as
 sources. These are estimates, because the macro figures are stated ones, the
 SRAM views are typical only and the activity is assumed. The drop scales with
