@@ -200,8 +200,8 @@ corrected payload beat must be at the south port by cycle 32.
      - 2
    * - slope multiply-add, round, clamp
      - 3
-   * - slope broadcast and lane start phase
-     - 1
+   * - slope table and start delay broadcast, lane start phase
+     - 2
    * - table read, fold and coefficient mux
      - 2
    * - complex multiply
@@ -209,11 +209,19 @@ corrected payload beat must be at the south port by cycle 32.
    * - round, saturate, south register
      - 1
    * - total
-     - 27
+     - 28
 
-The five spare cycles are the margin. A CORDIC iteration at the slow corner is
+The four spare cycles are the margin. A CORDIC iteration at the slow corner is
 a 19-bit add whose sign steers the next, about 300 ps, so no stage holds more
 than two.
+
+A new slope takes two cycles to reach the first table read. In the first,
+burst control clamps it, writes the slope table and registers the applied
+delay of the next block to start, which it sends to all eight lanes. In the
+second, each lane forms that block's start phase in the register that
+addresses its cos/sin table. The address therefore never comes from an adder
+or from the broadcast across the strip, and a payload beat can be issued
+from the cycle after its slope table entry is set.
 
 Arithmetic
 ----------

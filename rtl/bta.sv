@@ -152,10 +152,12 @@ module bta
   // Payload buffer
   logic         head_valid;
   logic         head_sob;
+  logic         head_last;
   logic         head_idle;
   logic         head_burst;
   logic         head_first;
   logic [2:0]   head_number;
+  logic [2:0]   start_number;
   logic         read_issue;
   logic [127:0] buffer_data;
 
@@ -167,8 +169,9 @@ module bta
   // Rotator issue and operand select
   logic         iss_valid;
   logic         iss_sob;
+  logic         iss_last;
   logic         iss_rotate;
-  logic [15:0]  iss_delay;
+  logic [15:0]  start_delay;
   logic         iss_burst;
   logic         iss_first;
   logic         sel_valid;
@@ -177,7 +180,6 @@ module bta
   // Lanes
   logic [7:0]   lane_table_enable;
   logic [31:0]  lane_table_rdata [LANES];
-  logic [7:0]   table_lanes;
   logic [11:0]  cv_theta [LANES];
   logic [12:0]  cv_mag [LANES];
   logic [15:0]  rot_data [LANES];
@@ -449,10 +451,12 @@ module bta
     .write_data   (write_data),
     .head_valid   (head_valid),
     .head_sob     (head_sob),
+    .head_last    (head_last),
     .head_idle    (head_idle),
     .head_burst   (head_burst),
     .head_first   (head_first),
     .head_number  (head_number),
+    .start_number (start_number),
     .read_issue   (read_issue),
     .read_data    (buffer_data)
   );
@@ -492,15 +496,18 @@ module bta
     .burst_end_taken   (burst_end_taken),
     .head_valid        (head_valid),
     .head_sob          (head_sob),
+    .head_last         (head_last),
     .head_idle         (head_idle),
     .head_burst        (head_burst),
     .head_first        (head_first),
     .head_number       (head_number),
+    .start_number      (start_number),
     .read_issue        (read_issue),
     .iss_valid         (iss_valid),
     .iss_sob           (iss_sob),
+    .iss_last          (iss_last),
     .iss_rotate        (iss_rotate),
-    .iss_delay         (iss_delay),
+    .start_delay       (start_delay),
     .iss_burst         (iss_burst),
     .iss_first         (iss_first),
     .sel_valid         (sel_valid),
@@ -534,48 +541,38 @@ module bta
     bta_lane #(
       .LANE (j)
     ) u_lane (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .iss_valid  (iss_valid),
-      .iss_sob    (iss_sob),
-      .iss_rotate (iss_rotate),
-      .iss_delay  (iss_delay),
-      .sel_valid  (sel_valid),
-      .sel_corr   (sel_corr),
-      .corr_x     (corr_data[16*j+15:16*j]),
-      .corr_t     (training_data[17*j+15:17*j]),
-      .buf_x      (buffer_data[16*j+15:16*j]),
-      .tbl_en     (lane_table_enable[j]),
-      .tbl_we     (br_tbl_we),
-      .tbl_addr   (br_tbl_addr),
-      .tbl_wdata  (br_tbl_wdata),
-      .tbl_rdata  (lane_table_rdata[j]),
-      .cv_valid   (),
-      .cv_theta   (cv_theta[j]),
-      .cv_mag     (cv_mag[j]),
-      .rot_valid  (),
-      .rot_data   (rot_data[j])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .iss_valid   (iss_valid),
+      .iss_last    (iss_last),
+      .iss_rotate  (iss_rotate),
+      .start_delay (start_delay),
+      .sel_valid   (sel_valid),
+      .sel_corr    (sel_corr),
+      .corr_x      (corr_data[16*j+15:16*j]),
+      .corr_t      (training_data[17*j+15:17*j]),
+      .buf_x       (buffer_data[16*j+15:16*j]),
+      .tbl_en      (lane_table_enable[j]),
+      .tbl_we      (br_tbl_we),
+      .tbl_addr    (br_tbl_addr),
+      .tbl_wdata   (br_tbl_wdata),
+      .tbl_rdata   (lane_table_rdata[j]),
+      .cv_valid    (),
+      .cv_theta    (cv_theta[j]),
+      .cv_mag      (cv_mag[j]),
+      .rot_valid   (),
+      .rot_data    (rot_data[j])
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     assign ifft_data[16*j+15:16*j] = rot_data[j];
   end
 
-  // Return the table word of the lane last accessed
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      table_lanes <= 8'd0;
-    end else if (br_tbl_en) begin
-      table_lanes <= br_tbl_lanes;
-    end
-  end
-
+  // Return the table word of the lane read. Every other lane gives zero.
   always_comb begin
     br_tbl_rdata = 32'd0;
     for (int j = 0; j < LANES; j++) begin
-      if (table_lanes[j]) begin
-        br_tbl_rdata = lane_table_rdata[j];
-      end
+      br_tbl_rdata = br_tbl_rdata | lane_table_rdata[j];
     end
   end
 

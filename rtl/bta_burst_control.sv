@@ -23,16 +23,19 @@ module bta_burst_control
 
   input  logic        head_valid,
   input  logic        head_sob,
+  input  logic        head_last,
   input  logic        head_idle,
   input  logic        head_burst,
   input  logic        head_first,
   input  logic [2:0]  head_number,
+  input  logic [2:0]  start_number,
   output logic        read_issue,
 
   output logic        iss_valid,
   output logic        iss_sob,
+  output logic        iss_last,
   output logic        iss_rotate,
-  output logic [15:0] iss_delay,
+  output logic [15:0] start_delay,
   output logic        iss_burst,
   output logic        iss_first,
   output logic        sel_valid,
@@ -102,10 +105,9 @@ module bta_burst_control
   // Slope table
   logic [7:0]  table_valid;
   logic [7:0]  table_rotate;
-  logic [15:0] table_delay [8];
+  logic [7:0][15:0] table_delay;
 
   // Arbiter
-  logic        bypass;
   logic        slope_known;
   logic        go;
 
@@ -204,7 +206,7 @@ module bta_burst_control
     end
   end
 
-  // Hold the clamp bounds in registers, so that the slope's path to the issue register starts at the compare
+  // Hold the clamp bounds in registers, so that the slope's path to the start delay starts at the compare
   always_ff @(posedge clk) begin
     limit <= delay_limit[15] ? 16'h7fff : delay_limit;
     negative_limit <= delay_limit[15] ? 16'h8001 : -delay_limit;
@@ -301,9 +303,10 @@ module bta_burst_control
     end
   end
 
-  // Issue a buffered beat in every slot that no preamble beat claims
-  assign bypass = slope_taken && slope_number == head_number && !table_valid[head_number];
-  assign slope_known = head_idle || table_valid[head_number] || bypass;
+  // Issue a buffered beat in every slot that no preamble beat claims. A
+  // slope counts from the cycle after it is taken, when the lanes hold its
+  // start phase.
+  assign slope_known = head_idle || table_valid[head_number];
   assign go = head_valid && slope_known && !preamble_claim;
   assign read_issue = go;
 
@@ -321,10 +324,20 @@ module bta_burst_control
   always_ff @(posedge clk) begin
     sel_corr <= preamble_beat;
     iss_sob <= head_sob;
+    iss_last <= head_last;
     iss_burst <= head_burst;
     iss_first <= head_first;
-    iss_rotate <= !head_idle && (bypass ? slope_rotate : table_rotate[head_number]);
-    iss_delay <= bypass ? applied_delay : table_delay[head_number];
+    iss_rotate <= !head_idle && table_rotate[head_number];
+  end
+
+  // Give the lanes the delay of the next block to start, a cycle ahead of its
+  // first issue. A slope taken in this cycle goes straight in.
+  always_ff @(posedge clk) begin
+    if (slope_taken && slope_number == start_number) begin
+      start_delay <= applied_delay;
+    end else begin
+      start_delay <= table_delay[start_number];
+    end
   end
 
   // Keep results in burst order

@@ -13,6 +13,9 @@ module bta_cordic (
 
   localparam int PAIR_STAGES = 5;
 
+  // Half an output step, added to the angle once at the start instead of at the end
+  localparam logic [15:0] THETA_ROUND = 16'd8;
+
   // round(atan(2^-i) / 2pi * 65536)
   function automatic logic [15:0] angle(int shift);
     case (shift)
@@ -31,35 +34,26 @@ module bta_cordic (
     endcase
   endfunction
 
+  // Angle of the two iterations of a pair stage, in the directions turned
+  function automatic logic [15:0] pair_angle(int stage, logic [1:0] turn);
+    return (turn[1] ? -angle(2 * stage - 1) : angle(2 * stage - 1)) + (turn[0] ? -angle(2 * stage) : angle(2 * stage));
+  endfunction
+
   typedef logic signed [18:0] coordinate_t;
 
-  // Turn toward the x axis by atan(2^-shift). Keep the select between a sum
-  // and a difference, so that synthesis forms both and the late sign of the
-  // first iteration in a stage drives only the final mux of the second.
-  function automatic coordinate_t step_x(coordinate_t x, coordinate_t y, int shift);
-    return y[18] ? x - (y >>> shift) : x + (y >>> shift);
-  endfunction
-
-  function automatic coordinate_t step_y(coordinate_t x, coordinate_t y, int shift);
-    return y[18] ? y + (x >>> shift) : y - (x >>> shift);
-  endfunction
-
-  function automatic logic [15:0] step_z(logic [15:0] z, logic y_negative, int shift);
-    return y_negative ? z - angle(shift) : z + angle(shift);
-  endfunction
-
+  logic        x_negative;
+  logic        y_negative;
+  logic        y_nonzero;
+  logic        turn_negative;
   coordinate_t x_input;
   coordinate_t y_input;
-  coordinate_t x_quadrant;
-  coordinate_t y_quadrant;
-  logic [15:0] z_quadrant;
 
-  coordinate_t x_stage [0:PAIR_STAGES];
+  // x starts at |in_x| + |in_y|, only grows, and ends near 1.65 * |(in_x, in_y)|,
+  // below 152,700, so it is held as an 18-bit magnitude.
+  logic [17:0] x_stage [0:PAIR_STAGES];
   coordinate_t y_stage [0:PAIR_STAGES];
   logic [15:0] z_stage [0:PAIR_STAGES];
-  coordinate_t x_middle [1:PAIR_STAGES];
-  coordinate_t y_middle [1:PAIR_STAGES];
-  logic [15:0] z_middle [1:PAIR_STAGES];
+  logic [1:0]  turn_stage [1:PAIR_STAGES];
   logic [PAIR_STAGES+1:0] valid_stage;
 
   // Track valid beats
@@ -73,44 +67,78 @@ module bta_cordic (
 
   assign out_valid = valid_stage[PAIR_STAGES+1];
 
-  // Mirror the left half-plane
+  // Mirror the left half-plane and take iteration 0 in one sum. After the
+  // mirror x is |in_x|, so the iteration gives x = |in_x| + |in_y| and
+  // y = +-in_y -+ in_x, each a single add with its negations as carries.
   assign x_input = 19'(in_x);
   assign y_input = 19'(in_y);
-  assign x_quadrant = in_x[16] ? -x_input : x_input;
-  assign y_quadrant = in_x[16] ? -y_input : y_input;
-  assign z_quadrant = in_x[16] ? 16'd32768 : 16'd0;
+  assign x_negative = in_x[16];
+  assign y_negative = in_y[16];
+  assign y_nonzero = in_y != 17'd0;
+  assign turn_negative = x_negative ? !y_negative && y_nonzero : y_negative;
 
-  // Load iteration 0 only on valid beats, so that the later stages hold still
-  // during rotator traffic.
+  // Load the first stage only on valid beats, so that the later stages hold
+  // still during rotator traffic.
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      x_stage[0] <= step_x(x_quadrant, y_quadrant, 0);
-      y_stage[0] <= step_y(x_quadrant, y_quadrant, 0);
-      z_stage[0] <= step_z(z_quadrant, y_quadrant[18], 0);
+      x_stage[0] <= 18'((x_negative ? ~x_input : x_input) + (y_negative ? ~y_input : y_input)
+                        + 19'(x_negative) + 19'(y_negative));
+      y_stage[0] <= (x_negative ? ~y_input : y_input) + (turn_negative ^ x_negative ? x_input : ~x_input)
+                    + 19'(x_negative) + 19'(!(turn_negative ^ x_negative));
+      z_stage[0] <= (x_negative ? 16'd32768 : 16'd0) + (turn_negative ? -angle(0) : angle(0)) + THETA_ROUND;
     end
   end
 
   // Iterations 1 to 10, two a stage
-  always_comb begin
-    for (int stage = 1; stage <= PAIR_STAGES; stage++) begin
-      x_middle[stage] = step_x(x_stage[stage-1], y_stage[stage-1], 2 * stage - 1);
-      y_middle[stage] = step_y(x_stage[stage-1], y_stage[stage-1], 2 * stage - 1);
-      z_middle[stage] = step_z(z_stage[stage-1], y_stage[stage-1][18], 2 * stage - 1);
+  for (genvar stage = 1; stage <= PAIR_STAGES; stage++) begin : g_pair
+    localparam int FIRST = 2 * stage - 1;
+    localparam int SECOND = 2 * stage;
+
+    coordinate_t x;
+    coordinate_t y;
+    logic        negative;
+    coordinate_t x_middle;
+    coordinate_t y_middle;
+    logic        middle_negative;
+
+    assign x = coordinate_t'({1'b0, x_stage[stage-1]});
+    assign y = y_stage[stage-1];
+    assign negative = y[18];
+
+    // First iteration. Both directions of the second are formed, so that the
+    // late sign of the first drives only the final select.
+    assign x_middle = negative ? x - (y >>> FIRST) : x + (y >>> FIRST);
+    assign y_middle = negative ? y + (x >>> FIRST) : y - (x >>> FIRST);
+    assign middle_negative = y_middle[18];
+
+    always_ff @(posedge clk) begin
+      x_stage[stage] <= 18'(middle_negative ? x_middle - (y_middle >>> SECOND) : x_middle + (y_middle >>> SECOND));
+      y_stage[stage] <= middle_negative ? y_middle + (x_middle >>> SECOND) : y_middle - (x_middle >>> SECOND);
+      turn_stage[stage] <= {negative, middle_negative};
+    end
+
+    // Follow with the angle one stage behind, from the registered turns, to
+    // keep the late sign off the angle adders
+    if (stage == 1) begin : g_angle_copy
+      always_ff @(posedge clk) begin
+        z_stage[stage] <= z_stage[stage-1];
+      end
+    end else begin : g_angle
+      always_ff @(posedge clk) begin
+        z_stage[stage] <= z_stage[stage-1] + pair_angle(stage - 1, turn_stage[stage-1]);
+      end
     end
   end
 
+  // Iteration 11, phase and magnitude
   always_ff @(posedge clk) begin
-    for (int stage = 1; stage <= PAIR_STAGES; stage++) begin
-      x_stage[stage] <= step_x(x_middle[stage], y_middle[stage], 2 * stage);
-      y_stage[stage] <= step_y(x_middle[stage], y_middle[stage], 2 * stage);
-      z_stage[stage] <= step_z(z_middle[stage], y_middle[stage][18], 2 * stage);
+    if (y_stage[PAIR_STAGES][18]) begin
+      theta <= 12'((z_stage[PAIR_STAGES] + pair_angle(PAIR_STAGES, turn_stage[PAIR_STAGES]) - angle(11)) >> 4);
+      mag <= 13'((x_stage[PAIR_STAGES] - 18'(y_stage[PAIR_STAGES] >>> 11)) >> 4);
+    end else begin
+      theta <= 12'((z_stage[PAIR_STAGES] + pair_angle(PAIR_STAGES, turn_stage[PAIR_STAGES]) + angle(11)) >> 4);
+      mag <= 13'((x_stage[PAIR_STAGES] + 18'(y_stage[PAIR_STAGES] >>> 11)) >> 4);
     end
-  end
-
-  // Iteration 11, phase rounding and magnitude
-  always_ff @(posedge clk) begin
-    theta <= 12'((step_z(z_stage[PAIR_STAGES], y_stage[PAIR_STAGES][18], 11) + 16'd8) >> 4);
-    mag <= 13'(step_x(x_stage[PAIR_STAGES], y_stage[PAIR_STAGES], 11) >>> 4);
   end
 
 endmodule

@@ -9,9 +9,9 @@ module bta_lane
   input  logic        rst_n,
 
   input  logic        iss_valid,
-  input  logic        iss_sob,
+  input  logic        iss_last,
   input  logic        iss_rotate,
-  input  logic [15:0] iss_delay,
+  input  logic [15:0] start_delay,
 
   input  logic        sel_valid,
   input  logic        sel_corr,
@@ -37,7 +37,6 @@ module bta_lane
   localparam int FRACTION_BITS = COEF_WIDTH - 1;
   localparam int SCALED_WIDTH = PRODUCT_WIDTH - FRACTION_BITS;
   localparam int TABLE_SHIFT = 17 - COEF_WIDTH;
-  localparam logic signed [PRODUCT_WIDTH-1:0] ROUND_HALF = PRODUCT_WIDTH'(1) <<< (COEF_WIDTH - 2);
 
   // Split the beat-0 factor (LANE - 128) * 16 into a short constant product
   // and a shift, to keep the start address shallow.
@@ -60,10 +59,11 @@ module bta_lane
 
   logic signed [19:0] delay;
   logic [19:0]        phase_start;
-  logic [19:0]        phase_read;
-  logic [19:0]        phase_last;
+  logic [19:0]        phase_head;
   logic [19:0]        phase_step;
+  logic               head_start;
   logic               table_read;
+  logic               port_read;
   logic [1:0]         table_quadrant;
   logic               table_bypass;
 
@@ -96,26 +96,35 @@ module bta_lane
   logic signed [SCALED_WIDTH-1:0]  scaled_q;
   logic                  rotator_done;
 
-  // Rotator phase, in 2^-20 turn
-  assign delay = 20'(signed'(iss_delay));
+  // Start phase of the next block, in 2^-20 turn
+  assign delay = 20'(signed'(start_delay));
   assign phase_start = LANE_WEIGHT * delay - (delay <<< 11) + HALF_STEP;
-  assign phase_read = iss_sob ? phase_start : phase_last + phase_step;
-  assign table_read = iss_valid && iss_rotate;
 
-  // Step by 8 bins a beat
+  // Hold the phase of the oldest beat not yet read, so that the table
+  // address comes straight from a register. Between blocks the register
+  // follows the next block's start phase until that block's first read.
   always_ff @(posedge clk) begin
-    if (table_read) begin
-      phase_last <= phase_read;
+    if (!rst_n) begin
+      head_start <= 1'b1;
+    end else if (iss_valid) begin
+      head_start <= iss_last;
     end
-    if (table_read && iss_sob) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (iss_valid && !iss_last) begin
+      phase_head <= phase_head + phase_step;
+    end else if (iss_valid || head_start) begin
+      phase_head <= phase_start;
       phase_step <= delay <<< 7;
     end
   end
 
   // Table access, register port first
+  assign table_read = iss_valid && iss_rotate;
   assign ram_enable = tbl_en || table_read;
   assign ram_write = tbl_en && tbl_we;
-  assign ram_address = tbl_en ? tbl_addr : phase_read[17:10];
+  assign ram_address = tbl_en ? tbl_addr : phase_head[17:10];
 
   bta_ram_1p_256x32 u_table (
     .clk   (clk),
@@ -126,11 +135,29 @@ module bta_lane
     .rdata (ram_data)
   );
 
-  assign tbl_rdata = ram_data;
+  // Register the word read for the register port, so that the read-back
+  // across the strip starts at a flop. The word stands for one cycle, two
+  // after tbl_en, and is zero otherwise, so that the top can OR the lanes
+  // without a select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_read <= 1'b0;
+    end else begin
+      port_read <= tbl_en && !tbl_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_read) begin
+      tbl_rdata <= ram_data;
+    end else begin
+      tbl_rdata <= '0;
+    end
+  end
 
   // Hold the quadrant for the fold
   always_ff @(posedge clk) begin
-    table_quadrant <= phase_read[19:18];
+    table_quadrant <= phase_head[19:18];
     table_bypass <= !iss_rotate;
   end
 
@@ -186,13 +213,14 @@ module bta_lane
   bta_complex_multiplier #(
     .COEF_WIDTH (COEF_WIDTH)
   ) u_multiplier (
-    .clk       (clk),
-    .data_i    (operand_x[7:0]),
-    .data_q    (operand_x[15:8]),
-    .coef_c    (operand_c),
-    .coef_s    (operand_s),
-    .product_i (product_i),
-    .product_q (product_q)
+    .clk        (clk),
+    .data_i     (operand_x[7:0]),
+    .data_q     (operand_x[15:8]),
+    .coef_c     (operand_c),
+    .coef_s     (operand_s),
+    .round_half (!operand_corr),
+    .product_i  (product_i),
+    .product_q  (product_q)
   );
 
   // Follow the beat through the multiplier
@@ -223,10 +251,11 @@ module bta_lane
     .mag       (cv_mag)
   );
 
-  // Round and saturate. Zero-rotation beats go around the product, because
-  // 1.0 does not fit a signed COEF_WIDTH-bit coefficient.
-  assign scaled_i = SCALED_WIDTH'((product_i + ROUND_HALF) >>> FRACTION_BITS);
-  assign scaled_q = SCALED_WIDTH'((product_q + ROUND_HALF) >>> FRACTION_BITS);
+  // Saturate the product, which the multiplier has rounded for rotator
+  // beats. Zero-rotation beats go around the product, because 1.0 does not
+  // fit a signed COEF_WIDTH-bit coefficient.
+  assign scaled_i = SCALED_WIDTH'(product_i >>> FRACTION_BITS);
+  assign scaled_q = SCALED_WIDTH'(product_q >>> FRACTION_BITS);
   assign rotator_done = multiply_valid[1] && !multiply_corr[1];
 
   always_ff @(posedge clk) begin

@@ -15,10 +15,12 @@ module bta_payload_buffer (
 
   output logic         head_valid,
   output logic         head_sob,
+  output logic         head_last,
   output logic         head_idle,
   output logic         head_burst,
   output logic         head_first,
   output logic [2:0]   head_number,
+  output logic [2:0]   start_number,
   input  logic         read_issue,
   output logic [127:0] read_data
 );
@@ -35,6 +37,7 @@ module bta_payload_buffer (
   logic [4:0] next_beat;
   logic [1:0] next_read_slot;
   logic [1:0] head_slot;
+  logic [1:0] start_slot;
 
   logic [3:0] slot_idle;
   logic [3:0] slot_burst;
@@ -108,6 +111,13 @@ module bta_payload_buffer (
   end
 
   assign head_sob = read_beat == 5'd0;
+  assign head_last = read_beat == 5'd31;
+
+  // Name the burst of the next block to start, which is the head block until
+  // its first beat is issued and the block after it from then on. A block
+  // that opens in this cycle is named from the write.
+  assign start_slot = head_sob ? read_slot : read_slot + 2'd1;
+  assign start_number = slot_opened && next_slot == start_slot ? write_number : slot_number[start_slot];
 
   // Register the head slot's fields, taking them from the write when it opens that slot
   always_ff @(posedge clk) begin
