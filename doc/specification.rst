@@ -184,8 +184,8 @@ corrected payload beat must be at the south port by cycle 32.
 
    * - step
      - cycles
-   * - arbitration delay and operand register (training read aligned)
-     - 2
+   * - preamble delay line, training read and operand register
+     - 3
    * - complex multiply
      - 2
    * - CORDIC, quadrant step and 12 iterations, at most 2 iterations a stage
@@ -209,9 +209,9 @@ corrected payload beat must be at the south port by cycle 32.
    * - round, saturate, south register
      - 1
    * - total
-     - 28
+     - 29
 
-The four spare cycles are the margin. A CORDIC iteration at the slow corner is
+The three spare cycles are the margin. The bench's workload run measures 29. A CORDIC iteration at the slow corner is
 a 19-bit add whose sign steers the next, about 300 ps, so no stage holds more
 than two.
 

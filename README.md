@@ -26,7 +26,7 @@ SS is 0.63 V and 100 C.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | sustained rate | 32 cycles a block | 32.0 | bench `workload` | met |
-| last preamble beat to first payload beat | 32 cycles | 28 | bench `workload` | met |
+| last preamble beat to first payload beat | 32 cycles | 29 | bench `workload` | met |
 | standard cells | about 50,000 (estimate) | 102,514 at synthesis, COEF_WIDTH 8 | place-3 | over the estimate, see runs/coef_width.rst |
 | setup at SS, placed, func | 0 ps (no worse than -44 ps at placement) | -362.2 ps | place-3 | open |
 | hold at FF | 0 ps | not run | | open |
