@@ -64,3 +64,14 @@ this table.
      - 102,514
      - 19,151 (58% of the core)
      - place-3.rst
+   * - place-4
+     - reworked lane and issue paths, CI run
+     - detailed placement
+     - -305.8
+     - -300,028
+     - not judged
+     - not run
+     - not run
+     - 102,538
+     - 19,153 (58% of the core)
+     - place-4.rst
