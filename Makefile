@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 
 # Whole-run targets
-.PHONY: route reset-x cell-shares
+.PHONY: reset-x cell-shares clock-report scan-shift own-checks
 .PHONY: all cases check-model lint bench bench-widths test ci-signoff early check-floorplan signoff clean
 
 all: place
@@ -31,10 +31,11 @@ bench-widths:
 	$(PYTHON) scripts/run_bench.py --build build/bench_cw12 --threads $(THREADS) --define BTA_COEF_WIDTH=12 --run "+test=case +case=extremes_cw12 +seed=5"
 
 include flow/flow.mk
+include flow/route.mk
 
 # Sign-off groups that CI runs
 ci-signoff:
-	signoff run signoff/bta.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/bta.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 early: place
 	signoff run signoff/bta.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -49,16 +50,30 @@ test: check-model ci-signoff place early check-floorplan
 reset-x:
 	scripts/reset_x.sh
 
-cell-shares: place
-	CELL_SHARES_ODB=$(PLACED_ODB) openroad -exit -no_init scripts/cell_shares.tcl
+cell-shares: final
+	CELL_SHARES_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/cell_shares.tcl
 
-# Whole sign-off. The clock tree, routing and GDS stages are not in the flow
-# yet, so this target stops at route with a message and fails.
-route: place
-	@echo "route: the clock tree, routing and GDS stages are not written yet"; exit 1
+clock-report: final
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
+	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_report.tcl
 
-signoff: route
-	signoff run signoff/bta.toml --out build/signoff/bta
+scan-shift: final
+	scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_WORK)/scan_chains.tsv
+
+own-checks:
+	@status=0; \
+	for check in reset-x cell-shares clock-report scan-shift; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Whole sign-off: the flow to GDS, the signoff command and the own checks.
+# Every part runs, and the target fails when any of them fails.
+signoff: final
+	@status=0; \
+	signoff run signoff/bta.toml -j $(THREADS) --record --out build/signoff/bta || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -21,6 +21,10 @@
     "rtl/bta_unwrap.sv",
     "rtl/bta_commit.sv",
     "rtl/bta_quality.sv",
+    "rtl/bta_fit_beat.sv",
+    "rtl/bta_fit_sums.sv",
+    "rtl/bta_fit_squares.sv",
+    "rtl/bta_fit_product.sv",
     "rtl/bta_slope_fit.sv",
     "rtl/bta_ingress.sv",
     "rtl/bta_payload_buffer.sv",

@@ -73,6 +73,30 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_* -filter "direction == in
 set_output_delay {*}$cfg_outside -max 5500 [get_ports cfg_* -filter "direction == output"]
 set_output_delay {*}$cfg_outside -min 0 [get_ports cfg_* -filter "direction == output"]
 
+# Scan ports on the clock of their chain
+# Scan stitching numbers the chains so that 0 to 13 are on clk_dsp, 14 on
+# clk_mac and 15 on clk_cfg. The tester holds the ports in this mode, and each
+# keeps the port budget of its chain's clock, so that the first and last
+# links of every chain stay timed.
+set dsp_scan_in {}
+set dsp_scan_out {}
+for {set chain 0} {$chain < 14} {incr chain} {
+  lappend dsp_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend dsp_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$dsp_outside -max 360 $dsp_scan_in
+set_input_delay {*}$dsp_outside -min 0 $dsp_scan_in
+set_output_delay {*}$dsp_outside -max 360 $dsp_scan_out
+set_output_delay {*}$dsp_outside -min 0 $dsp_scan_out
+set_input_delay {*}$mac_outside -max 1450 [get_ports {scan_in[14]}]
+set_input_delay {*}$mac_outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$mac_outside -max 1450 [get_ports {scan_out[14]}]
+set_output_delay {*}$mac_outside -min 0 [get_ports {scan_out[14]}]
+set_input_delay {*}$cfg_outside -max 5500 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside -max 5500 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
+
 # Reset pins
 # Each reset pin is referenced to its own domain's clock only so that it
 # counts as constrained. The bound below replaces that clock relation.

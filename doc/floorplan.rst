@@ -217,6 +217,80 @@ root at the west end, and scan_clk runs about 190 um along the strip to each
 of them. Note that synthesis maps the three roots to AO21 cells that share one
 AND2 of scan_clk and test_mode.
 
+Scan chains
+-----------
+
+The scan swap before the floorplan turns every flop into an SDFH except both
+stages of each synchronizer, reset synchronizers included, and ties every SI
+pin low. flow/scripts/scan_stitch.tcl runs after global placement
+(``POST_GLOBAL_PLACE_TCL``) and builds the 16 chains from the placed
+positions. It replaces the tie cells on the SI pins and on ``scan_out`` with
+the chain connections.
+
+Each scan flop is given the functional clock that its CLK pin traces back to,
+through buffers, inverters, the CLK pin of each clock gate and the root mux.
+The trace must reach exactly one of ``clk_dsp``, ``clk_mac`` and ``clk_cfg``,
+and nothing but ``scan_clk`` and ``test_mode`` besides. Every domain gets one
+chain, and each further chain goes to the domain whose chains are longest at
+that point, so the chains are shared in proportion to the flop counts. A
+domain's flops are sorted from west to east and cut into one slab for each of
+its chains, with sizes that differ by one flop at most. Within a slab the
+chain runs north and south in serpentine strips about
+:math:`\sqrt{2 A / n}` wide, where :math:`A` is the slab's area and
+:math:`n` its flop count, so a strip holds about two flops across. The chains
+are numbered by position, west first, and chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``.
+
+The script stops with an error when it finds no scan flop, a flop without one
+functional clock, a synchronizer stage among the scan flops, a chain that
+mixes domains or ends on a first stage, or an SI pin left tied. It prints each
+chain and each domain, and writes the chain list to build/flow/scan_chains.tsv
+for the scan shift simulation.
+
+On the global placement of run place-4 the script took 3 s and gave the
+following chains. The wire between flops is the sum of Manhattan distances
+between consecutive flops of the domain's chains, without the runs to the
+ports on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - scan flops
+     - chains
+     - length
+     - wire between flops (um)
+   * - clk_dsp
+     - 8,916
+     - 14
+     - 636 to 637
+     - 17,920
+   * - clk_mac
+     - 204
+     - 1
+     - 204
+     - 422
+   * - clk_cfg
+     - 195
+     - 1
+     - 195
+     - 582
+
+The longest chain sets the shift time: 637 cycles of ``scan_clk``, or 6.4 us
+a load. The 9,331 tie cells are removed (one for each SI pin and for each
+``scan_out``).
+
+``make check-floorplan`` follows each chain from ``scan_in[i]`` through
+buffers and inverters to ``scan_out[i]``. It checks that every chain is
+complete and in one domain, that lengths within a domain differ by one flop
+at most, that no chain ends on a synchronizer stage, and that every SDFH is on
+exactly one chain. The stitched database above was also taken through
+``repair_design`` (70 buffers) and ``detailed_placement`` in a session of its
+own, as a stand-in for the flow's later placement steps. The chain checks
+passed on both databases, and failed as expected on copies with two SI pins
+swapped between chains, with one SI pin opened and with a chain's last flop
+renamed as a first stage. The flow itself has not yet been run with the hook.
+
 Running and checking
 --------------------
 

@@ -63,7 +63,9 @@ Liberty of the three macro types. Each session reads the database, sets
 ``::clock_tree_built`` so that the SDC propagates the clocks, and reads
 constraints/func.sdc or constraints/shift.sdc. Parasitics come from a SPEF
 file when you name one for the corner, and are otherwise estimated from the
-placement with the platform's layer RC.
+placement with the platform's layer RC. The estimate puts the clock wires on
+M5, as the clock tree step does, so that a report on the tree's database
+gives the figures that the flow saw.
 
 The arrival at a clock pin is the late arrival of its rising edge, with the
 SDC's derates applied. You can run the script on any database that has a
@@ -183,34 +185,81 @@ Scan shift
 
 scripts/scan_shift.sh simulates the final netlist with Icarus and shifts a
 pseudo-random pattern through every chain. It reads the chain list that the
-stitching script writes, build/flow/scan_chains.tsv, whose tab-separated
-columns are chain, length, first and last, under an optional header line.
-The chain number selects ``scan_in`` and ``scan_out``, and the list must have
-16 chains::
+stitching script writes, build/flow/scan_chains.tsv. Its columns are chain,
+length, first and last, separated by tabs, under an optional header line, and
+lines that start with ``#`` are skipped. The chain number selects ``scan_in``
+and ``scan_out``, and the list must have 16 chains. Both arguments are
+optional::
 
-    scripts/scan_shift.sh build/flow/results/asap7/bta/base/6_final.v
+    scripts/scan_shift.sh build/flow/results/asap7/bta/base/6_final.v build/flow/scan_chains.tsv
 
-The bench (tests/scan_shift_tb.sv) holds ``test_mode`` and ``scan_en`` high,
-the functional clocks low and the resets inactive. It shifts the longest
-chain's length plus 96 cycles of ``scan_clk`` and checks that each
-``scan_out`` gives back the bits of its ``scan_in`` exactly its length later.
-Every SDFH stage inverts, because the cell has only QN, so a chain may give
-back the pattern or its complement, as long as the same polarity holds for
-every bit.
+Before it compiles, the script counts the SDFH cells in the netlist and fails
+unless the lengths in the list add up to that count. The testbench
+(tests/scan_shift_tb.sv) holds ``test_mode`` and ``scan_en`` high and the
+resets inactive, and clocks ``scan_clk`` at 10 ns. The functional clocks run
+at their own periods, so a root mux that lets one of them through corrupts
+the shift. The bench shifts the longest chain's length plus 96 cycles and
+checks that each ``scan_out`` gives back the bits of its ``scan_in`` exactly
+its length later. Every SDFH stage inverts, because the cell has only QN, so
+a chain of odd length must give back the complement and a chain of even
+length the pattern itself. An unknown bit is a miss.
+
+The bench prints its progress every 100 cycles. The script fails when the
+netlist or the list is missing or malformed, when Icarus cannot compile, when
+the simulation ends without its summary, and when it runs past
+``SCAN_SHIFT_TIME_LIMIT`` seconds (1800 by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - variable
+     - meaning
+   * - SCAN_CHAIN_COUNT
+     - chains that the list must hold, 16 by default
+   * - SCAN_SHIFT_BUILD
+     - work folder, by default build/checks/scan_shift
+   * - SCAN_SHIFT_TIME_LIMIT
+     - time limit of the simulation in seconds
 
 The kit ships Verilog models of RVT cells only, so the script maps every LVT
 and SLVT cell of a copy of the netlist onto the RVT name. The combinational
-models are read in place from the platform's verilog/stdcell folder. Flip-flops,
-latches and clock gates are modelled in tests/asap7_sequential.v instead,
-because the kit's models update their outputs in the active region: in a zero-delay
-simulation a stage whose clock passes more buffers than its neighbour's
-then takes the neighbour's new bit. The macros use their models in tb/macros.
+models are read in place from the platform's verilog/stdcell folder.
+Flip-flops, latches and clock gates are modelled in tests/asap7_sequential.v
+instead, because the kit's models update their outputs in the active region.
+In a zero-delay simulation a stage whose clock passes more buffers than its
+neighbour's then takes the neighbour's new bit. The macros use their models
+in tb/macros.
 
-tests/cases/scan_shift_tiny holds a netlist with two short chains of
-SDFHx1 cells behind an uneven clock tree and a clock gate, with its chain
-list. You can run it with ``SCAN_CHAIN_COUNT=2``.
+The following runs were made on netlists written from the stitched global
+placement of run place-4 (124,040 cells with taps, 9,315 scan flops), once as
+stitched and once after ``repair_design`` and ``detailed_placement``. The
+final netlist of the flow has not been simulated yet.
 
-The simulation has no delays, so it shows the chains' connection and not
-their timing, which the shift mode's hold and setup checks cover. The first
-and last columns of the chain list are not compared with the netlist, and
-capture is not simulated.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - input
+     - result
+     - time
+   * - stitched netlist, chain list from the stitching script
+     - PASS, 16 chains, 9,315 stages
+     - 87 s (10 s to compile)
+   * - the same netlist after repair and legalization
+     - PASS, 16 chains, 9,315 stages
+     - 104 s
+   * - stitched netlist, lengths of chains 3 and 15 changed by one, same total
+     - FAIL, 512 wrong bits
+     - 83 s
+   * - tests/cases/scan_shift_tiny, ``SCAN_CHAIN_COUNT=2``
+     - PASS, 2 chains, 8 stages
+     - 1 s
+
+tests/cases/scan_shift_tiny holds a netlist with two short chains of SDFHx1
+cells behind an uneven clock tree and a clock gate, with its chain list.
+
+The simulation has no delays, so it shows how the chains are connected and
+not their timing, which the shift mode's hold and setup checks cover. The
+first and last columns of the chain list are not compared with the netlist,
+and capture is not simulated.

@@ -13,6 +13,9 @@ standard cells and 15 SRAM macros. Ports and registers are listed in the
 interface description (doc/interface.rst). This document gives the function,
 every width, the pipeline, the clocks and resets, and the floorplan.
 
+The RTL that this document describes is frozen. A change to it needs a reason
+from a report, a review or a failing test, and is recorded with that reason.
+
 Block stream
 ------------
 
@@ -198,8 +201,8 @@ corrected payload beat must be at the south port by cycle 32.
      - 2
    * - regression tree and final sums
      - 2
-   * - slope multiply-add, round, clamp
-     - 3
+   * - slope operand hold, multiply-add in two halves, round, clamp
+     - 4
    * - slope table and start delay broadcast, lane start phase
      - 2
    * - table read, fold and coefficient mux
@@ -209,9 +212,9 @@ corrected payload beat must be at the south port by cycle 32.
    * - round, saturate, south register
      - 1
    * - total
-     - 29
+     - 30
 
-The three spare cycles are the margin. The bench's workload run measures 29. A CORDIC iteration at the slow corner is
+The two spare cycles are the margin. The bench's workload run measures 30. A CORDIC iteration at the slow corner is
 a 19-bit add whose sign steers the next, about 300 ps, so no stage holds more
 than two.
 

@@ -239,6 +239,38 @@ The figures become ``bench_cycles_per_block`` and ``bench_latency_cycles`` of
 the sign-off report. The run also prints the latency of every burst and the
 largest lag of the south port behind the north port, in beats.
 
+Coverage
+--------
+
+Line and branch coverage is measured by the ``coverage`` check of
+``signoff``, over every run of the bench in design.json. CI runs it with the
+bench and the mutants::
+
+    signoff run signoff/bta.toml --only coverage --out build/signoff/coverage
+
+The check counts both arms of every ``if`` and ``?:`` and every ``case`` item,
+and counts the instances of a module once. Constant functions (the CORDIC's
+``angle`` table) are not counted. The bar is 90% of lines and 90% of
+branches. No exclusion is listed.
+
+With the slope fit split into its stage modules (the RTL of runs/place-5),
+the check measured 1323 of 1327 lines (99.7%)
+and 572 of 577 branches (99.1%). The points that no run reaches are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - why it is not reached
+   * - ``default`` items of the commit and line state machines (bta_commit.sv, bta_quality.sv)
+     - The state registers hold one of six codes from reset on, so the two unused codes never occur.
+   * - scan clock arm of the root clock mux (bta_clock_mux.sv)
+     - The functional bench holds ``test_mode`` low. The scan shift simulation on the final netlist drives this path.
+   * - ``CG[1]`` division with a block 1 frequency sum of 0 or more (bta_commit.sv)
+     - Every committed mask in the cases leaves a negative block 1 sum. Committing the mirrored notch (bins -42 to -40 in block 1) would reach it.
+   * - negative saturation of ``Dc`` at -32768 (bta_fit_product.sv)
+     - It needs a fitted slope below -128 samples, which no generated case has.
+
 What the bench does not check
 -----------------------------
 

@@ -35,6 +35,12 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
+# Map each module on its own. ABC relaxes every path of a module toward that
+# module's longest one, so one flat mapping slowed the lanes to the fit's
+# depth (runs/place-5).
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
 # Keep yosys off DFFHQx4, which has no scan twin. The platform assigns this
 # list unconditionally, so it is set with override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -59,6 +65,7 @@ export PDN_TCL = flow/scripts/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_timing.tcl
 
 # Routing layers
@@ -67,3 +74,8 @@ export MAX_ROUTING_LAYER = M7
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree to GDS
+# These stages read their own settings, so that a change there does not
+# redo synthesis and placement.
+include flow/finish.mk

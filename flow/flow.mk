@@ -27,7 +27,7 @@ FLOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 synth_INPUTS = design.json $(FLOW_RTL) flow/config.mk constraints/func.sdc
 floorplan_INPUTS = flow/config.mk flow/flow.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
   flow/scripts/columns.tcl flow/scripts/pdn.tcl constraints/func.sdc
-place_INPUTS = flow/config.mk flow/flow.mk flow/scripts/place_timing.tcl flow/scripts/place_report.tcl flow/scripts/columns.tcl constraints/func.sdc
+place_INPUTS = flow/config.mk flow/flow.mk flow/scripts/scan_stitch.tcl flow/scripts/place_timing.tcl flow/scripts/place_report.tcl flow/scripts/columns.tcl constraints/func.sdc
 
 .PHONY: synth floorplan place flow-stamps-force
 

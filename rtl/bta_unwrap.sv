@@ -16,7 +16,6 @@ module bta_unwrap (
   output logic         uw_valid,
   output logic         uw_block,
   output logic [4:0]   uw_beat,
-  output logic [7:0]   uw_use,
   output logic [159:0] uw_phase,
   output logic [15:0]  uw_mag_sum
 );
@@ -255,9 +254,8 @@ module bta_unwrap (
   always_ff @(posedge clk_count) begin
     turn_count <= prefix[3][7];
     for (int lane = 0; lane < 8; lane++) begin
-      uw_phase[20*lane +: 20] <= {prefix[3][lane], turn_theta[12*lane +: 12]};
+      uw_phase[20*lane +: 20] <= turn_use[lane] ? {prefix[3][lane], turn_theta[12*lane +: 12]} : 20'd0;
     end
-    uw_use <= turn_use;
     uw_block <= turn_block;
     uw_beat <= turn_beat;
     uw_mag_sum <= turn_mag_sum;

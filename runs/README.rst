@@ -75,3 +75,14 @@ this table.
      - 102,538
      - 19,153 (58% of the core)
      - place-4.rst
+   * - place-5
+     - split fit, per-module synthesis, scan stitched, working tree before the RTL freeze
+     - detailed placement
+     - -136.3
+     - -11,445
+     - not judged
+     - not run
+     - not run
+     - 130,770
+     - 21,046 (54% of the core)
+     - place-5.rst

@@ -351,7 +351,7 @@ foreach instance [$placed getInsts] {
   }
 }
 set plain {}
-set scan 0
+set scan_flops {}
 set unconnected {}
 set in_chains {}
 foreach instance [$placed getInsts] {
@@ -361,7 +361,7 @@ foreach instance [$placed getInsts] {
     lappend plain $name
   }
   if {[string match SDFH* $master]} {
-    incr scan
+    lappend scan_flops $instance
     if {[dict exists $synchronizers $name]} {
       lappend in_chains $name
     }
@@ -372,10 +372,191 @@ foreach instance [$placed getInsts] {
     }
   }
 }
-check scan_flops [expr {$scan > 0 && ![llength $plain] && ![llength $unconnected]}] \
-  "$scan scan flops, [llength $plain] plain flops outside synchronizers [lrange $plain 0 4], [llength $unconnected] open scan pins [lrange $unconnected 0 4]"
+check scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain] && ![llength $unconnected]}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops outside synchronizers [lrange $plain 0 4], [llength $unconnected] open scan pins [lrange $unconnected 0 4]"
 check synchronizers [expr {[dict size $synchronizers] > 0 && ![llength $in_chains]}] \
   "[dict size $synchronizers] synchronizer stages kept plain, [llength $in_chains] swapped [lrange $in_chains 0 4]"
+
+# Scan chains
+# Collect the input ports behind a clock net, through clock gates (CLK only) and any combinational cell
+set clock_sources_of [dict create]
+proc clock_sources {net depth} {
+  global clock_sources_of
+  set key [$net getName]
+  if {[dict exists $clock_sources_of $key]} {
+    return [dict get $clock_sources_of $key]
+  }
+  set sources {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend sources [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set instance [$iterm getInst]
+    set master [$instance getMaster]
+    if {$depth == 0 || [$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|TIE)} [$master getName]]} {
+      lappend sources unknown
+      continue
+    }
+    foreach input [$instance getITerms] {
+      if {![$input isInputSignal] || [string match ICG* [$master getName]] && [[$input getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {[$input getNet] eq "NULL"} {
+        lappend sources unknown
+      } else {
+        lappend sources {*}[clock_sources [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  set sources [lsort -unique $sources]
+  dict set clock_sources_of $key $sources
+  return $sources
+}
+
+# Name the functional clock of a flop, or "unknown"
+proc flop_domain {instance} {
+  set net [[$instance findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return unknown
+  }
+  set found {}
+  foreach source [clock_sources $net 32] {
+    if {$source in {clk_dsp clk_mac clk_cfg}} {
+      lappend found $source
+    } elseif {$source ni {scan_clk test_mode}} {
+      return unknown
+    }
+  }
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : "unknown"}]
+}
+
+# Follow a net through buffers and inverters to the SI pins and scan_out ports that it reaches
+proc scan_reach {net depth} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set instance [$iterm getInst]
+    set master [[$instance getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $instance]
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$instance getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_reach [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Walk each chain from scan_in[i] to scan_out[i]
+set chain_of [dict create]
+set twice {}
+set lengths_of [dict create]
+set mixed {}
+set bad_ends {}
+for {set index 0} {$index < 16} {incr index} {
+  set members {}
+  set problem ""
+  set bterm [$placed findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    set problem "scan_in\[$index\] is not connected"
+    set reached {}
+  } else {
+    set reached [scan_reach [$bterm getNet] 8]
+  }
+  while {$problem eq ""} {
+    set flops {}
+    set ports {}
+    foreach item $reached {
+      lassign $item kind object
+      if {$kind eq "flop"} {
+        lappend flops $object
+      } else {
+        lappend ports $object
+      }
+    }
+    if {![llength $flops] && $ports eq [list "scan_out\[$index\]"]} {
+      break
+    }
+    if {[llength $flops] != 1 || [llength $ports]} {
+      set from [expr {[llength $members] ? [[lindex $members end] getName] : "scan_in\[$index\]"}]
+      set problem "after $from: [llength $flops] SI pins and ports {$ports}"
+      break
+    }
+    set flop [lindex $flops 0]
+    if {[dict exists $chain_of [$flop getName]]} {
+      lappend twice [$flop getName]
+      set problem "[$flop getName] is already on chain [dict get $chain_of [$flop getName]]"
+      break
+    }
+    dict set chain_of [$flop getName] $index
+    lappend members $flop
+    set reached {}
+    set output [$flop findITerm QN]
+    if {[$output getNet] ne "NULL"} {
+      set reached [scan_reach [$output getNet] 8]
+    }
+  }
+
+  set domains [lsort -unique [lmap flop $members {flop_domain $flop}]]
+  set domain [expr {[llength $domains] == 1 ? [lindex $domains 0] : "mixed"}]
+  if {$domain in {mixed unknown}} {
+    lappend mixed "$index ($domains)"
+  } else {
+    dict lappend lengths_of $domain [llength $members]
+  }
+  foreach end [list [lindex $members 0] [lindex $members end]] {
+    if {$end ne "" && ([string match *first_stage* [$end getName]] || [dict exists $synchronizers [$end getName]])} {
+      lappend bad_ends "$index [$end getName]"
+    }
+  }
+  set detail [expr {$problem eq "" ? "scan_in\[$index\] to scan_out\[$index\]" : "broken, $problem"}]
+  check chain/$index [expr {$problem eq "" && [llength $members] > 0}] \
+    "[llength $members] flops, $domain, $detail"
+}
+
+# Judge the chains together
+check chain_domains [expr {![llength $mixed]}] "[llength $mixed] chains without one clock domain [lrange $mixed 0 3]"
+set balance {}
+set balanced 1
+foreach domain {clk_dsp clk_mac clk_cfg} {
+  if {![dict exists $lengths_of $domain]} {
+    set balanced 0
+    lappend balance "$domain no chain"
+    continue
+  }
+  set lengths [dict get $lengths_of $domain]
+  set low [tcl::mathfunc::min {*}$lengths]
+  set high [tcl::mathfunc::max {*}$lengths]
+  if {$high - $low > 1} {
+    set balanced 0
+  }
+  lappend balance "$domain [llength $lengths] chains of $low to $high"
+}
+check chain_balance $balanced "[join $balance {, }], lengths within a domain may differ by one"
+check chain_ends [expr {![llength $bad_ends]}] "[llength $bad_ends] chains end on a synchronizer stage [lrange $bad_ends 0 3]"
+set missing {}
+foreach flop $scan_flops {
+  if {![dict exists $chain_of [$flop getName]]} {
+    lappend missing [$flop getName]
+  }
+}
+check chain_cover [expr {![llength $missing] && ![llength $twice] && [llength $scan_flops] > 0}] \
+  "[dict size $chain_of] of [llength $scan_flops] scan flops on a chain, [llength $missing] on none [lrange $missing 0 2], [llength $twice] reached twice"
 
 puts "check_floorplan: $checks checks, $failures failed"
 if {$failures} {

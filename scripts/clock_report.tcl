@@ -51,6 +51,9 @@ proc measure {mode corner} {
   read_db $odb_file
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+  # Estimate clock wires on M5, as the tree step does
+  set_wire_rc -clock -layer M5
+
   # Record clock-path slew limits as the SDC sets them
   set ::clock_slew_limits {}
   rename ::set_max_transition ::clock_report_set_max_transition
@@ -77,6 +80,13 @@ proc measure {mode corner} {
   puts "clock_report: $mode $corner, reading $sdc_dir/$mode.sdc"
   set ::clock_tree_built 1
   read_sdc $sdc_dir/$mode.sdc
+
+  # Free scan_en for the clock trace in shift mode. With the test enable held
+  # at 1, OpenSTA passes no rising edge through an ICG cell, and the registers
+  # behind clock gates would show no clock. Only clock arrivals are read here.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
 
   # Read or estimate parasitics
   set spef [setting CLOCK_SPEF_[string toupper $corner] ""]

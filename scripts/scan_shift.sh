@@ -3,11 +3,13 @@
 
 set -uo pipefail
 
-netlist=${1:-}
+netlist=${1:-build/flow/results/asap7/bta/base/6_final.v}
 chain_list=${2:-build/flow/scan_chains.tsv}
 expected_chains=${SCAN_CHAIN_COUNT:-16}
 build=${SCAN_SHIFT_BUILD:-build/checks/scan_shift}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+time_limit=${SCAN_SHIFT_TIME_LIMIT:-1800}
+started=$SECONDS
 
 fail() {
   echo "scan_shift: $*"
@@ -15,7 +17,6 @@ fail() {
   exit 1
 }
 
-[ -n "$netlist" ] || fail "usage: scripts/scan_shift.sh NETLIST [CHAIN_LIST]"
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -f "$chain_list" ] || fail "no chain list $chain_list"
 mkdir -p "$build" || fail "cannot create $build"
@@ -59,6 +60,12 @@ echo "scan_shift: preparing $netlist"
 sed -E 's/\b([A-Za-z0-9_]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$build/netlist.v" ||
   fail "cannot copy $netlist"
 
+# Compare the scan flops in the netlist with the stages in the list
+scan_flops=$(grep -cE '^\s*SDFH\w+\s' "$build/netlist.v")
+echo "scan_shift: $scan_flops scan flops in the netlist"
+[ "$scan_flops" -eq "$stages" ] ||
+  fail "$scan_flops scan flops in the netlist, $stages stages in the chain list"
+
 # Collect the models
 models=()
 for group in AO INVBUF OA SIMPLE; do
@@ -73,7 +80,7 @@ for model in tb/macros/fake*.sv; do
 done
 
 # Compile
-echo "scan_shift: compiling with Icarus"
+echo "scan_shift: compiling with Icarus ($((SECONDS - started)) s)"
 if ! iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb \
     tests/scan_shift_tb.sv "${models[@]}" "$build/netlist.v" > "$build/compile.log" 2>&1; then
   head -20 "$build/compile.log"
@@ -81,12 +88,13 @@ if ! iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb \
 fi
 
 # Shift
-echo "scan_shift: shifting"
+echo "scan_shift: shifting ($((SECONDS - started)) s)"
 # shellcheck disable=SC2086
-vvp -n "$build/scan_shift.vvp" $plusargs > "$build/sim.log" 2>&1
-status=$?
-cat "$build/sim.log"
-[ $status -eq 0 ] || fail "vvp exited with $status"
+timeout "$time_limit" vvp -n "$build/scan_shift.vvp" $plusargs 2>&1 | tee "$build/sim.log"
+status=${PIPESTATUS[0]}
+[ "$status" -ne 124 ] || fail "simulation stopped after $time_limit s"
+[ "$status" -eq 0 ] || fail "vvp exited with $status"
+echo "scan_shift: simulation finished ($((SECONDS - started)) s)"
 
 summary=$(grep -o 'scan_shift: done, [0-9]* errors' "$build/sim.log" | tail -1)
 [ -n "$summary" ] || fail "simulation ended without a summary"

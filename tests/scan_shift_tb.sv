@@ -6,6 +6,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 16;
   localparam int PATTERN_BITS = 96;
+  localparam int PROGRESS_CYCLES = 100;
   localparam realtime HALF_PERIOD = 5.0;
 
   logic         scan_clk = 1'b0;
@@ -14,10 +15,12 @@ module scan_shift_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
-  // Functional inputs held still
+  // Functional clocks
   logic         clk_dsp = 1'b0;
   logic         clk_mac = 1'b0;
   logic         clk_cfg = 1'b0;
+
+  // Functional inputs held still
   logic         rst_dsp_n = 1'b1;
   logic         rst_mac_n = 1'b1;
   logic         rst_cfg_n = 1'b1;
@@ -52,10 +55,17 @@ module scan_shift_tb;
 
   bta dut (.*);
 
+  // Run the functional clocks at their own periods
+  // The root muxes select scan_clk while test_mode is high, so any edge of
+  // these clocks that reaches a flop corrupts the shift.
+  always #0.444444 clk_dsp = ~clk_dsp;
+  always #1.60751 clk_mac = ~clk_mac;
+  always #5.0 clk_cfg = ~clk_cfg;
+
   int length [CHAINS];
+  logic inverted [CHAINS];
   logic [31:0] lfsr [CHAINS];
   logic [CHAINS-1:0] history [$];
-  int polarity [CHAINS];
   int matched [CHAINS];
   int errors = 0;
   int listed = 0;
@@ -65,6 +75,10 @@ module scan_shift_tb;
   int given;
   logic [CHAINS-1:0] sent;
 
+  function automatic string polarity(input logic complement);
+    return complement ? ", inverted" : ", not inverted";
+  endfunction
+
   // Step a 32-bit Galois LFSR
   function automatic logic [31:0] step(input logic [31:0] state);
     return {1'b0, state[31:1]} ^ (state[0] ? 32'hA3000000 : 32'h0);
@@ -72,16 +86,18 @@ module scan_shift_tb;
 
   initial begin
     // Read the chain lengths
+    // Every SDFH has only QN, so a chain of odd length gives back the complement.
     for (int chain = 0; chain < CHAINS; chain++) begin
       length[chain] = 0;
-      polarity[chain] = -1;
+      inverted[chain] = 1'b0;
       matched[chain] = 0;
       lfsr[chain] = 32'h1234_5678 ^ (32'h9E37_79B9 * (chain + 1));
       if ($value$plusargs($sformatf("length%0d=%%d", chain), given)) begin
         length[chain] = given;
+        inverted[chain] = given % 2;
         listed++;
-        if (length[chain] > longest) begin
-          longest = length[chain];
+        if (given > longest) begin
+          longest = given;
         end
       end
     end
@@ -92,8 +108,9 @@ module scan_shift_tb;
     end
     cycles = longest + PATTERN_BITS;
     $display("scan_shift: %0d chains, longest %0d, shifting %0d cycles", listed, longest, cycles);
+    $fflush;
 
-    // Shift, driving on the falling edge and sampling before the next one
+    // Shift, driving on the falling edge and sampling before the next rising one
     #(HALF_PERIOD);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -105,43 +122,36 @@ module scan_shift_tb;
       scan_clk = 1'b1;
       #(HALF_PERIOD);
       scan_clk = 1'b0;
+
+      // Compare each chain once its first bit can have come through
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (length[chain] > 0 && cycle >= length[chain] - 1) begin
-          source = cycle - length[chain] + 1;
-          sent = history[source];
-          if ($isunknown(scan_out[chain])) begin
-            errors++;
-            if (errors <= 20) begin
-              $display("scan_shift: chain %0d gives %b in cycle %0d", chain, scan_out[chain], cycle);
-            end
-          end else begin
-            if (polarity[chain] < 0) begin
-              polarity[chain] = scan_out[chain] ^ sent[chain];
-            end
-            if ((scan_out[chain] ^ sent[chain]) != polarity[chain]) begin
-              errors++;
-              if (errors <= 20) begin
-                $display("scan_shift: chain %0d gives %b in cycle %0d, bit %0d was %b", chain,
-                         scan_out[chain], cycle, source, sent[chain]);
-              end
-            end else begin
-              matched[chain]++;
-            end
-          end
+        if (length[chain] == 0 || cycle < length[chain] - 1) begin
+          continue;
         end
+        source = cycle - length[chain] + 1;
+        sent = history[source];
+        if ($isunknown(scan_out[chain]) || (scan_out[chain] ^ sent[chain]) != inverted[chain]) begin
+          errors++;
+          if (errors <= 20) begin
+            $display("scan_shift: chain %0d gives %b in cycle %0d, bit %0d was %b%s", chain,
+                     scan_out[chain], cycle, source, sent[chain], polarity(inverted[chain]));
+          end
+        end else begin
+          matched[chain]++;
+        end
+      end
+
+      if ((cycle + 1) % PROGRESS_CYCLES == 0) begin
+        $display("scan_shift: %0d of %0d cycles, %0d errors", cycle + 1, cycles, errors);
+        $fflush;
       end
     end
 
     // Report each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] > 0) begin
-        if (polarity[chain] == 1) begin
-          $display("scan_shift: chain %0d, %0d stages, %0d of %0d bits back, inverted", chain,
-                   length[chain], matched[chain], cycles - length[chain] + 1);
-        end else begin
-          $display("scan_shift: chain %0d, %0d stages, %0d of %0d bits back", chain,
-                   length[chain], matched[chain], cycles - length[chain] + 1);
-        end
+        $display("scan_shift: chain %0d, %0d stages, %0d of %0d bits back%s", chain, length[chain],
+                 matched[chain], cycles - length[chain] + 1, polarity(inverted[chain]));
       end
     end
     $display("scan_shift: done, %0d errors", errors);

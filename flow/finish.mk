@@ -1,0 +1,23 @@
+# Burst timing aligner settings from the clock tree to GDS
+
+# Clock tree
+# The macro clock pins are taken off the tree before it is built and hung
+# back on it afterwards, 35 ps ahead of nominal. Timing repair waits for
+# the hook, which reads the constraints again once the clocks propagate.
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Build the tree from SLVT buffers. With LVT ones the mean clk_dsp arrival
+# was 400 ps, against a plan near 310 (runs/cts-1).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export BTA_SDC_FILE = $(SDC_FILE)
+export BTA_MACRO_CLOCK_OFFSET = -35
+export BTA_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
+
+# Detailed route
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre.tcl

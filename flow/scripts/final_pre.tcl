@@ -1,0 +1,18 @@
+# Final report preparation
+
+# Give the supply layers the extraction rules' resistance in ohm/um. The
+# platform leaves M8 and M9 at zero, which stops the drop analysis (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Read the extracted SPEF into each corner. The stock report reads it once,
+# which leaves the fast corner's hold a few ps away from sign-off.
+if {[info commands read_spef_all_corners] eq ""} {
+  rename read_spef read_spef_all_corners
+  proc read_spef {args} {
+    foreach corner $::env(CORNERS) {
+      puts "final_pre: reading [lindex $args end] for the $corner corner"
+      read_spef_all_corners -corner $corner {*}$args
+    }
+  }
+}

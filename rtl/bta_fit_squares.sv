@@ -1,0 +1,121 @@
+// Fit sum of squares
+
+module bta_fit_squares (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          fit_abort,
+
+  input  logic          beat_valid,
+  input  logic          beat_block,
+  input  logic [4:0]    beat_index,
+  input  logic [111:0]  beat_lanes,
+
+  input  logic          sum_valid,
+  output logic [35:0]   sum_vv
+);
+
+  logic        clk_magnitude;
+  logic        clk_square;
+  logic        clk_total;
+  logic        clk_accumulate;
+
+  logic        square_valid;
+  logic        total_valid;
+  logic [13:0] value [8];
+  logic [13:0] magnitude [8];
+  logic [26:0] square [8];
+  logic [29:0] square_beat;
+  logic [29:0] square_total;
+  logic        magnitude_block;
+  logic [4:0]  magnitude_beat;
+  logic        square_block;
+  logic [4:0]  square_beat_index;
+  logic        total_block;
+  logic [4:0]  total_beat;
+
+  // Clock gates, one for each stage
+  bta_clock_gate u_gate_magnitude (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_magnitude)
+  );
+
+  bta_clock_gate u_gate_square (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_square)
+  );
+
+  bta_clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_total)
+  );
+
+  bta_clock_gate u_gate_accumulate (
+    .clk         (clk),
+    .enable      (total_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_accumulate)
+  );
+
+  // Follow the sums, since the squares serve only the quality, which
+  // starts after the slope
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+      total_valid <= 1'b0;
+    end else begin
+      square_valid <= sum_valid && !fit_abort;
+      total_valid <= square_valid && !fit_abort;
+    end
+  end
+
+  // Take each coarse phase's magnitude
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      value[lane] = beat_lanes[14*lane +: 14];
+    end
+  end
+
+  always_ff @(posedge clk_magnitude) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      magnitude[lane] <= value[lane][13] ? 14'(-value[lane]) : value[lane];
+    end
+    magnitude_block <= beat_block;
+    magnitude_beat <= beat_index;
+  end
+
+  // Square each magnitude
+  always_ff @(posedge clk_square) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      square[lane] <= 27'(magnitude[lane]) * 27'(magnitude[lane]);
+    end
+    square_block <= magnitude_block;
+    square_beat_index <= magnitude_beat;
+  end
+
+  // Add the beat's squares
+  always_comb begin
+    square_beat = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      square_beat = square_beat + 30'(square[lane]);
+    end
+  end
+
+  always_ff @(posedge clk_total) begin
+    square_total <= square_beat;
+    total_block <= square_block;
+    total_beat <= square_beat_index;
+  end
+
+  // Sum of squares over both blocks
+  always_ff @(posedge clk_accumulate) begin
+    sum_vv <= (total_beat == 5'd0 && !total_block ? 36'd0 : sum_vv) + 36'(square_total);
+  end
+
+endmodule

@@ -1,0 +1,49 @@
+// Fit block sums
+
+module bta_fit_sums (
+  input  logic                clk,
+  input  logic                scan_en,
+
+  input  logic                beat_valid,
+  input  logic                beat_block,
+  input  logic [4:0]          beat_index,
+  input  logic signed [22:0]  beat_phase,
+  input  logic signed [25:0]  beat_weighted,
+  input  logic signed [16:0]  beat_coarse,
+  input  logic [15:0]         beat_mag,
+
+  output logic                sum_block,
+  output logic [4:0]          sum_beat,
+  output logic signed [27:0]  sum_u,
+  output logic signed [35:0]  sum_d,
+  output logic signed [21:0]  sum_v,
+  output logic [21:0]         sum_m
+);
+
+  logic               clk_sum;
+  logic               block_restart;
+  logic signed [27:0] sum_u_base;
+
+  bta_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_sum)
+  );
+
+  // Accumulate the block sums. With f = 8 (b - 16) + lane, Sfu = 128 Su + D, where D
+  // adds each beat's lane-weighted sum less 8 times the running Su. D needs no
+  // multiplier, and the 128 Su term is folded into the CG constants.
+  assign block_restart = (beat_index == 5'd0);
+  assign sum_u_base = block_restart ? 28'sd0 : sum_u;
+
+  always_ff @(posedge clk_sum) begin
+    sum_block <= beat_block;
+    sum_beat <= beat_index;
+    sum_u <= sum_u_base + 28'(beat_phase);
+    sum_d <= (block_restart ? 36'sd0 : sum_d) + 36'(beat_weighted) - (36'(sum_u_base) <<< 3) - (36'(beat_phase) <<< 3);
+    sum_v <= (block_restart ? 22'sd0 : sum_v) + 22'(beat_coarse);
+    sum_m <= (block_restart && !beat_block ? 22'd0 : sum_m) + 22'(beat_mag);
+  end
+
+endmodule

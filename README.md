@@ -12,11 +12,13 @@ own Tcl.
 
 ![Placed layout: eight lane columns with their cos/sin tables at the south edge, training macros in a row in the north half, placement density shown](doc/images/place.png)
 
-The picture is the placement density of run place-4 (flow/scripts/place_report.tcl).
+The picture is the placement density of run place-5 (flow/scripts/place_report.tcl).
 
-**Status: not signed off.** The design is placed at full size. The clock
-tree, routing and GDS stages are not written yet, and placed setup slack
-misses the period (table below).
+**Status: not signed off. RTL frozen.** The RTL is frozen from the commit
+that split the slope fit into its stage modules (runs/place-5). From there on
+an RTL change needs a reason from a report, a review or a failing test. The
+flow runs from synthesis to GDS (`make signoff`), and placed setup slack
+still misses the period (table below).
 
 ## Targets and results
 
@@ -26,9 +28,9 @@ SS is 0.63 V and 100 C.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | sustained rate | 32 cycles a block | 32.0 | bench `workload` | met |
-| last preamble beat to first payload beat | 32 cycles | 29 | bench `workload` | met |
-| standard cells | about 50,000 (estimate) | 102,538 at synthesis, COEF_WIDTH 8 | place-4 | over the estimate, see runs/coef_width.rst |
-| setup at SS, placed, func | 0 ps (no worse than -44 ps at placement) | -305.8 ps | place-4 | open |
+| last preamble beat to first payload beat | 32 cycles | 30 | bench `workload` | met |
+| standard cells | about 50,000 (estimate) | 130,770 at synthesis, COEF_WIDTH 8, per-module mapping | place-5 | over the estimate, see runs/coef_width.rst and runs/place-5.rst |
+| setup at SS, placed, func | 0 ps (no worse than -44 ps at placement) | -136.3 ps | place-5 | open |
 | hold at FF | 0 ps | not run | | open |
 | insertion delay | 350 ps | no clock tree yet | | open |
 | north and south port registers | 280 to 350 ps | no clock tree yet | | open |
