@@ -18,6 +18,8 @@
     "rtl/bta_lane.sv",
     "rtl/bta_serial_multiplier.sv",
     "rtl/bta_serial_divider.sv",
+    "rtl/bta_unwrap_step.sv",
+    "rtl/bta_unwrap_gap.sv",
     "rtl/bta_unwrap.sv",
     "rtl/bta_commit.sv",
     "rtl/bta_quality.sv",

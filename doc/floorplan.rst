@@ -238,8 +238,11 @@ its chains, with sizes that differ by one flop at most. Within a slab the
 chain runs north and south in serpentine strips about
 :math:`\sqrt{2 A / n}` wide, where :math:`A` is the slab's area and
 :math:`n` its flop count, so a strip holds about two flops across. The chains
-are numbered by position, west first, and chain ``i`` runs from
-``scan_in[i]`` to ``scan_out[i]``.
+of ``clk_dsp`` are numbered by position, west first, and are followed by
+the ``clk_mac`` and ``clk_cfg`` chains, so that with the present counts chains
+0 to 13 are ``clk_dsp``, 14 is ``clk_mac`` and 15 is ``clk_cfg``. The func
+constraints time each scan port against the clock of its chain on that
+numbering. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 The script stops with an error when it finds no scan flop, a flop without one
 functional clock, a synchronizer stage among the scan flops, a chain that
@@ -247,10 +250,7 @@ mixes domains or ends on a first stage, or an SI pin left tied. It prints each
 chain and each domain, and writes the chain list to build/flow/scan_chains.tsv
 for the scan shift simulation.
 
-On the global placement of run place-4 the script took 3 s and gave the
-following chains. The wire between flops is the sum of Manhattan distances
-between consecutive flops of the domain's chains, without the runs to the
-ports on the west edge.
+In run place-5 the script gave the following chains.
 
 .. list-table::
    :header-rows: 1
@@ -259,37 +259,30 @@ ports on the west edge.
      - scan flops
      - chains
      - length
-     - wire between flops (um)
    * - clk_dsp
-     - 8,916
+     - 9,440
      - 14
-     - 636 to 637
-     - 17,920
+     - 674 to 675
    * - clk_mac
-     - 204
+     - 210
      - 1
-     - 204
-     - 422
+     - 210
    * - clk_cfg
      - 195
      - 1
      - 195
-     - 582
 
-The longest chain sets the shift time: 637 cycles of ``scan_clk``, or 6.4 us
-a load. The 9,331 tie cells are removed (one for each SI pin and for each
-``scan_out``).
+The longest chain sets the shift time: 675 cycles of ``scan_clk``, or 6.8 us
+a load. The tie cells on the SI pins and on ``scan_out`` are removed.
 
 ``make check-floorplan`` follows each chain from ``scan_in[i]`` through
 buffers and inverters to ``scan_out[i]``. It checks that every chain is
 complete and in one domain, that lengths within a domain differ by one flop
 at most, that no chain ends on a synchronizer stage, and that every SDFH is on
-exactly one chain. The stitched database above was also taken through
-``repair_design`` (70 buffers) and ``detailed_placement`` in a session of its
-own, as a stand-in for the flow's later placement steps. The chain checks
-passed on both databases, and failed as expected on copies with two SI pins
-swapped between chains, with one SI pin opened and with a chain's last flop
-renamed as a first stage. The flow itself has not yet been run with the hook.
+exactly one chain. The chain checks passed on the placed database of run
+place-5 (92 of 92 checks), and failed as expected on copies of an earlier
+stitched database with two SI pins swapped between chains, with one SI pin
+opened and with a chain's last flop renamed as a first stage.
 
 Running and checking
 --------------------

@@ -49,7 +49,7 @@ misses by more than 10 ps, and repeats this up to four times. The taps are
 then marked don't-touch, so that timing repair leaves them alone.
 
 Changing the offset is a matter of ``BTA_MACRO_CLOCK_OFFSET`` in
-flow/config.mk (in ps). The tree's levels lie 10 to 35 ps apart, so the
+flow/finish.mk (in ps). The tree's levels lie 10 to 35 ps apart, so the
 achieved offsets spread around the plan by up to about 20 ps.
 
 Achieved offsets

@@ -38,8 +38,12 @@ module bta_fit_product (
   logic signed [13:0] part_cg;
   logic signed [9:0]  next_cr;
   logic signed [13:0] next_cg;
-  logic signed [45:0] product_d;
-  logic signed [41:0] product_u;
+  logic signed [41:0] product_d_low;
+  logic signed [40:0] product_d_high;
+  logic signed [35:0] product_u_low;
+  logic signed [34:0] product_u_high;
+  logic signed [55:0] product_d;
+  logic signed [55:0] product_u;
   logic signed [55:0] rounding;
   logic signed [55:0] base;
   logic signed [55:0] partial;
@@ -121,10 +125,17 @@ module bta_fit_product (
     part_cg <= next_cg;
   end
 
+  // Multiply in two parts of each factor, so that each array is a few rows
+  // deep, and add the parts in the accumulation
   always_ff @(posedge clk_product) begin
-    product_d <= hold_d * part_cr;
-    product_u <= hold_u * part_cg;
+    product_d_low <= hold_d * $signed({1'b0, part_cr[4:0]});
+    product_d_high <= hold_d * $signed(part_cr[9:5]);
+    product_u_low <= hold_u * $signed({1'b0, part_cg[6:0]});
+    product_u_high <= hold_u * $signed(part_cg[13:7]);
   end
+
+  assign product_d = 56'(product_d_low) + (56'(product_d_high) <<< 5);
+  assign product_u = 56'(product_u_low) + (56'(product_u_high) <<< 7);
 
   // Start from the rounding term at block 0 and add block 1 to it
   assign rounding = 56'sd1 <<< (exponent - 6'd1);
@@ -136,11 +147,11 @@ module bta_fit_product (
   end
 
   always_ff @(posedge clk_partial) begin
-    partial <= base - 56'(product_d) + 56'(product_u);
+    partial <= base - product_d + product_u;
   end
 
   always_ff @(posedge clk_total) begin
-    total <= partial - (56'(product_d) <<< 9) + (56'(product_u) <<< 13);
+    total <= partial - (product_d <<< 9) + (product_u <<< 13);
   end
 
   // Scale by 2^-E and saturate to 16 bits

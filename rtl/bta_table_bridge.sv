@@ -82,6 +82,7 @@ module bta_table_bridge (
   logic        held_refused;
   logic [31:0] held_rdata;
   logic [23:0] held_info;
+  logic        held_busy;
 
   logic       flush_toggle;
   logic       limit_toggle;
@@ -135,7 +136,7 @@ module bta_table_bridge (
 
   bta_sync #(.WIDTH(4)) u_status_sync (
     .clk (clk_cfg),
-    .d   ({st_commit_refused, st_commit_valid, st_commit_busy, st_stopped}),
+    .d   ({st_commit_refused, st_commit_valid, held_busy, st_stopped}),
     .q   ({status_commit_refused, status_commit_valid, status_commit_busy, status_stopped})
   );
 
@@ -294,6 +295,12 @@ module bta_table_bridge (
   logic                       read_training;
 
   assign dsp_reset = !dsp_rst_n || !dsp_rst_cfg_n;
+
+  // Register the commit busy flag before it crosses. It is decoded from the
+  // commit state, and a decode can glitch when the state changes.
+  always_ff @(posedge clk_dsp) begin
+    held_busy <= st_commit_busy;
+  end
 
   // Fill a thermometer with reset cycles before clearing the toggles
   always_ff @(posedge clk_dsp) begin

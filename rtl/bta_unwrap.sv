@@ -25,7 +25,6 @@ module bta_unwrap (
   logic               clk_count;
 
   logic [11:0]        theta [8];
-  logic [12:0]        mag [8];
   logic [7:0]         use_bin;
   logic               restart;
 
@@ -33,16 +32,11 @@ module bta_unwrap (
   logic               have_last;
   logic [11:0]        last_theta;
   logic [5:0]         gap_carry;
-  logic [11:0]        previous_theta;
-  logic               previous_masked;
 
   logic signed [14:0] step_now;
   logic               have_now;
   logic [5:0]         gap_now;
 
-  logic signed [11:0] adjacent [8];
-  logic signed [14:0] adjacent_sum;
-  logic               full_beat;
 
   logic [11:0]        source_theta [8];
   logic [2:0]         lead_gap [8];
@@ -50,8 +44,6 @@ module bta_unwrap (
   logic               any_use;
   logic [11:0]        final_theta;
   logic [2:0]         trailing;
-  logic signed [20:0] carry_product;
-  logic [15:0]        mag_sum;
 
   logic               predict_valid;
   logic               predict_block;
@@ -118,7 +110,6 @@ module bta_unwrap (
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       theta[lane] = pv_theta[12*lane +: 12];
-      mag[lane] = pv_mag[13*lane +: 13];
     end
   end
 
@@ -130,22 +121,25 @@ module bta_unwrap (
   assign have_now = !restart && have_last;
   assign gap_now = restart ? 6'd0 : gap_carry;
 
-  // Sum the gap-0 differences for the beat step
-  always_comb begin
-    adjacent[0] = theta[0] - previous_theta;
-    for (int lane = 1; lane < 8; lane++) begin
-      adjacent[lane] = theta[lane] - theta[lane-1];
-    end
-  end
+  // Track the beat step and the carried gap products
+  bta_unwrap_step u_step (
+    .clk      (clk_predict),
+    .restart  (restart),
+    .pv_theta (pv_theta),
+    .pv_mask  (pv_mask),
+    .step     (step)
+  );
 
-  always_comb begin
-    adjacent_sum = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      adjacent_sum = adjacent_sum + 15'(adjacent[lane]);
-    end
-  end
-
-  assign full_beat = !restart && (pv_mask == 8'd0) && !previous_masked;
+  bta_unwrap_gap u_gap (
+    .clk                   (clk_predict),
+    .restart               (restart),
+    .pv_mag                (pv_mag),
+    .pv_mask               (pv_mask),
+    .step                  (step),
+    .gap_carry             (gap_carry),
+    .predict_carry_product (predict_carry_product),
+    .predict_mag_sum       (predict_mag_sum)
+  );
 
   // Find each bin's previous unmasked bin and the gap to it
   always_comb begin
@@ -177,38 +171,22 @@ module bta_unwrap (
     end
   end
 
-  // Form the carried part of the gap product from state alone
-  assign carry_product = $signed({1'b0, gap_carry}) * step_now;
-
-  always_comb begin
-    mag_sum = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      mag_sum = mag_sum + (use_bin[lane] ? 16'(mag[lane]) : 16'd0);
-    end
-  end
-
-  // Update the block state and register the predictions.
-  // Eight gap-0 differences of at most 2048 fit the 15-bit step, so it is not saturated.
+  // Update the block state and register the predictions
   always_ff @(posedge clk_predict) begin
-    step <= full_beat ? adjacent_sum : step_now;
     have_last <= have_now || any_use;
     last_theta <= final_theta;
     gap_carry <= any_use ? 6'(trailing) : (gap_now > 6'd55 ? 6'd63 : gap_now + 6'd8);
-    previous_theta <= theta[7];
-    previous_masked <= pv_mask[7];
 
     for (int lane = 0; lane < 8; lane++) begin
       difference[lane] <= $signed(13'(theta[lane]) - 13'(source_theta[lane]));
       lead[lane] <= lead_gap[lane];
     end
     predict_carried <= carried;
-    predict_carry_product <= carry_product;
     predict_step <= step_now;
     predict_use <= use_bin;
     predict_theta <= pv_theta;
     predict_block <= pv_block;
     predict_beat <= pv_beat;
-    predict_mag_sum <= mag_sum;
   end
 
   // Only u[19:12] needs unwrapping, since u[11:0] always equals theta. The turn

@@ -46,3 +46,57 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Clock domain crossings
+# Every crossing passes a two-flop synchronizer or is held data that a
+# synchronized toggle or pointer qualifies (specification, section Clocks).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mac_port.u_descriptor_fifo.w_gray", "u_mac_port.u_descriptor_fifo.r_gray", "u_mac_port.u_descriptor_fifo.w_pointer[3]", "u_mac_port.u_descriptor_fifo.r_pointer[3]", "u_mac_port.u_result_fifo.w_gray", "u_mac_port.u_result_fifo.r_gray", "u_mac_port.u_result_fifo.w_pointer[3]", "u_mac_port.u_result_fifo.r_pointer[3]"]
+reason = "Gray-coded FIFO pointers, one bit changing per step; synthesis merges the top pointer bit with the top Gray bit, which are equal"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_bridge.request_toggle", "u_table_bridge.ack_toggle", "u_table_bridge.flush_toggle", "u_table_bridge.limit_toggle", "u_table_bridge.event_toggle"]
+reason = "bridge handshake and event toggles, each a register that changes once per transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.enable", "u_burst_control.stopped", "u_slope_fit.u_commit.commit_valid", "u_slope_fit.u_commit.commit_refused", "u_table_bridge.held_busy"]
+reason = "level status and control flags, each a register, read as levels after two stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dsp_n"]
+to = ["u_dsp_rst_dsp.first_stage", "u_mac_rst_dsp.first_stage", "u_cfg_rst_dsp.first_stage"]
+reason = "asynchronous reset pin into a reset synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_mac_n"]
+to = ["u_mac_rst_mac.first_stage", "u_dsp_rst_mac.first_stage"]
+reason = "asynchronous reset pin into a reset synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_cfg_n"]
+to = ["u_cfg_rst_cfg.first_stage", "u_dsp_rst_cfg.first_stage"]
+reason = "asynchronous reset pin into a reset synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_bridge.request_commit", "u_table_bridge.request_write", "u_table_bridge.request_addr", "u_table_bridge.request_wdata", "u_register_port.delay_limit"]
+reason = "request and limit held in clk_cfg until the synchronized request or limit toggle has been seen in clk_dsp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_bridge.held_info", "u_table_bridge.held_refused", "u_table_bridge.held_rdata"]
+reason = "answer held in clk_dsp until the synchronized answer toggle has been seen in clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mac_port.u_descriptor_fifo.memory", "u_mac_port.u_result_fifo.memory"]
+reason = "FIFO words written before the Gray write pointer moves and read only below the synchronized pointer"

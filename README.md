@@ -15,8 +15,9 @@ own Tcl.
 The picture is the placement density of run place-5 (flow/scripts/place_report.tcl).
 
 **Status: not signed off. RTL frozen.** The RTL is frozen from the commit
-that split the slope fit into its stage modules (runs/place-5). From there on
-an RTL change needs a reason from a report, a review or a failing test. The
+that registers the commit busy flag before its crossing and splits the slope
+products and the unwrap's prediction stage (runs/place-5). From there on an
+RTL change needs a reason from a report, a review or a failing test. The
 flow runs from synthesis to GDS (`make signoff`), and placed setup slack
 still misses the period (table below).
 
