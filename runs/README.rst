@@ -86,3 +86,14 @@ this table.
      - 130,770
      - 21,046 (54% of the core)
      - place-5.rst
+   * - place-6
+     - commit 831fc20 (RTL freeze), make signoff from a clean checkout
+     - detailed placement
+     - -80.0
+     - -9,590
+     - not judged
+     - not run
+     - not run
+     - 131,238
+     - 20,939 (54% of the core)
+     - place-6.rst

@@ -47,6 +47,19 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Scan port budgets in func mode. The tester holds the scan ports, and the
+# constraints time each against its chain's clock with that clock's
+# functional port budget, of which the clk_dsp one is the least.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.36]
+
 # Clock domain crossings
 # Every crossing passes a two-flop synchronizer or is held data that a
 # synchronized toggle or pointer qualifies (specification, section Clocks).

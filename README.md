@@ -55,7 +55,7 @@ ASAP7 platform in `$FLOW_HOME`, Icarus Verilog and Python 3.
     make test
 
 This runs the model check, `signoff run signoff/bta.toml --only
-lock,design,bench,mutants`, the flow through placement, `signoff run
+lock,design,bench,coverage,mutants`, the flow through placement, `signoff run
 --early` on the placed database, and scripts/check_floorplan.tcl. CI calls it
 from .ci/run.
 
@@ -86,8 +86,10 @@ from .ci/run.
 | `make synth`, `make floorplan`, `make place` | flow stages; each redoes itself when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan settings check |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
 | `make reset-x` | four-state reset simulation in Icarus |
-| `make signoff` | whole sign-off; stops at `route`, which is not written yet |
+| `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
+| `make signoff` | the flow to GDS, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Open items
 
