@@ -161,7 +161,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BTA_SDC_FILE)
 estimate_parasitics -placement
 
-# Repair setup and hold. BTA_REPAIR_LIMIT can bound the effort of a trial run.
+# Repair setup and hold within the pass budget of BTA_REPAIR_LIMIT
 set limit {}
 if {[info exists ::env(BTA_REPAIR_LIMIT)]} {
   set limit $::env(BTA_REPAIR_LIMIT)
