@@ -17,8 +17,8 @@ export BTA_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 # Timing repair budget after the clock tree and after global routing. In the
 # first whole run the worst slack stopped at -62 ps after 600 passes, with
 # 830 endpoints failing, while the passes went on at about 130 a minute
-# (runs/signoff-1), so the repair is bounded.
-export BTA_REPAIR_LIMIT = -max_passes 800
+# (runs/signoff-1), so the repair stops after 800 iterations.
+export BTA_REPAIR_LIMIT = -max_iterations 800
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
