@@ -10,10 +10,14 @@ puts [format "floorplan: core %.3f x %.3f um, lane columns %.3f um, centre colum
   $columns::width $columns::height $columns::lane_width $columns::centre_width]
 
 # Snap to sites and rows, fix, and give the macro its keep-out
+# The y step is 2.16 um, a whole number of rows (0.27 um) and of M4 tracks
+# (0.048 um), so that the macros' M4 pins lie on the routing grid. At
+# 61.56 um the training row's pins fell between tracks and detailed routing
+# stopped (DRT-0418, DRT-0255 in runs/signoff-1).
 proc place_macro {instance x y orientation halo} {
   set micron [[$instance getBlock] getDbUnitsPerMicron]
   set x [expr {$columns::left + round(($x - $columns::left) / 0.054) * 0.054}]
-  set y [expr {$columns::bottom + round(($y - $columns::bottom) / 0.27) * 0.27}]
+  set y [expr {$columns::bottom + round(($y - $columns::bottom) / 2.16) * 2.16}]
   $instance setOrient $orientation
   $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
   $instance setPlacementStatus FIRM
