@@ -23,6 +23,16 @@ export BTA_REPAIR_LIMIT = -max_iterations 800
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
 
+# Skip the antenna repair. The kit has no antenna diode (GRT-0246), global
+# routing found no violation, and the step still took 14 minutes in
+# runs/signoff-1. signoff's antenna check judges the routed layout.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Leave out the stock metrics reports, which time the whole design again at
+# every stage
+export SKIP_REPORT_METRICS = 1
+
 # Detailed route
 
 # Finishing
