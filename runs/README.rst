@@ -97,3 +97,14 @@ this table.
      - 131,238
      - 20,939 (54% of the core)
      - place-6.rst
+   * - signoff-1
+     - commits 831fc20 to 3df70fa, make signoff from a clean checkout
+     - detailed route, stopped (DRT-0255)
+     - -81.7 (global route)
+     - -18,488
+     - +9.6
+     - 0
+     - not reached
+     - 145,367
+     - 21,438 (55% of the core)
+     - signoff-1.rst
