@@ -106,6 +106,13 @@ on M4, so the orientation decides which way the pins face.
      - MY for banks 0 and 1, R0 for banks 2 to 4
      - bank m holds beat bits 28m to 28m + 27 and lane j uses bits 17j to 17j + 16, so banks 0, 1, 3 and 4 sit over lanes 0, 2, 5 and 7, and bank 2, which straddles lanes 3 and 4, sits in the centre column next to commit
 
+Every macro's lower edge lies on a 2.16 um step from the core's lower edge,
+which is a whole number of rows (0.27 um) and of M4 tracks (0.048 um). The
+macros' pins are on M4, and a macro placed on a row but off that step has its
+pins between tracks, which stopped detailed routing in run signoff-1. The
+training row therefore stands at 60.48 um, the step nearest 60% of the core
+height.
+
 A table (42 um) and a payload macro (33.6 um) cannot stack in a 94.2 um core
 with the training row above them, which is why the payload macros stand
 beside the tables. Rotating a macro by 90 degrees is avoided because its M4

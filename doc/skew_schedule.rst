@@ -57,9 +57,12 @@ Achieved offsets
 
 scripts/clock_report.tcl measures the offsets (see the Own sign-off checks
 page) and writes them to build/checks/clock_report/skew_schedule.tsv. The
-figures below are from the clock tree database (4_cts.odb), with parasitics
-estimated from the placement, and not from the routed database, which has not
-been built yet. Nominal was 400.8 ps at SS and 226.6 ps at FF.
+figures below are from the clock tree database of run signoff-1 (4_cts.odb
+of the RTL freeze, SLVT tree buffers), with parasitics estimated from the
+placement. That run stopped in detailed routing, so no offsets have been
+measured on a routed database yet. Nominal was 297.3 ps at SS and 189.2 ps
+at FF. At SS the worst pin is 17.8 ps from its plan and 52.8 ps ahead of
+nominal, within the limits of 25 and 60 ps.
 
 .. list-table::
    :header-rows: 1
@@ -69,80 +72,80 @@ been built yet. Nominal was 400.8 ps at SS and 226.6 ps at FF.
      - planned (ps)
      - SS, after CTS (ps)
      - FF, after CTS (ps)
-   * - ``g_lane[0].u_lane.u_table.u_macro/clk``
-     - -35.0
-     - -21.9
-     - -13.0
-   * - ``g_lane[1].u_lane.u_table.u_macro/clk``
-     - -35.0
-     - -27.5
-     - -18.5
-   * - ``g_lane[2].u_lane.u_table.u_macro/clk``
-     - -35.0
-     - -31.7
-     - -22.4
-   * - ``g_lane[3].u_lane.u_table.u_macro/clk``
-     - -35.0
-     - -36.5
-     - -25.2
-   * - ``g_lane[4].u_lane.u_table.u_macro/clk``
-     - -35.0
-     - -36.6
-     - -27.3
-   * - ``g_lane[5].u_lane.u_table.u_macro/clk``
-     - -35.0
-     - -32.7
-     - -23.0
-   * - ``g_lane[6].u_lane.u_table.u_macro/clk``
-     - -35.0
-     - -55.7
-     - -37.1
-   * - ``g_lane[7].u_lane.u_table.u_macro/clk``
-     - -35.0
-     - -47.8
-     - -29.1
-   * - ``u_payload_buffer.u_lanes_high.u_macro/wclk``
-     - -35.0
-     - -30.3
-     - -20.9
-   * - ``u_payload_buffer.u_lanes_high.u_macro/rclk``
-     - -35.0
-     - -30.6
-     - -21.1
-   * - ``u_payload_buffer.u_lanes_low.u_macro/wclk``
-     - -35.0
-     - -28.0
-     - -19.0
-   * - ``u_payload_buffer.u_lanes_low.u_macro/rclk``
-     - -35.0
-     - -28.1
-     - -19.2
-   * - ``u_training_store.g_macro[0].u_ram.u_macro/clk``
+   * - ``g_lane[0].u_lane/u_table/u_macro/clk``
      - -35.0
      - -27.1
-     - -18.1
-   * - ``u_training_store.g_macro[1].u_ram.u_macro/clk``
+     - -19.5
+   * - ``g_lane[1].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -31.4
-     - -22.1
-   * - ``u_training_store.g_macro[2].u_ram.u_macro/clk``
+     - -31.3
+     - -23.4
+   * - ``g_lane[2].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -41.8
-     - -29.4
-   * - ``u_training_store.g_macro[3].u_ram.u_macro/clk``
+     - -47.8
+     - -39.2
+   * - ``g_lane[3].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -34.8
-     - -25.6
-   * - ``u_training_store.g_macro[4].u_ram.u_macro/clk``
+     - -46.4
+     - -37.6
+   * - ``g_lane[4].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -49.2
-     - -30.5
+     - -47.7
+     - -39.9
+   * - ``g_lane[5].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -51.7
+     - -44.0
+   * - ``g_lane[6].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -35.3
+     - -27.9
+   * - ``g_lane[7].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -30.9
+     - -24.0
+   * - ``u_payload_buffer/u_lanes_high/u_macro/wclk``
+     - -35.0
+     - -41.1
+     - -33.3
+   * - ``u_payload_buffer/u_lanes_high/u_macro/rclk``
+     - -35.0
+     - -41.3
+     - -33.5
+   * - ``u_payload_buffer/u_lanes_low/u_macro/wclk``
+     - -35.0
+     - -37.4
+     - -28.8
+   * - ``u_payload_buffer/u_lanes_low/u_macro/rclk``
+     - -35.0
+     - -37.6
+     - -29.0
+   * - ``u_training_store/g_macro[0].u_ram/u_macro/clk``
+     - -35.0
+     - -45.4
+     - -34.6
+   * - ``u_training_store/g_macro[1].u_ram/u_macro/clk``
+     - -35.0
+     - -52.8
+     - -41.6
+   * - ``u_training_store/g_macro[2].u_ram/u_macro/clk``
+     - -35.0
+     - -39.1
+     - -32.6
+   * - ``u_training_store/g_macro[3].u_ram/u_macro/clk``
+     - -35.0
+     - -43.6
+     - -35.3
+   * - ``u_training_store/g_macro[4].u_ram/u_macro/clk``
+     - -35.0
+     - -42.5
+     - -32.3
 
-At this stage every pin is within 25 ps of its plan at SS (the worst is lane 6's
-table at -55.7 ps, 20.7 ps from plan). The register tree itself misses its
-targets. Nominal is 400.8 ps against the planned 310, the clk_dsp registers
-arrive from 365.2 to 437.2 ps, and the port registers from 384.5 to 437.2 ps,
-above the 350 ps window. In the shift mode the insertion is 683.5 ps. The AND2 of
-scan_clk and test_mode drives all three root muxes over about 380 um of
-unbuffered wire (560 ps of slew at the clk_mac mux), because the flow's
-constraints hold scan_clk at 0 and no step buffers that net. These are open items of the clock tree.
+The register tree meets its own targets in func mode at this stage:
+insertion 333.7 ps, port registers from 281.2 to 324.1 ps, and 68.4 ps of
+skew among the unscheduled clk_dsp registers. In shift mode the insertion
+is 375.3 ps, 25 ps over the limit, because the scan clock reaches the
+clk_mac and clk_cfg root muxes over long unbuffered wire from the north
+edge (290 ps of slew at the clk_mac mux). The flow's constraints hold
+scan_clk at 0, so no step buffers that net. This is an open item of the
+clock tree.

@@ -12,14 +12,17 @@ own Tcl.
 
 ![Placed layout: eight lane columns with their cos/sin tables at the south edge, training macros in a row in the north half, placement density shown](doc/images/place.png)
 
-The picture is the placement density of run place-5 (flow/scripts/place_report.tcl).
+The picture is the placement density of run place-5 (flow/scripts/place_report.tcl). No routed layout exists yet.
 
-**Status: not signed off. RTL frozen.** The RTL is frozen from the commit
-that registers the commit busy flag before its crossing and splits the slope
-products and the unwrap's prediction stage (runs/place-5). From there on an
-RTL change needs a reason from a report, a review or a failing test. The
-flow runs from synthesis to GDS (`make signoff`), and placed setup slack
-still misses the period (table below).
+**Status: not signed off. RTL frozen.** The RTL is frozen from commit
+831fc20, which registers the commit busy flag before its crossing and splits
+the slope products and the unwrap's prediction stage. From there on an RTL
+change needs a reason from a report, a review or a failing test. The first
+whole run (`make signoff` from a clean checkout of the freeze, runs/signoff-1)
+built the clock tree and the global route but stopped in detailed routing,
+because the training macros' pins lay off the M4 track grid. The floorplan is
+fixed, and no routed database, GDS or whole `signoff run` exists yet. Setup
+slack misses the period by 65 to 82 ps (table below).
 
 ## Targets and results
 
@@ -30,18 +33,22 @@ SS is 0.63 V and 100 C.
 |---|---|---|---|---|
 | sustained rate | 32 cycles a block | 32.0 | bench `workload` | met |
 | last preamble beat to first payload beat | 32 cycles | 30 | bench `workload` | met |
-| standard cells | about 50,000 (estimate) | 130,770 at synthesis, COEF_WIDTH 8, per-module mapping | place-5 | over the estimate, see runs/coef_width.rst and runs/place-5.rst |
-| setup at SS, placed, func | 0 ps (no worse than -44 ps at placement) | -136.3 ps | place-5 | open |
-| hold at FF | 0 ps | not run | | open |
-| insertion delay | 350 ps | no clock tree yet | | open |
-| north and south port registers | 280 to 350 ps | no clock tree yet | | open |
-| skew among unscheduled flops | 80 ps | no clock tree yet | | open |
-| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | no clock tree yet | | open |
-| hold buffers and delay cells | under 10% of cell area | not run (no hold repair yet) | | open |
-| SLVT share | at most 28% of cells | 17% at synthesis | place-1 | met at synthesis |
+| line and branch coverage | 90% each | 99.7% lines, 99.1% branches | signoff coverage, CI | met |
+| standard cells | about 50,000 (estimate) | 131,238 at synthesis, COEF_WIDTH 8, per-module mapping | place-6 | over the estimate, see runs/coef_width.rst and runs/place-5.rst |
+| setup at SS, placed, func | 0 ps (no worse than -44 ps at placement) | -80.0 ps | place-6 | open |
+| setup at SS, func, after the clock tree and after global routing | 0 ps | -65.1 ps and -81.7 ps | signoff-1 | open |
+| hold at FF | 0 ps | +9.6 ps after global routing | signoff-1 | met before routing |
+| routing, DRC, LVS, GDS | clean | stopped in detailed routing (DRT-0255) | signoff-1 | open |
+| insertion delay | 350 ps | 333.7 ps func, 375.3 ps shift (after the clock tree) | signoff-1 | open in shift |
+| north and south port registers | 280 to 350 ps | 281.2 to 324.1 ps (after the clock tree) | signoff-1 | met before routing |
+| skew among unscheduled flops | 80 ps | 68.4 ps (after the clock tree) | signoff-1 | met before routing |
+| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 17.8 ps from plan, 52.8 ps from nominal | signoff-1 | met before routing |
+| hold buffers and delay cells | under 10% of cell area | 0.93% after global routing | signoff-1 | met before routing |
+| SLVT share | at most 28% of cells | 31.0% after global routing | signoff-1 | open |
 | static IR drop | 3% per rail | 1.6% (estimate, placement, no clock tree) | place-1 | estimate |
-| utilization at floorplan | 52% | 52% (58% after placement) | place-3 | met |
-| signal layers | M1 to M7, M8 and M9 for power | set, checked by scripts/check_floorplan.tcl | place-3 | met in settings |
+| utilization at floorplan | 52% | 52% (54% after placement) | place-6 | met |
+| scan | 16 chains, one domain each | 16 chains (14 x 679 or 680 clk_dsp, 210 clk_mac, 195 clk_cfg) | place-6 | stitched; shift simulation on the final netlist not run |
+| signal layers | M1 to M7, M8 and M9 for power | set, checked by scripts/check_floorplan.tcl; global route used M2 to M7 | signoff-1 | met in settings |
 
 ## Tools
 
@@ -94,5 +101,6 @@ from .ci/run.
 ## Open items
 
 signoff/pending lists every check that is not met, with its figure. The main
-ones are setup timing at placement, the clock tree with its skew schedule,
-routing, GDS and the hand-off views, and scan stitching.
+ones are setup timing, detailed routing, GDS and the hand-off views, the
+shift-mode clock insertion and the SLVT share. `signoff` has not yet run on a
+whole design, so checks that only a whole run reaches may still add rows.
