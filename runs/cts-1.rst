@@ -53,3 +53,12 @@ The flow now builds the tree from BUFx12f SLVT buffers. The shift-mode path
 of the scan clock is not yet buffered, and the clock report of these two
 trials was not run, so insertion and skew with SLVT buffers come from the
 first full run.
+
+A trial on the placement of commit 0f2c115 gave the scan clock a clock of
+its own while the tree was built, so that the tree builder buffered its net
+to the three root muxes. Shift insertion rose to 389.3 ps (func 324.1 ps),
+since the builder balanced the near clk_dsp mux against the far clk_mac and
+clk_cfg muxes, and the worst pin in shift mode is a clk_dsp register. The
+highest slew fell from 289.7 to 217.9 ps. The change was not adopted. A
+buffer chain to the far muxes alone, leaving the clk_dsp mux on the short
+wire, is the next step.
