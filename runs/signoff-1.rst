@@ -120,6 +120,20 @@ Antenna repair took 14 of the 46 minutes of global routing and found
 nothing to repair, since the kit has no antenna diode. It is skipped from
 commit 6833e5d on, and signoff's antenna check judges the routed layout.
 
+Second attempt
+--------------
+
+The same checkout, pulled to commit 6833e5d (the floorplan fix and the
+skipped antenna repair), went on from the floorplan. Placement came out at
+-183.7 ps, on lane 2's CORDIC stage 1, which is placement variance after the
+training row moved down by 1.08 um. The clock tree stage took 10 minutes
+(setup -89.5 ps, hold -27.0 ps) and global routing 23 minutes (setup
+-105.9 ps, hold +10.0 ps, no overflow, 387 setup and 838 hold buffers). No
+off-grid pin was reported. Detailed routing ended its first iteration with
+34,419 violations after 13 minutes and used 38 GB of the machine's 48 in the
+second. It was stopped there at the end of the working session, so this
+attempt also gave no routed database.
+
 Not run
 -------
 
