@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 
 # Whole-run targets
-.PHONY: reset-x cell-shares clock-report scan-shift own-checks
+.PHONY: reset-x cell-shares clock-report scan-shift own-checks layout-picture
 .PHONY: all cases check-model lint bench bench-widths test ci-signoff early check-floorplan signoff clean
 
 all: place
@@ -56,6 +56,9 @@ cell-shares: final
 clock-report: final
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_report.tcl
+
+layout-picture: final
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FINAL_ODB) PICTURE_OUT=doc/images/route.png openroad -exit -no_init scripts/layout_picture.tcl
 
 scan-shift: final
 	scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_WORK)/scan_chains.tsv

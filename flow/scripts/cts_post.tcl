@@ -156,6 +156,96 @@ foreach tap $taps {
 }
 puts "cts_post: [llength $pending] macro clock pins more than 10 ps from their target"
 
+# Buffer the scan clock to the far root muxes. Each root mux ANDs scan_clk
+# with test_mode and feeds the mux at its clock's root. scan_clk enters in
+# the middle of the north edge, and the clk_mac and clk_cfg roots lie 130 to
+# 190 um away, at the east and west ends. The flow's constraints hold
+# scan_clk at 0, so no step buffers those wires, and in shift mode their
+# delay came on top of the tree (runs/signoff-1). The tree step moves each
+# root mux toward its tree, so this runs once the tree is built. An AND gate
+# whose mux lies within 60 um of the scan_clk pin moves beside the mux, so
+# that scan_clk crosses the distance on the port's net as the functional
+# clock does. Any other gate stays by the pin, and its wire to the mux gets
+# a chain of tree buffers, one every 60 um or less.
+set micron [$block getDbUnitsPerMicron]
+set scan_segment [expr {60.0 * $micron}]
+set scan_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set ::scan_root_edits 0
+
+proc buffer_far_loads {net gx gy segment buffer} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [$load getAvgXY] ok lx ly
+    set length [expr {abs($lx - $gx) + abs($ly - $gy)}]
+    set count [expr {int(ceil($length / $segment)) - 1}]
+    if {$count < 1} {
+      continue
+    }
+    # Insert from the load back toward the driver, each buffer taking the
+    # previous one's input as its load
+    set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set name [string map {/ _ . _} [[$load getInst] getName]]_[[$load getMTerm] getName]
+    for {set i $count} {$i >= 1} {incr i -1} {
+      set fraction [expr {double($i) / ($count + 1)}]
+      set x [expr {($gx + $fraction * ($lx - $gx)) / $micron}]
+      set y [expr {($gy + $fraction * ($ly - $gy)) / $micron}]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+        -location [list $x $y] -buffer_name scan_root_buf_${name}_$i \
+        -net_name scan_root_net_${name}_$i
+      set pin scan_root_buf_${name}_$i/A
+    }
+    incr ::scan_root_edits
+    puts [format "cts_post: %d buffers on %.0f um of scan clock from %s to %s" $count \
+      [expr {$length / $micron}] [$net getName] [[$load getInst] getName]]
+  }
+}
+
+set scan_port [$block findBTerm scan_clk]
+if {$scan_port eq "NULL" || [$scan_port getNet] eq "NULL"} {
+  utl::error FLW 923 "cts_post: no scan_clk port net"
+}
+set port_box [$scan_port getBBox]
+set gates {}
+foreach gate_pin [[$scan_port getNet] getITerms] {
+  if {[$gate_pin isInputSignal]} {
+    lappend gates [$gate_pin getInst]
+  }
+}
+
+set port_x [$port_box xCenter]
+set port_y [$port_box yCenter]
+foreach gate $gates {
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    lassign [[lindex $loads 0] getAvgXY] ok mx my
+    if {[llength $loads] == 1 && abs($mx - $port_x) + abs($my - $port_y) <= $scan_segment} {
+      set mux [[lindex $loads 0] getInst]
+      lassign [$mux getLocation] mx my
+      $gate setLocation [expr {$mx - [[$gate getMaster] getWidth]}] $my
+      $gate setPlacementStatus PLACED
+      puts "cts_post: [$gate getName] moved beside [$mux getName]"
+      incr ::scan_root_edits
+    } else {
+      lassign [$iterm getAvgXY] ok gx gy
+      buffer_far_loads [$iterm getNet] $gx $gy $scan_segment $scan_buffer
+    }
+  }
+}
+if {$::scan_root_edits == 0} {
+  utl::error FLW 924 "cts_post: no scan clock gate moved or buffered"
+}
+
 # Read the constraints again, so that port delays follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(BTA_SDC_FILE)
