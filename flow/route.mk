@@ -13,7 +13,7 @@ FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 cts_INPUTS = flow/config.mk flow/finish.mk flow/route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/func.sdc
 grt_INPUTS = flow/config.mk flow/finish.mk flow/route.mk flow/scripts/grt_pre.tcl
 route_INPUTS = flow/config.mk flow/finish.mk flow/route.mk
-final_INPUTS = flow/config.mk flow/finish.mk flow/route.mk flow/scripts/final_pre.tcl
+final_INPUTS = flow/config.mk flow/finish.mk flow/route.mk flow/scripts/final_pre.tcl flow/scripts/vt_recover.tcl
 
 .PHONY: cts grt route final
 

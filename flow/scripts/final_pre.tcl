@@ -16,3 +16,7 @@ if {[info commands read_spef_all_corners] eq ""} {
     }
   }
 }
+
+# Swap SLVT cells with slack to spare for their LVT twins. The footprints
+# match, so the routing stands.
+source [file join [file dirname [info script]] vt_recover.tcl]
