@@ -10,6 +10,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Build the tree from SLVT buffers. With LVT ones the mean clk_dsp arrival
 # was 400 ps, against a plan near 310 (runs/cts-1).
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+
+# Let timing repair size scan flops from the clock tree on. Synthesis keeps
+# SDF* off, so that yosys maps no scan flop of its own, and the scan swap
+# gives every flop the x1 drive. The later stages pass BTA_LATE_STAGES. In a
+# trial the repair after the tree then reached -32.8 ps, against -89.5 ps
+# with the flops held at x1 (runs/cts-3).
+ifdef BTA_LATE_STAGES
+override export DONT_USE_CELLS := $(filter-out SDF*,$(DONT_USE_CELLS))
+endif
 export BTA_SDC_FILE = $(SDC_FILE)
 export BTA_MACRO_CLOCK_OFFSET = -35
 export BTA_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L

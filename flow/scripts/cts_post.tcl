@@ -249,6 +249,12 @@ if {$::scan_root_edits == 0} {
 # Read the constraints again, so that port delays follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(BTA_SDC_FILE)
+
+# Free scan_en, so that the repairs from here on see the scan paths into SI
+# and fix their hold. The constraints hold it at 0 for func, and the shift
+# paths then went without hold repair. The stage's SDC is written from this
+# state, so the later stages keep it free.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Repair setup and hold within the pass budget of BTA_REPAIR_LIMIT
