@@ -18,6 +18,12 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # with the flops held at x1 (runs/cts-3).
 ifdef BTA_LATE_STAGES
 override export DONT_USE_CELLS := $(filter-out SDF*,$(DONT_USE_CELLS))
+
+# Repair the worst tenth of the failing endpoints. With the scan flops free
+# to grow, the repair after the tree had its worst slack at -33 ps within
+# its first 818 moves in a trial, and then worked on total slack until the
+# trial was stopped 20 minutes in (runs/cts-3).
+export TNS_END_PERCENT = 10
 endif
 export BTA_SDC_FILE = $(SDC_FILE)
 export BTA_MACRO_CLOCK_OFFSET = -35
