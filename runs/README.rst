@@ -108,3 +108,25 @@ this table.
      - 145,367
      - 21,438 (55% of the core)
      - signoff-1.rst
+   * - cts-2
+     - scan clock buffered to the far root muxes, on the placement of 6833e5d, repair bounded to one pass
+     - clock tree
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 
+     - 
+     - cts-2.rst
+   * - cts-3
+     - scan flops free to grow after the tree, on the placement of 6833e5d, stopped in the repair
+     - clock tree repair
+     - -32.5
+     - -12,568
+     - not judged
+     - not run
+     - not run
+     - 
+     - 
+     - cts-3.rst
