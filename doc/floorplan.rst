@@ -221,8 +221,21 @@ is high. clk_dsp, scan_clk and test_mode enter together at the middle of the
 north edge, so the clk_dsp root is at its pins and shift-mode insertion on the
 largest tree stays short. The clk_mac root is at the east end and the clk_cfg
 root at the west end, and scan_clk runs about 190 um along the strip to each
-of them. Note that synthesis maps the three roots to AO21 cells that share one
-AND2 of scan_clk and test_mode.
+of them. Note that synthesis maps each root to an AO21 cell fed by an AND2
+of scan_clk and test_mode, and placement puts the three AND2 cells by the
+scan_clk pin.
+
+The flow's constraints hold scan_clk at 0, so no step buffers the scan clock
+on its own. After the tree is built, flow/scripts/cts_post.tcl moves the
+clk_dsp AND2 beside its AO21, which the tree step has moved about 49 um into
+the core, and gives the AND2 outputs toward the clk_mac and clk_cfg roots a
+chain of BUFx12f buffers, one every 60 um or less. In shift mode the
+clk_dsp registers then clock about 30 ps after their func arrival, and the
+far domains arrive before them (runs/cts-2).
+
+scan_en is held at 0 in the func constraints as well, and it reaches every
+scan flop and clock gate. flow/scripts/cts_pre.tcl frees it for a design
+repair that buffers it from the pin, before the clock tree is built.
 
 Scan chains
 -----------

@@ -130,3 +130,14 @@ this table.
      - 
      - 
      - cts-3.rst
+   * - place-7
+     - edc8995 with scan flops free to grow from the floorplan, 4 threads, not adopted
+     - detailed placement
+     - -154.6
+     - -18,757
+     - not judged
+     - not run
+     - not run
+     - 
+     - 
+     - place-7.rst
