@@ -290,6 +290,24 @@ module bta_tb;
     cfg_quiet_cycles <= rst_cfg_n ? cfg_quiet_cycles + 1 : 0;
   end
 
+  // Start the output monitors once the first reset has taken effect. Each
+  // domain's internal reset follows its pin by up to three cycles, and the
+  // outputs are undefined from power-up until then.
+  bit dsp_defined = 1'b0;
+  bit mac_defined = 1'b0;
+
+  always @(posedge clk_dsp) begin
+    if (dsp_reset_cycles >= 4) begin
+      dsp_defined <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_mac) begin
+    if (mac_reset_cycles >= 3 && mac_dsp_reset_cycles >= 3) begin
+      mac_defined <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Port rules
 
@@ -469,7 +487,7 @@ module bta_tb;
     logic [130:0] got;
     logic [130:0] expected;
     longint backlog;
-    if (ifft_valid === 1'b1) begin
+    if (dsp_defined && ifft_valid === 1'b1) begin
       got = {ifft_first, ifft_burst, ifft_sob, ifft_data};
       if (south_expect.size() == 0) begin
         fail($sformatf("south beat %0d in cycle %0d was not expected (first/burst/sob %b%b%b, data %h)",
@@ -627,7 +645,7 @@ module bta_tb;
       default: ready = 1'b0;
     endcase
     mac_res_ready = ready;
-    if (ready && mac_res_valid === 1'b1) begin
+    if (ready && mac_defined && mac_res_valid === 1'b1) begin
       result_last_edge = $realtime + MAC_PERIOD / 2.0;
       result_got.push_back({mac_res_tag, mac_res_int, mac_res_frac, mac_res_quality, mac_res_status});
       match_results();
