@@ -17,6 +17,21 @@ if {[info commands read_spef_all_corners] eq ""} {
   }
 }
 
+# Tie dont-touch cells to the supplies. global_connect passes over them, and
+# the 17 macro clock taps stood on no supply net in run signoff-2.
+set held_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
+puts "final_pre: [llength $held_cells] dont-touch cells tied to the supplies"
+
 # Swap SLVT cells with slack to spare for their LVT twins. The footprints
 # match, so the routing stands.
 source [file join [file dirname [info script]] vt_recover.tcl]

@@ -13,36 +13,13 @@ proc say {message} {
   flush stdout
 }
 
-# Get parasitics, extracted on a routed design and estimated otherwise
-proc get_parasitics {routed_nets} {
+# Estimate parasitics. Extraction here would drop the router's patch wires
+# before the final database and DEF are written, which left 31,718 M2
+# min-area faults in the routing check of run signoff-2, so the step
+# estimates, and the 20 ps margin covers the difference.
+proc get_parasitics {} {
   variable source
-  if {$routed_nets && [info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne ""} {
-    set source extraction
-    say "extracting parasitics of $routed_nets routed nets"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-    if {[info exists ::env(OBJECTS_DIR)]} {
-      set spef [file join $::env(OBJECTS_DIR) vt_recover.spef]
-    } else {
-      set spef vt_recover.spef
-    }
-    write_spef $spef
-    file delete $::env(DESIGN_NAME).totCap
-
-    # Read the SPEF into every corner. The final report hook replaces
-    # read_spef with a loop over the corners and keeps the original under
-    # another name.
-    if {[info commands ::read_spef_all_corners] ne ""} {
-      set reader ::read_spef_all_corners
-    } else {
-      set reader ::read_spef
-    }
-    foreach corner [sta::scenes] {
-      $reader -corner $corner $spef
-    }
-    file delete $spef
-  } elseif {[grt::have_routes]} {
+  if {[grt::have_routes]} {
     set source global_routing
     say "estimating parasitics from the global route"
     estimate_parasitics -global_routing
@@ -53,13 +30,11 @@ proc get_parasitics {routed_nets} {
   }
 }
 
-# Re-estimate after a change of cells. A master swap drops the estimated
-# parasitics of the nets on the cell, while extracted ones stay.
+# Re-estimate after a change of cells, since a master swap drops the
+# estimated parasitics of the nets on the cell
 proc refresh {} {
   variable source
-  if {$source ne "extraction"} {
-    estimate_parasitics -$source
-  }
+  estimate_parasitics -$source
 }
 
 proc measure {} {
@@ -207,11 +182,8 @@ proc recover {} {
     }
   }
 
-  # Treat the design as routed when most of its nets carry wires
-  if {2 * $routed_nets <= $signal_nets} {
-    set routed_nets 0
-  }
-  get_parasitics $routed_nets
+  say "$routed_nets of $signal_nets signal nets carry wires"
+  get_parasitics
 
   # Check that the nets carry parasitics
   sta::with_output_to_variable annotation {
