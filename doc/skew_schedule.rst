@@ -57,12 +57,10 @@ Achieved offsets
 
 scripts/clock_report.tcl measures the offsets (see the Own sign-off checks
 page) and writes them to build/checks/clock_report/skew_schedule.tsv. The
-figures below are from the clock tree database of run signoff-1 (4_cts.odb
-of the RTL freeze, SLVT tree buffers), with parasitics estimated from the
-placement. That run stopped in detailed routing, so no offsets have been
-measured on a routed database yet. Nominal was 297.3 ps at SS and 189.2 ps
-at FF. At SS the worst pin is 17.8 ps from its plan and 52.8 ps ahead of
-nominal, within the limits of 25 and 60 ps.
+figures below are from the routed database of run signoff-2, with the
+extracted SPEF at both corners. Nominal was 269.0 ps at SS. At SS the worst
+pin is 12.7 ps from its plan and 47.7 ps ahead of nominal, within the limits
+of 25 and 60 ps.
 
 .. list-table::
    :header-rows: 1
@@ -70,82 +68,84 @@ nominal, within the limits of 25 and 60 ps.
 
    * - clock pin
      - planned (ps)
-     - SS, after CTS (ps)
-     - FF, after CTS (ps)
+     - SS, routed (ps)
+     - FF, routed (ps)
    * - ``g_lane[0].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -27.1
-     - -19.5
+     - -28.6
+     - -20.7
    * - ``g_lane[1].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -31.3
-     - -23.4
+     - -33.1
+     - -25.0
    * - ``g_lane[2].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -47.8
-     - -39.2
+     - -43.2
+     - -35.2
    * - ``g_lane[3].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -46.4
-     - -37.6
+     - -41.7
+     - -33.5
    * - ``g_lane[4].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -47.7
-     - -39.9
+     - -44.0
+     - -36.0
    * - ``g_lane[5].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -51.7
-     - -44.0
+     - -47.7
+     - -39.8
    * - ``g_lane[6].u_lane/u_table/u_macro/clk``
      - -35.0
      - -35.3
-     - -27.9
+     - -27.4
    * - ``g_lane[7].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -30.9
-     - -24.0
+     - -31.4
+     - -23.7
    * - ``u_payload_buffer/u_lanes_high/u_macro/wclk``
      - -35.0
-     - -41.1
-     - -33.3
+     - -40.5
+     - -32.4
    * - ``u_payload_buffer/u_lanes_high/u_macro/rclk``
      - -35.0
-     - -41.3
-     - -33.5
+     - -40.5
+     - -32.3
    * - ``u_payload_buffer/u_lanes_low/u_macro/wclk``
      - -35.0
-     - -37.4
-     - -28.8
+     - -37.7
+     - -29.4
    * - ``u_payload_buffer/u_lanes_low/u_macro/rclk``
      - -35.0
-     - -37.6
-     - -29.0
+     - -38.2
+     - -30.0
    * - ``u_training_store/g_macro[0].u_ram/u_macro/clk``
      - -35.0
-     - -45.4
-     - -34.6
+     - -40.5
+     - -30.4
    * - ``u_training_store/g_macro[1].u_ram/u_macro/clk``
      - -35.0
-     - -52.8
-     - -41.6
+     - -46.4
+     - -36.0
    * - ``u_training_store/g_macro[2].u_ram/u_macro/clk``
      - -35.0
-     - -39.1
-     - -32.6
+     - -37.9
+     - -31.8
    * - ``u_training_store/g_macro[3].u_ram/u_macro/clk``
      - -35.0
-     - -43.6
-     - -35.3
+     - -26.8
+     - -22.2
    * - ``u_training_store/g_macro[4].u_ram/u_macro/clk``
      - -35.0
-     - -42.5
-     - -32.3
+     - -26.7
+     - -22.4
 
-The register tree meets its own targets in func mode at this stage:
-insertion 333.7 ps, port registers from 281.2 to 324.1 ps, and 68.4 ps of
-skew among the unscheduled clk_dsp registers. In shift mode the insertion
-is 375.3 ps, 25 ps over the limit, because the scan clock reaches the
-clk_mac and clk_cfg root muxes over long unbuffered wire from the north
-edge (290 ps of slew at the clk_mac mux). The flow's constraints hold
-scan_clk at 0, so no step buffers that net. This is an open item of the
-clock tree.
+On the routed database the tree meets insertion and skew in both modes:
+297.3 ps in func and 321.2 ps in shift at SS, and 55.4 ps of skew among the
+unscheduled clk_dsp registers. The scan clock reaches the far root muxes
+through buffer chains (runs/cts-2), so the clk_mac and clk_cfg registers
+arrive by 278.2 ps in shift. The port registers miss their window: the north
+ones arrive from 256.5 to 285.6 ps and the south ones from 263.2 to 285.6 ps
+in func at SS, against 280 to 350 ps. The routed tree is 15 ps faster than
+the placement estimate of the tree step (nominal 269.0 ps against 284.0 ps in
+the same run), and no step yet delays the port registers' leaves. This is an
+open item of the clock tree.

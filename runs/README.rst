@@ -141,3 +141,14 @@ this table.
      - 
      - 
      - place-7.rst
+   * - signoff-2
+     - placement of 6833e5d, clock tree to final report at 7022d11, final report and sign-off again at 253005d, make signoff from a clean checkout
+     - GDS, whole signoff run, own checks
+     - -29.0
+     - -1,419
+     - -4.3 (func), -33.3 (shift)
+     - 0
+     - 0
+     - 139,614
+     - 17,479 (54.8% of the core)
+     - signoff-2.rst

@@ -10,19 +10,19 @@ burst. The block is written in SystemVerilog for ASAP7 at 1.125 GHz, with 15
 SRAM macros, placed flat with OpenROAD-flow-scripts driven by the project's
 own Tcl.
 
-![Placed layout: eight lane columns with their cos/sin tables at the south edge, training macros in a row in the north half, placement density shown](doc/images/place.png)
+![Routed layout: eight lane columns with their cos/sin tables at the south edge, training macros in a row in the north half, signal wires on M2 to M7](doc/images/route.png)
 
-The picture is the placement density of run place-5 (flow/scripts/place_report.tcl). No routed layout exists yet.
+The picture is the routed database of run signoff-2 (scripts/layout_picture.tcl, `make layout-picture`), without the supply straps.
 
 **Status: not signed off. RTL frozen.** The RTL is frozen from commit
-831fc20, which registers the commit busy flag before its crossing and splits
-the slope products and the unwrap's prediction stage. From there on an RTL
-change needs a reason from a report, a review or a failing test. The first
-whole run (`make signoff` from a clean checkout of the freeze, runs/signoff-1)
-built the clock tree and the global route but stopped in detailed routing,
-because the training macros' pins lay off the M4 track grid. The floorplan is
-fixed, and no routed database, GDS or whole `signoff run` exists yet. Setup
-slack misses the period by 65 to 82 ps (table below).
+831fc20. From there on an RTL change needs a reason from a report, a review
+or a failing test. The whole run signoff-2 (`make signoff` from a clean
+checkout, runs/signoff-2) built the routed database and the GDS and ran the
+whole `signoff run` and every own check. Routing, DRC, LVS, gate-level
+simulation, crossings, coverage, mutants and goals pass. The verdict is
+open on four checks (setup and hold slack, slew and port buffers, the
+static IR drop, and register matching against the RTL) and on one own check
+(the port register clock window). signoff/pending gives each figure.
 
 ## Targets and results
 
@@ -31,24 +31,28 @@ SS is 0.63 V and 100 C.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained rate | 32 cycles a block | 32.0 | bench `workload` | met |
-| last preamble beat to first payload beat | 32 cycles | 30 | bench `workload` | met |
-| line and branch coverage | 90% each | 99.7% lines, 99.1% branches | signoff coverage, CI | met |
-| standard cells | about 50,000 (estimate) | 131,238 at synthesis, COEF_WIDTH 8, per-module mapping | place-6 | over the estimate, see runs/coef_width.rst and runs/place-5.rst |
-| setup at SS, placed, func | 0 ps (no worse than -44 ps at placement) | -80.0 ps | place-6 | open |
-| setup at SS, func, after the clock tree and after global routing | 0 ps | -65.1 ps and -81.7 ps | signoff-1 | open |
-| hold at FF | 0 ps | +9.6 ps after global routing | signoff-1 | met before routing |
-| routing, DRC, LVS, GDS | clean | stopped in detailed routing (DRT-0255) | signoff-1 | open |
-| insertion delay | 350 ps | 333.7 ps func, 375.3 ps shift (after the clock tree) | signoff-1 | open in shift |
-| north and south port registers | 280 to 350 ps | 281.2 to 324.1 ps (after the clock tree) | signoff-1 | met before routing |
-| skew among unscheduled flops | 80 ps | 68.4 ps (after the clock tree) | signoff-1 | met before routing |
-| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 17.8 ps from plan, 52.8 ps from nominal | signoff-1 | met before routing |
-| hold buffers and delay cells | under 10% of cell area | 0.93% after global routing | signoff-1 | met before routing |
-| SLVT share | at most 28% of cells | 31.0% after global routing | signoff-1 | open |
-| static IR drop | 3% per rail | 1.6% (estimate, placement, no clock tree) | place-1 | estimate |
-| utilization at floorplan | 52% | 52% (54% after placement) | place-6 | met |
-| scan | 16 chains, one domain each | 16 chains (14 x 679 or 680 clk_dsp, 210 clk_mac, 195 clk_cfg) | place-6 | stitched; shift simulation on the final netlist not run |
-| signal layers | M1 to M7, M8 and M9 for power | set, checked by scripts/check_floorplan.tcl; global route used M2 to M7 | signoff-1 | met in settings |
+| sustained rate | 32 cycles a block | 32.0 | bench `workload`, signoff goals | met |
+| last preamble beat to first payload beat | 32 cycles | 30 | bench `workload`, signoff goals | met |
+| line and branch coverage | 90% each | 99.7% lines, 99.1% branches | signoff coverage | met |
+| mutants caught | 85% of all, 70% of control | 93.3% and 100% | signoff mutants, signoff-2 | met |
+| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 131,223 at synthesis, 139,614 placed and routed | signoff-2 | over the estimate, within the ceiling; see runs/coef_width.rst |
+| setup at SS, placed, func | no worse than -44 ps at placement | -80.0 ps (place-6), -154.6 ps (place-7) | place-6, place-7 | open |
+| setup at SS, func, routed | 0 ps | -29.0 ps, 207 endpoints, TNS -1.42 ns | signoff-2 | open |
+| hold at FF, func and shift | 0 ps | -4.3 ps in func (2 scan_in endpoints), -33.3 ps in shift (synchronizer first stages) | signoff-2 | open |
+| routing, DRC, LVS, GDS | clean | 0 router and 0 DRC violations, LVS clean (metal traced to cell pins) | signoff-2 | met |
+| gate-level simulation | the bench on both netlists | passes from three random starts and from all ones | signoff-2 | met |
+| insertion delay | 350 ps | 297.3 ps func, 321.2 ps shift (routed, SS) | signoff-2 | met |
+| north and south port registers | 280 to 350 ps | 256.5 to 285.6 ps (routed, func, SS) | signoff-2 | open |
+| skew among unscheduled flops | 80 ps | 55.4 ps | signoff-2 | met |
+| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 12.7 ps from plan, 47.7 ps from nominal | signoff-2 | met |
+| hold buffers and delay cells | under 10% of cell area | 0.88% | signoff-2 | met |
+| SLVT share | at most 28% of cells | 25.00% after Vt recovery | signoff-2 | met |
+| slew | 320 ps | 136 pins over at SS (test_mode to the root muxes, scan_en at clock gates) | signoff-2 | open |
+| static IR drop | 3% per rail | 3.46% VDD, 3.47% VSS at the training macros (estimate: stated macro power, typical SRAM views) | signoff-2 | open |
+| power | none set | 105.5 mW in the workload, 81.4 mW of it macros (estimate) | signoff-2 | reported |
+| utilization at floorplan | 52% | 52% (54.8% routed) | signoff-2 | met |
+| scan | 16 chains, one domain each | 16 chains, 9,924 flops, shift simulation passes on the final netlist | signoff-2 | met |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-2 | met |
 
 ## Tools
 
@@ -96,11 +100,14 @@ from .ci/run.
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
+| `make layout-picture` | the routed layout picture in doc/images |
 | `make signoff` | the flow to GDS, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Open items
 
-signoff/pending lists every check that is not met, with its figure. The main
-ones are setup timing, detailed routing, GDS and the hand-off views, the
-shift-mode clock insertion and the SLVT share. `signoff` has not yet run on a
-whole design, so checks that only a whole run reaches may still add rows.
+signoff/pending lists every check that is not met, with its figure: setup
+slack (-29.0 ps), hold in shift on the synchronizer first stages, slew on
+the test_mode and scan_en nets, the static IR drop at the training macros,
+register matching of unpacked arrays against the RTL, and the port register
+clock window. The placed slack of -44 ps that the placement stage aims at is
+missed, and placements of the same RTL have spread from -80 to -184 ps.
