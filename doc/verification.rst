@@ -134,6 +134,12 @@ sampled on the falling edge, so neither side races the rising edge. A north
 beat counts in the cycle of the rising edge that samples it, and a south beat
 in the cycle of the rising edge that loads it into the south register.
 
+The south and result monitors start once each domain has been in reset for
+three or four cycles of its own clock. Until the first reset reaches the
+registers, which takes up to three cycles after the pin falls, the outputs
+are undefined, and a gate-level netlist from a random start shows that
+(signoff gatesim, run signoff-2).
+
 The ``pairing``, ``resets`` and ``commit`` runs drive the north port with a
 hold model. Each beat is driven a tenth of a ``clk_dsp`` period after the
 falling edge and held a tenth of a period past the rising edge, and every

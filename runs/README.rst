@@ -4,7 +4,8 @@ Runs
 Every run that decided something is listed here, failed ones too. Slacks are
 at the slow corner (SS, 0.63 V, 100 C) in func mode, in ps. Area is the
 standard-cell area without the macros. A record of each run stands beside
-this table.
+this table. runs/signoff.csv holds the main figures of the last whole run,
+as ``signoff run --record`` (``make signoff``) writes them.
 
 .. list-table::
    :header-rows: 1
