@@ -153,3 +153,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 139,614
      - 17,479 (54.8% of the core)
      - signoff-2.rst
+   * - place-8
+     - commit a1142af, setup repair at placement, make place from an empty build folder
+     - detailed placement
+     - -28.2
+     - -1,907
+     - not judged
+     - not run
+     - not run
+     - 136,018
+     - 20,981 (54% of the core) before the repair, which added under 0.1%
+     - place-8.rst

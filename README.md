@@ -36,7 +36,7 @@ SS is 0.63 V and 100 C.
 | line and branch coverage | 90% each | 99.7% lines, 99.1% branches | signoff coverage | met |
 | mutants caught | 85% of all, 70% of control | 93.3% and 100% | signoff mutants, signoff-2 | met |
 | standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 131,223 at synthesis, 139,614 placed and routed | signoff-2 | over the estimate, within the ceiling; see runs/coef_width.rst |
-| setup at SS, placed, func | no worse than -44 ps at placement | -80.0 ps (place-6), -154.6 ps (place-7) | place-6, place-7 | open |
+| setup at SS, placed, func | no worse than -44 ps at placement | -28.2 ps after the setup repair at placement (-183.7 ps before it) | place-8 | met |
 | setup at SS, func, routed | 0 ps | -29.0 ps, 207 endpoints, TNS -1.42 ns | signoff-2 | open |
 | hold at FF, func and shift | 0 ps | -4.3 ps in func (2 scan_in endpoints), -33.3 ps in shift (synchronizer first stages) | signoff-2 | open |
 | routing, DRC, LVS, GDS | clean | 0 router and 0 DRC violations, LVS clean (metal traced to cell pins) | signoff-2 | met |
@@ -109,5 +109,4 @@ signoff/pending lists every check that is not met, with its figure: setup
 slack (-29.0 ps), hold in shift on the synchronizer first stages, slew on
 the test_mode and scan_en nets, the static IR drop at the training macros,
 register matching of unpacked arrays against the RTL, and the port register
-clock window. The placed slack of -44 ps that the placement stage aims at is
-missed, and placements of the same RTL have spread from -80 to -184 ps.
+clock window.
