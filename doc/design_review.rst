@@ -60,17 +60,17 @@ run record (runs/) that covers the finding.
      - high
      - Three dependent CORDIC iterations a stage needed about 1.0 ns at the slow corner.
      - At most two iterations a stage, seven stages.
-     - placed timing at the slow corner (runs/ record of the first placement)
+     - placed timing at the slow corner, run place-8: the CORDIC pair stages end at -27.2 ps after the setup repair at placement (-183.7 ps before it, on x1 scan flops)
    * - R10
      - medium
      - The centre logic had no room of its own and reached 73% local density.
      - A centre column of about 54 um, lanes about 30 um.
-     - density map and per-region utilization of the first placement (runs/)
+     - density map and per-region utilization, run place-8: 50 to 56% in the lanes and the centre column, 31 to 47% at the ends
    * - R11
      - medium
      - The slope step with an intercept per block needed five cycles against three.
      - Commit computes the reciprocal and its products with each block's mean frequency, so the slope is one multiply-add tree.
-     - placed timing of the slope stage (runs/) and the latency figure of ``workload``
+     - placed timing of the slope stage, run place-8 (products -25.8 ps, beat -28.2 ps after the repair), and the latency figure of ``workload``
    * - R12
      - medium
      - A macro clock offset of -50 ps with its 25 ps tolerance left the 60 ps window, and an offset built from buffers shrinks at the fast corner.
