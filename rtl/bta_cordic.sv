@@ -13,7 +13,7 @@ module bta_cordic (
 
   localparam int PAIR_STAGES = 5;
 
-  // Half an output step, added to the angle once at the start instead of at the end
+  // Half an output step, for rounding
   localparam logic [15:0] THETA_ROUND = 16'd8;
 
   // round(atan(2^-i) / 2pi * 65536)
@@ -34,10 +34,26 @@ module bta_cordic (
     endcase
   endfunction
 
-  // Angle of the two iterations of a pair stage, in the directions turned
-  function automatic logic [15:0] pair_angle(int stage, logic [1:0] turn);
-    return (turn[1] ? -angle(2 * stage - 1) : angle(2 * stage - 1)) + (turn[0] ? -angle(2 * stage) : angle(2 * stage));
+  // Turn part of the angle of a pair stage, minus twice the angle of each
+  // iteration that turns
+  function automatic logic [15:0] turn_angle(int stage, logic [1:0] turn);
+    return (turn[1] ? -(angle(2 * stage - 1) << 1) : 16'd0) + (turn[0] ? -(angle(2 * stage) << 1) : 16'd0);
   endfunction
+
+  // Angle of iterations 0 to 10 with none turned, plus the rounding
+  function automatic logic [15:0] fixed_angle();
+    logic [15:0] sum;
+    sum = angle(0) + THETA_ROUND;
+    for (int shift = 1; shift <= 2 * PAIR_STAGES; shift++) begin
+      sum = sum + angle(shift);
+    end
+    return sum;
+  endfunction
+
+  // Carry only the turn part down the z stages and add the fixed part in the
+  // last stage. Synthesis removes a register that holds a fixed 1 once loaded,
+  // and the RTL equivalence check then reports the stages after it as different.
+  localparam logic [15:0] ANGLE_FIXED = fixed_angle();
 
   typedef logic signed [18:0] coordinate_t;
 
@@ -48,13 +64,17 @@ module bta_cordic (
   coordinate_t x_input;
   coordinate_t y_input;
 
+  // Pack the stage registers, since synthesis infers unpacked arrays as
+  // memories and names the bits of their merged words unlike the RTL. Each
+  // y element keeps its sign through the signed typedef.
+  coordinate_t [PAIR_STAGES:0] y_stage;
+  logic [PAIR_STAGES:0][15:0]  z_stage;
+  logic [PAIR_STAGES:1][1:0]   turn_stage;
+  logic [PAIR_STAGES+1:0]      valid_stage;
+
   // x starts at |in_x| + |in_y|, only grows, and ends near 1.65 * |(in_x, in_y)|,
   // below 152,700, so it is held as an 18-bit magnitude.
-  logic [17:0] x_stage [0:PAIR_STAGES];
-  coordinate_t y_stage [0:PAIR_STAGES];
-  logic [15:0] z_stage [0:PAIR_STAGES];
-  logic [1:0]  turn_stage [1:PAIR_STAGES];
-  logic [PAIR_STAGES+1:0] valid_stage;
+  logic [PAIR_STAGES:0][17:0]  x_stage;
 
   // Track valid beats
   always_ff @(posedge clk) begin
@@ -85,7 +105,7 @@ module bta_cordic (
                         + 19'(x_negative) + 19'(y_negative));
       y_stage[0] <= (x_negative ? ~y_input : y_input) + (turn_negative ^ x_negative ? x_input : ~x_input)
                     + 19'(x_negative) + 19'(!(turn_negative ^ x_negative));
-      z_stage[0] <= (x_negative ? 16'd32768 : 16'd0) + (turn_negative ? -angle(0) : angle(0)) + THETA_ROUND;
+      z_stage[0] <= (x_negative ? 16'd32768 : 16'd0) + (turn_negative ? -(angle(0) << 1) : 16'd0);
     end
   end
 
@@ -125,7 +145,7 @@ module bta_cordic (
       end
     end else begin : g_angle
       always_ff @(posedge clk) begin
-        z_stage[stage] <= z_stage[stage-1] + pair_angle(stage - 1, turn_stage[stage-1]);
+        z_stage[stage] <= z_stage[stage-1] + turn_angle(stage - 1, turn_stage[stage-1]);
       end
     end
   end
@@ -133,10 +153,10 @@ module bta_cordic (
   // Iteration 11, phase and magnitude
   always_ff @(posedge clk) begin
     if (y_stage[PAIR_STAGES][18]) begin
-      theta <= 12'((z_stage[PAIR_STAGES] + pair_angle(PAIR_STAGES, turn_stage[PAIR_STAGES]) - angle(11)) >> 4);
+      theta <= 12'((z_stage[PAIR_STAGES] + turn_angle(PAIR_STAGES, turn_stage[PAIR_STAGES]) + (ANGLE_FIXED - angle(11))) >> 4);
       mag <= 13'((x_stage[PAIR_STAGES] - 18'(y_stage[PAIR_STAGES] >>> 11)) >> 4);
     end else begin
-      theta <= 12'((z_stage[PAIR_STAGES] + pair_angle(PAIR_STAGES, turn_stage[PAIR_STAGES]) + angle(11)) >> 4);
+      theta <= 12'((z_stage[PAIR_STAGES] + turn_angle(PAIR_STAGES, turn_stage[PAIR_STAGES]) + (ANGLE_FIXED + angle(11))) >> 4);
       mag <= 13'((x_stage[PAIR_STAGES] + 18'(y_stage[PAIR_STAGES] >>> 11)) >> 4);
     end
   end

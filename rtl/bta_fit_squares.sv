@@ -15,24 +15,26 @@ module bta_fit_squares (
   output logic [35:0]   sum_vv
 );
 
-  logic        clk_magnitude;
-  logic        clk_square;
-  logic        clk_total;
-  logic        clk_accumulate;
+  logic             clk_magnitude;
+  logic             clk_square;
+  logic             clk_total;
+  logic             clk_accumulate;
 
-  logic        square_valid;
-  logic        total_valid;
-  logic [13:0] value [8];
-  logic [13:0] magnitude [8];
-  logic [26:0] square [8];
-  logic [29:0] square_beat;
-  logic [29:0] square_total;
-  logic        magnitude_block;
-  logic [4:0]  magnitude_beat;
-  logic        square_block;
-  logic [4:0]  square_beat_index;
-  logic        total_block;
-  logic [4:0]  total_beat;
+  logic             square_valid;
+  logic             total_valid;
+  logic [13:0]      value [8];
+  // Pack the lane registers, since synthesis infers unpacked arrays as
+  // memories and names the bits of their merged words unlike the RTL
+  logic [7:0][13:0] magnitude;
+  logic [7:0][26:0] square;
+  logic [29:0]      square_beat;
+  logic [29:0]      square_total;
+  logic             magnitude_block;
+  logic [4:0]       magnitude_beat;
+  logic             square_block;
+  logic [4:0]       square_beat_index;
+  logic             total_block;
+  logic [4:0]       total_beat;
 
   // Clock gates, one for each stage
   bta_clock_gate u_gate_magnitude (

@@ -20,6 +20,11 @@ module bta_unwrap (
   output logic [15:0]  uw_mag_sum
 );
 
+  // Pack the lane registers, since synthesis infers unpacked arrays as
+  // memories and names the bits of their merged words unlike the RTL. The
+  // typedef keeps each packed difference signed.
+  typedef logic signed [12:0] difference_t;
+
   logic               clk_predict;
   logic               clk_turn;
   logic               clk_count;
@@ -50,8 +55,8 @@ module bta_unwrap (
   logic [4:0]         predict_beat;
   logic [7:0]         predict_use;
   logic [95:0]        predict_theta;
-  logic signed [12:0] difference [8];
-  logic [2:0]         lead [8];
+  difference_t [7:0]  difference;
+  logic [7:0][2:0]    lead;
   logic [7:0]         predict_carried;
   logic signed [20:0] predict_carry_product;
   logic signed [14:0] predict_step;
@@ -64,7 +69,7 @@ module bta_unwrap (
   logic [4:0]         turn_beat;
   logic [7:0]         turn_use;
   logic [95:0]        turn_theta;
-  logic [7:0]         turn [8];
+  logic [7:0][7:0]    turn;
   logic [15:0]        turn_mag_sum;
 
   logic [7:0]         turn_count;
