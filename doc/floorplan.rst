@@ -155,8 +155,8 @@ edges, and stop 2 um below the core's top edge.
 Power grid
 ----------
 
-Signals use M1 to M7. The supply straps on M8 and M9 are the block pins, so
-the chip feeds the block from above over its M9 straps.
+Signals use M1 to M7. M8 carries only supply straps, and the M9 straps are the
+block pins, so the chip feeds the block from above over them.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +184,12 @@ the chip feeds the block from above over its M9 straps.
    * - M7
      - vertical
      - 0.544
-     - 21.6
+     - 10.8
      - strap
    * - M8
      - horizontal
      - 1.6
-     - 21.6
+     - 5.4
      - supply strap
    * - M9
      - vertical
@@ -203,15 +203,82 @@ there. The platform gives M8 and M9 no resistance, so any drop analysis in the
 flow must first set them (8.4 and 8.9 mohm/um are used here).
 
 The limit is 3% static drop on each rail, 21 mV at the typical corner's
-0.7 V. The block owns the whole budget from its M9 pins down. The macros count
-at their stated full-activity power (8 x 2.0 + 5 x 1.0 + 2 x 3.5 = 28 mW). The
-standard cells gave 26.9 mW in an estimate on the placed design of run
-place-1 at 20% input activity, before the clock tree. With 52.7 mW in total,
-the drop was 9.2 mV on VDD and 10.9 mV on VSS (1.6%), with the M9 straps as
-sources. These are estimates, because the macro figures are stated ones, the
-SRAM views are typical only and the activity is assumed. The drop scales with
-current, so the grid holds the limit up to about 100 mW, which leaves room for
-the clock tree.
+0.7 V, and the block owns the whole budget from its M9 pins down. Sign-off
+counts each macro at its Liberty power plus the stated full-activity figure
+(2.0 mW per 256x32, 1.0 mW per 64x28 and 3.5 mW per 128x64), so the macros
+drew 81.4 mW of the 105.5 mW on the routed design of run signoff-2. The drop
+figures are estimates, because the macro figures are stated ones and the SRAM
+views are typical only.
+
+The worst drop is at the 64x28 training macros in the north half. Such a macro
+is 6 um tall, so it meets one M6 strap of each net, and only two or three M5
+straps reach its M4 bars. An M5 strap that falls on the macro's edge misses
+the bars (PDN-0110 on ``u_training_store/g_macro[4]``, VDD). The macro's
+current runs down M7 to the M6 strap, along M6 to the M5 straps and down to
+the bars. The table gives the worst VDD drop on the grid of run signoff-2 with
+the resistance of one layer at a time set to zero, in the same static analysis
+that the sign-off check runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers at zero resistance
+     - worst VDD drop (mV)
+   * - none
+     - 24.2
+   * - M8 and V8
+     - 22.1
+   * - V7
+     - 23.8
+   * - M7
+     - 19.9
+   * - V6
+     - 24.0
+   * - M6
+     - 15.9
+   * - V5
+     - 23.5
+   * - M5
+     - 12.2
+   * - M4 and V4
+     - 17.4
+
+M5 and M6 hold most of the drop. Denser straps there would take tracks that
+signal routing needs, because M6 carries most of the horizontal routing above
+M4 and every M5 strap brings a via stack from the M2 rails that blocks M3 and
+M4. The grid is therefore fed more often from above. M8 runs at a quarter of
+the M9 pitch, so that no point of an M7 strap lies more than 2.7 um from an M8
+feed. M7 runs at 10.8 um, so that a macro's current travels at most 5.4 um
+along M6 to an M7 strap. The M7 straps block about 16% of the M7 tracks,
+against 8% at a 21.6 um pitch, while signal routing used 0.6 mm of M7 in run
+signoff-2.
+
+The sign-off ir check gave these figures on the routed database of run
+signoff-2, with M7 to M9 rebuilt by the grid script. The new M7 straps lie at
+least 0.5 um from every M7 signal wire of that database, so its routing stood
+as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch (um)
+     - M8 pitch (um)
+     - VDD drop
+     - VSS drop
+   * - 21.6
+     - 21.6
+     - 3.46% (24.2 mV)
+     - 3.47% (24.3 mV)
+   * - 21.6
+     - 5.4
+     - 2.69% (18.9 mV)
+     - 2.92% (20.5 mV)
+   * - 10.8
+     - 5.4
+     - 2.39% (16.8 mV)
+     - 2.53% (17.7 mV)
+
+The drop scales with current, so the grid holds the limit up to about 125 mW.
 
 Clock roots
 -----------
