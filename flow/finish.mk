@@ -24,10 +24,31 @@ override export DONT_USE_CELLS := $(filter-out SDF*,$(DONT_USE_CELLS))
 # its first 818 moves in a trial, and then worked on total slack until the
 # trial was stopped 20 minutes in (runs/cts-3).
 export TNS_END_PERCENT = 10
+
+# Repair slew to 25% under the limit from the tree on. Nets that met the
+# 320 ps limit exactly at global route reached 388 ps once routed
+# (run signoff-2).
+export SLEW_MARGIN = 25
+
+# Keep the repairs from removing buffers. The port buffers added after the
+# tree carry no dont-touch, because the design repair stops on a net whose
+# load is dont-touch (RSZ-3006).
+export SKIP_BUFFER_REMOVAL = 1
 endif
 export BTA_SDC_FILE = $(SDC_FILE)
 export BTA_MACRO_CLOCK_OFFSET = -35
 export BTA_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+
+# Port register clock, as the slow-corner placement estimate after the tree
+# (ps). The routed tree arrived 17 to 33 ps earlier than that estimate
+# (run signoff-2), so 320 ps lands near 298 ps once routed, inside the
+# window of 280 to 350 ps and within 80 ps of the earliest clk_dsp register.
+# The cells are tried in turn on each delayed leaf, and those whose slew at
+# the registers passes BTA_PORT_CLOCK_SLEW (ps, SS) are kept.
+export BTA_PORT_CLOCK_TARGET = 320
+export BTA_PORT_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export BTA_PORT_CLOCK_SLEW = 55
 
 # Timing repair budget after the clock tree and after global routing. In the
 # first whole run the worst slack stopped at -62 ps after 600 passes, with

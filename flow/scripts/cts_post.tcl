@@ -185,17 +185,19 @@ proc buffer_far_loads {net gx gy segment buffer} {
       continue
     }
     # Insert from the load back toward the driver, each buffer taking the
-    # previous one's input as its load
+    # previous one's input as its load. insert_buffer appends a number to
+    # the name that it is given, so the next load is taken from the cell
+    # that it returns.
     set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
     set name [string map {/ _ . _} [[$load getInst] getName]]_[[$load getMTerm] getName]
     for {set i $count} {$i >= 1} {incr i -1} {
       set fraction [expr {double($i) / ($count + 1)}]
       set x [expr {($gx + $fraction * ($lx - $gx)) / $micron}]
       set y [expr {($gy + $fraction * ($ly - $gy)) / $micron}]
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+      set made [insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
         -location [list $x $y] -buffer_name scan_root_buf_${name}_$i \
-        -net_name scan_root_net_${name}_$i
-      set pin scan_root_buf_${name}_$i/A
+        -net_name scan_root_net_${name}_$i]
+      set pin [get_full_name $made]/A
     }
     incr ::scan_root_edits
     puts [format "cts_post: %d buffers on %.0f um of scan clock from %s to %s" $count \
@@ -246,6 +248,238 @@ if {$::scan_root_edits == 0} {
   utl::error FLW 924 "cts_post: no scan clock gate moved or buffered"
 }
 
+# Buffer the ports that meet logic directly. The port buffering at placement
+# passes over inputs held by case analysis, and scan stitching later joined
+# four scan outputs to nets that also feed logic (run signoff-2). An output
+# port gets a buffer of its own, so that the other loads stay on the driver.
+# The functional clock ports feed their root muxes and are left alone.
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+set core [$block getCoreArea]
+set ::port_buffers {}
+
+proc port_location {bterm core} {
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk_dsp clk_mac clk_cfg}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set label [string map {[ _ ] {}} $name]
+  lassign [port_location $bterm $core] x y
+  set cell $port_buffer_cell
+  if {$name eq "scan_clk"} {
+    set cell [lindex $::env(CTS_BUF_LIST) 0]
+  }
+  set instance [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buffer_$label]
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block port_net_$label]
+  $port_net setSigType [$net getSigType]
+
+  # Move the loads of an input behind the buffer. The port keeps its own
+  # net, whose name a netlist would otherwise give to two signals.
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$instance findITerm A] connect $net
+    [$instance findITerm Y] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$instance findITerm Y] connect $port_net
+    [$instance findITerm A] connect $net
+  }
+  lappend ::port_buffers [list [$instance getName] $name]
+  puts "cts_post: [$instance getName] ([[$instance getMaster] getName]) at port $name"
+}
+if {[llength $::port_buffers] == 0} {
+  utl::error FLW 926 "cts_post: no port met logic, expected at least scan_clk"
+}
+
+# Delay the clock of the north and south port registers. The neighbouring
+# blocks time their ports against an arrival of 280 to 350 ps at SS, and the
+# balanced tree put these registers at 256 to 286 ps once routed, 17 to 33 ps
+# earlier than the placement estimate here (run signoff-2). Each leaf net
+# that clocks port registers gets one buffer in front of those registers, and
+# the cell is the one that lands their mean arrival nearest
+# BTA_PORT_CLOCK_TARGET. This runs ahead of the constraints, so that the
+# port budgets count from the delayed tree.
+estimate_parasitics -placement
+set port_target $::env(BTA_PORT_CLOCK_TARGET)
+set port_cells $::env(BTA_PORT_CLOCK_BUFFERS)
+set port_slew_limit $::env(BTA_PORT_CLOCK_SLEW)
+
+set register_cells {}
+foreach cell [all_registers -edge_triggered -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from [get_ports fft_*] -endpoints_only -flat -trace_arcs all] \
+    [get_fanin -to [get_ports ifft_*] -startpoints_only -flat -trace_arcs all]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne "" && [dict exists $register_cells [get_full_name $cell]]} {
+    dict set port_registers [get_full_name $cell] $cell
+  }
+}
+if {[dict size $port_registers] == 0} {
+  utl::error FLW 927 "cts_post: no north or south port registers found"
+}
+
+# Group the registers' clock pins by leaf net
+set leaves {}
+dict for {name cell} $port_registers {
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock==1"]
+  dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin [sta::sta_to_db_inst $cell]]
+}
+
+proc mean_arrival {loads} {
+  set total 0.0
+  foreach load $loads {
+    set total [expr {$total + [get_property [lindex $load 0] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $loads]}]
+}
+
+proc worst_slew {loads} {
+  set worst 0.0
+  foreach load $loads {
+    set worst [expr {max($worst, [get_property [lindex $load 0] slew_max])}]
+  }
+  return $worst
+}
+
+# Find the range before any delay
+set port_low 1e9
+set port_high -1e9
+dict for {leaf loads} $leaves {
+  set before [mean_arrival $loads]
+  set port_low [expr {min($port_low, $before)}]
+  set port_high [expr {max($port_high, $before)}]
+}
+puts [format "cts_post: %d port registers on %d leaves, %.1f to %.1f ps" \
+  [dict size $port_registers] [dict size $leaves] $port_low $port_high]
+
+# Delay the leaves in up to two rounds. Each round puts one buffer in front
+# of the port registers of every leaf still more than 8 ps early, tries
+# every cell there, and keeps the one nearest the target whose slew at the
+# registers stays within BTA_PORT_CLOCK_SLEW. A single buffer adds 18 to
+# 40 ps, so the earliest leaves need the second round.
+set delayed {}
+set index 0
+for {set round 1} {$round <= 2} {incr round} {
+  set inserted {}
+  dict for {leaf loads} $leaves {
+    set before [mean_arrival $loads]
+    if {$before > $port_target - 8.0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [[lindex $load 1] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {$x / [llength $loads] / $micron}]
+    set y [expr {$y / [llength $loads] / $micron}]
+    set buffer [insert_buffer -buffer_cell [lindex $port_cells 0] -load_pins [lmap load $loads {lindex $load 0}] \
+      -location [list $x $y] -buffer_name port_clock_delay_$index -net_name port_clock_net_$index]
+    set instance [$block findInst [get_full_name $buffer]]
+    [[$instance findITerm Y] getNet] setSigType CLOCK
+    lappend inserted [list $leaf $instance $loads $before]
+    incr index
+  }
+  puts "cts_post: round $round, [llength $inserted] leaves to delay"
+  if {![llength $inserted]} {
+    break
+  }
+
+  # Try every cell on every new buffer
+  set trials {}
+  foreach cell $port_cells {
+    foreach entry $inserted {
+      replace_cell [[lindex $entry 1] getName] $cell
+    }
+    estimate_parasitics -placement
+    foreach entry $inserted {
+      lassign $entry leaf instance loads before
+      dict lappend trials $leaf [list $cell [mean_arrival $loads] [worst_slew $loads]]
+    }
+  }
+
+  foreach entry $inserted {
+    lassign $entry leaf instance loads before
+    set best {}
+    foreach trial [dict get $trials $leaf] {
+      lassign $trial cell arrival slew
+      if {$slew > $port_slew_limit} {
+        continue
+      }
+      if {$best eq {} || abs($arrival - $port_target) < abs([lindex $best 1] - $port_target)} {
+        set best $trial
+      }
+    }
+    if {$best eq {}} {
+      set best [lindex [dict get $trials $leaf] 0]
+    }
+
+    # Take the buffer out again where every cell overshoots by more than
+    # the leaf misses without it
+    if {abs($before - $port_target) < abs([lindex $best 1] - $port_target)} {
+      set delay_net [[$instance findITerm Y] getNet]
+      set feed_net [[$instance findITerm A] getNet]
+      foreach iterm [$delay_net getITerms] {
+        if {[$iterm getInst] ne $instance} {
+          $iterm disconnect
+          $iterm connect $feed_net
+        }
+      }
+      puts "cts_post: [$instance getName] taken out of $leaf"
+      odb::dbInst_destroy $instance
+      odb::dbNet_destroy $delay_net
+      continue
+    }
+    replace_cell [$instance getName] [lindex $best 0]
+    $instance setDoNotTouch 1
+    lappend delayed $entry
+  }
+  estimate_parasitics -placement
+}
+
+# Report the port registers' arrivals after the delay
+set port_low 1e9
+set port_high -1e9
+dict for {leaf loads} $leaves {
+  foreach load $loads {
+    set arrival [get_property [lindex $load 0] arrival_max_rise]
+    set port_low [expr {min($port_low, $arrival)}]
+    set port_high [expr {max($port_high, $arrival)}]
+  }
+}
+foreach entry $delayed {
+  lassign $entry leaf instance loads before
+  puts [format "cts_post: %s (%s) on %s, %d registers from %.1f to %.1f ps" [$instance getName] \
+    [[$instance getMaster] getName] $leaf [llength $loads] $before [mean_arrival $loads]]
+}
+puts [format "cts_post: port registers now %.1f to %.1f ps, target %.1f ps" $port_low $port_high $port_target]
+
 # Read the constraints again, so that port delays follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(BTA_SDC_FILE)
@@ -255,6 +489,34 @@ read_sdc $::env(BTA_SDC_FILE)
 # paths then went without hold repair. The stage's SDC is written from this
 # state, so the later stages keep it free.
 unset_case_analysis [get_ports scan_en]
+
+# Free test_mode and clock the scan clock as in shift mode. Each root mux
+# then carries its functional clock and scan_clk, so that the repairs see
+# the crossings into synchronizer first stages as the scan_clk paths they
+# are in shift mode. The constraints give those crossings only a bound and
+# no hold check, and sign-off found 64 of them 33 ps short of hold at FF
+# (run signoff-2). Freeing test_mode also lets the design repair reach the
+# test_mode nets to the far root muxes.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+
+# Only one clock passes each root mux at a time
+set_clock_groups -name scan_or_functional -logically_exclusive \
+  -group [get_clocks scan_clk] -group [get_clocks {clk_dsp clk_mac clk_cfg}]
+estimate_parasitics -placement
+
+# Repair slew with the late stages' margin. The scan_en tree met the limit
+# exactly at global route and reached 388 ps at the clock gates' SE pins
+# once routed (run signoff-2).
+set design_margin {}
+if {[info exists ::env(SLEW_MARGIN)]} {
+  set design_margin [list -slew_margin $::env(SLEW_MARGIN)]
+}
+repair_design {*}$design_margin
 estimate_parasitics -placement
 
 # Repair setup and hold within the pass budget of BTA_REPAIR_LIMIT
@@ -265,6 +527,17 @@ if {[info exists ::env(BTA_REPAIR_LIMIT)]} {
 repair_timing_helper {*}$limit
 detailed_placement
 check_placement -verbose
+
+# Check that each buffered port still meets only buffers. A hold buffer
+# may stand between the port and its own buffer.
+foreach entry $::port_buffers {
+  lassign $entry buffer_name port_name
+  set iterms [[[$block findBTerm $port_name] getNet] getITerms]
+  set masters [lsort -unique [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]]
+  if {![llength $iterms] || [llength [lsearch -all -inline -not -regexp $masters {^BUF}]]} {
+    utl::error FLW 928 "cts_post: port $port_name meets [join $masters {, }] after repair"
+  }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

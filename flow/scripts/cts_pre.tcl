@@ -44,7 +44,11 @@ insert_buffer -net [get_nets scan_en] -buffer_cell BUFx12f_ASAP7_75t_L \
     [expr {[$scan_enable_box yCenter] / double([$block getDbUnitsPerMicron])}]] \
   -buffer_name scan_enable_port_buffer -net_name scan_enable_port_net
 estimate_parasitics -placement
-repair_design
+set design_margin {}
+if {[info exists ::env(SLEW_MARGIN)]} {
+  set design_margin [list -slew_margin $::env(SLEW_MARGIN)]
+}
+repair_design {*}$design_margin
 set_case_analysis 0 $scan_enable_port
 
 # Check that no signal net is left with a very large fanout
