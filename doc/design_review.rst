@@ -75,12 +75,12 @@ run record (runs/) that covers the finding.
      - medium
      - A macro clock offset of -50 ps with its 25 ps tolerance left the 60 ps window, and an offset built from buffers shrinks at the fast corner.
      - Plan -35 ps, macro clock pins tapped early from the register tree, hold cells budgeted on macro inputs.
-     - own schedule script on the routed database at SS and FF, run signoff-2 (worst pin 12.7 ps from plan, 47.7 ps from nominal at SS); the skew schedule page lists every pin
+     - own schedule script on the routed database at SS and FF, run signoff-3 (worst pin 18.5 ps from plan, 53.5 ps from nominal at SS); the skew schedule page lists every pin
    * - R13
      - medium
      - scan_clk on the west edge added about 100 ps of shift-mode insertion.
      - scan_clk and test_mode enter at the north edge centre beside clk_dsp.
-     - pin placement check in CI; own insertion script in shift mode on the routed database, run signoff-2 (321.2 ps at SS, with the scan clock buffered to the far root muxes, runs/cts-2); the port register window still misses in func (256.5 ps at its earliest)
+     - pin placement check in CI; own insertion script in shift mode on the routed database, run signoff-3 (333.0 ps at SS, with the scan clock buffered to the far root muxes, runs/cts-2); the port register window is met in func (291.0 to 319.2 ps at SS, with the port register leaves delayed)
    * - R14
      - medium
      - With COEF_WIDTH 8 an idle beat with I = 127 left as 126.

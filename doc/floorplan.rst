@@ -278,6 +278,9 @@ as it was.
      - 2.39% (16.8 mV)
      - 2.53% (17.7 mV)
 
+In run signoff-3, the first one routed on this grid, the sign-off ir check
+gave 2.48% (17.4 mV) as its worst figure.
+
 The drop scales with current, so the grid holds the limit up to about 125 mW.
 
 Clock roots
@@ -303,6 +306,14 @@ far domains arrive before them (runs/cts-2).
 scan_en is held at 0 in the func constraints as well, and it reaches every
 scan flop and clock gate. flow/scripts/cts_pre.tcl frees it for a design
 repair that buffers it from the pin, before the clock tree is built.
+
+Once the tree is built, flow/scripts/cts_post.tcl also frees test_mode and
+clocks scan_clk as in shift mode, logically exclusive with the functional
+clocks. Each root mux then carries both of its clocks, so that the repairs
+after the tree see the shift-mode paths, the crossings into synchronizer
+first stages among them, which the func constraints give no hold check. The
+same step gives every port that meets logic a buffer of its own, except the
+three functional clock ports, which feed their root muxes directly.
 
 Scan chains
 -----------

@@ -48,6 +48,19 @@ micron in that choice. The script measures every pin, moves each tap that
 misses by more than 10 ps, and repeats this up to four times. The taps are
 then marked don't-touch, so that timing repair leaves them alone.
 
+The port registers are the registers in the fan-out of the ``fft_*`` inputs
+and the fan-in of the ``ifft_*`` outputs. The balanced tree puts them at
+nominal, which lay below 280 ps once routed in run signoff-2, so
+flow/scripts/cts_post.tcl delays their leaves before the constraints are read
+again. Each leaf net that clocks port registers gets a buffer
+(``port_clock_delay_N``) in front of them, and a second one where the first
+leaves them more than 8 ps early. The cell is tried from the
+``BTA_PORT_CLOCK_BUFFERS`` list and the one that lands their mean arrival
+nearest ``BTA_PORT_CLOCK_TARGET`` (320 ps at the placement estimate) with at
+most ``BTA_PORT_CLOCK_SLEW`` (55 ps) at the registers is kept. The target
+sits above the window's middle, because the routed tree arrived 17 to 33 ps
+earlier than its placement estimate in run signoff-2.
+
 Changing the offset is a matter of ``BTA_MACRO_CLOCK_OFFSET`` in
 flow/finish.mk (in ps). The tree's levels lie 10 to 35 ps apart, so the
 achieved offsets spread around the plan by up to about 20 ps.
@@ -57,9 +70,9 @@ Achieved offsets
 
 scripts/clock_report.tcl measures the offsets (see the Own sign-off checks
 page) and writes them to build/checks/clock_report/skew_schedule.tsv. The
-figures below are from the routed database of run signoff-2, with the
-extracted SPEF at both corners. Nominal was 269.0 ps at SS. At SS the worst
-pin is 12.7 ps from its plan and 47.7 ps ahead of nominal, within the limits
+figures below are from the routed database of run signoff-3, with the
+extracted SPEF at both corners. Nominal was 284.7 ps at SS. At SS the worst
+pin is 18.5 ps from its plan and 53.5 ps ahead of nominal, within the limits
 of 25 and 60 ps.
 
 .. list-table::
@@ -72,80 +85,77 @@ of 25 and 60 ps.
      - FF, routed (ps)
    * - ``g_lane[0].u_lane/u_table/u_macro/clk``
      - -35.0
-     - -28.6
-     - -20.7
+     - -33.6
+     - -25.7
    * - ``g_lane[1].u_lane/u_table/u_macro/clk``
-     - -35.0
-     - -33.1
-     - -25.0
-   * - ``g_lane[2].u_lane/u_table/u_macro/clk``
-     - -35.0
-     - -43.2
-     - -35.2
-   * - ``g_lane[3].u_lane/u_table/u_macro/clk``
-     - -35.0
-     - -41.7
-     - -33.5
-   * - ``g_lane[4].u_lane/u_table/u_macro/clk``
-     - -35.0
-     - -44.0
-     - -36.0
-   * - ``g_lane[5].u_lane/u_table/u_macro/clk``
-     - -35.0
-     - -47.7
-     - -39.8
-   * - ``g_lane[6].u_lane/u_table/u_macro/clk``
-     - -35.0
-     - -35.3
-     - -27.4
-   * - ``g_lane[7].u_lane/u_table/u_macro/clk``
-     - -35.0
-     - -31.4
-     - -23.7
-   * - ``u_payload_buffer/u_lanes_high/u_macro/wclk``
-     - -35.0
-     - -40.5
-     - -32.4
-   * - ``u_payload_buffer/u_lanes_high/u_macro/rclk``
-     - -35.0
-     - -40.5
-     - -32.3
-   * - ``u_payload_buffer/u_lanes_low/u_macro/wclk``
-     - -35.0
-     - -37.7
-     - -29.4
-   * - ``u_payload_buffer/u_lanes_low/u_macro/rclk``
      - -35.0
      - -38.2
      - -30.0
+   * - ``g_lane[2].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -51.2
+     - -42.5
+   * - ``g_lane[3].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -40.4
+     - -32.2
+   * - ``g_lane[4].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -49.8
+     - -42.2
+   * - ``g_lane[5].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -53.5
+     - -45.7
+   * - ``g_lane[6].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -42.5
+     - -34.7
+   * - ``g_lane[7].u_lane/u_table/u_macro/clk``
+     - -35.0
+     - -38.8
+     - -31.1
+   * - ``u_payload_buffer/u_lanes_high/u_macro/wclk``
+     - -35.0
+     - -46.7
+     - -39.0
+   * - ``u_payload_buffer/u_lanes_high/u_macro/rclk``
+     - -35.0
+     - -46.5
+     - -38.8
+   * - ``u_payload_buffer/u_lanes_low/u_macro/wclk``
+     - -35.0
+     - -43.9
+     - -35.6
+   * - ``u_payload_buffer/u_lanes_low/u_macro/rclk``
+     - -35.0
+     - -44.1
+     - -35.8
    * - ``u_training_store/g_macro[0].u_ram/u_macro/clk``
      - -35.0
-     - -40.5
-     - -30.4
+     - -41.8
+     - -33.6
    * - ``u_training_store/g_macro[1].u_ram/u_macro/clk``
      - -35.0
-     - -46.4
-     - -36.0
+     - -45.8
+     - -37.9
    * - ``u_training_store/g_macro[2].u_ram/u_macro/clk``
      - -35.0
-     - -37.9
-     - -31.8
+     - -41.1
+     - -35.1
    * - ``u_training_store/g_macro[3].u_ram/u_macro/clk``
      - -35.0
-     - -26.8
-     - -22.2
+     - -31.9
+     - -28.7
    * - ``u_training_store/g_macro[4].u_ram/u_macro/clk``
      - -35.0
-     - -26.7
-     - -22.4
+     - -42.0
+     - -32.7
 
 On the routed database the tree meets insertion and skew in both modes:
-297.3 ps in func and 321.2 ps in shift at SS, and 55.4 ps of skew among the
-unscheduled clk_dsp registers. The scan clock reaches the far root muxes
-through buffer chains (runs/cts-2), so the clk_mac and clk_cfg registers
-arrive by 278.2 ps in shift. The port registers miss their window: the north
-ones arrive from 256.5 to 285.6 ps and the south ones from 263.2 to 285.6 ps
-in func at SS, against 280 to 350 ps. The routed tree is 15 ps faster than
-the placement estimate of the tree step (nominal 269.0 ps against 284.0 ps in
-the same run), and no step yet delays the port registers' leaves. This is an
-open item of the clock tree.
+333.0 ps in shift and 319.2 ps in func at SS, and 59.6 ps of skew among the
+clk_dsp registers. The north port registers arrive from 296.7 to 319.2 ps
+and the south ones from 291.0 to 317.0 ps in func at SS, inside the window of
+280 to 350 ps. The delayed leaves landed 310.6 to 331.7 ps at the placement
+estimate of the tree step, so the routed tree again came in earlier than
+that estimate, by 12 to 20 ps at the ends of the range (run signoff-3).

@@ -138,7 +138,7 @@ The south and result monitors start once each domain has been in reset for
 three or four cycles of its own clock. Until the first reset reaches the
 registers, which takes up to three cycles after the pin falls, the outputs
 are undefined, and a gate-level netlist from a random start shows that
-(signoff gatesim, run signoff-2).
+(signoff gatesim, runs signoff-2 and signoff-3).
 
 The ``pairing``, ``resets`` and ``commit`` runs drive the north port with a
 hold model. Each beat is driven a tenth of a ``clk_dsp`` period after the

@@ -164,3 +164,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 136,018
      - 20,981 (54% of the core) before the repair, which added under 0.1%
      - place-8.rst
+   * - signoff-3
+     - synthesis at 47fc17a, placement at 2623b74, clock tree to sign-off at ea5ae40, make signoff from an empty build folder
+     - GDS, whole signoff run, own checks
+     - -21.7
+     - -987
+     - -6.4 (func, SS), -12.6 (shift, SS), one endpoint
+     - 0
+     - 0
+     - 144,644
+     - 17,995 (55.4% of the core)
+     - signoff-3.rst

@@ -12,17 +12,16 @@ own Tcl.
 
 ![Routed layout: eight lane columns with their cos/sin tables at the south edge, training macros in a row in the north half, signal wires on M2 to M7](doc/images/route.png)
 
-The picture is the routed database of run signoff-2 (scripts/layout_picture.tcl, `make layout-picture`), without the supply straps.
+The picture is the routed database of run signoff-3 (scripts/layout_picture.tcl, `make layout-picture`), without the supply straps.
 
 **Status: not signed off. RTL frozen.** The RTL is frozen from commit
 831fc20. From there on an RTL change needs a reason from a report, a review
-or a failing test. The whole run signoff-2 (`make signoff` from a clean
-checkout, runs/signoff-2) built the routed database and the GDS and ran the
-whole `signoff run` and every own check. Routing, DRC, LVS, gate-level
-simulation, crossings, coverage, mutants and goals pass. The verdict is
-open on four checks (setup and hold slack, slew and port buffers, the
-static IR drop, and register matching against the RTL) and on one own check
-(the port register clock window). signoff/pending gives each figure.
+or a failing test, and commit 47fc17a is one (signoff rtl paired registers
+wrongly). The whole run signoff-3 (`make signoff` from an empty build
+folder, runs/signoff-3) built the routed database and the GDS and ran the
+whole `signoff run` and every own check. Every check passes but one: slack,
+with setup at -21.7 ps and one hold endpoint at -12.6 ps. Every own check
+passes. signoff/pending gives the figures.
 
 ## Targets and results
 
@@ -34,25 +33,26 @@ SS is 0.63 V and 100 C.
 | sustained rate | 32 cycles a block | 32.0 | bench `workload`, signoff goals | met |
 | last preamble beat to first payload beat | 32 cycles | 30 | bench `workload`, signoff goals | met |
 | line and branch coverage | 90% each | 99.7% lines, 99.1% branches | signoff coverage | met |
-| mutants caught | 85% of all, 70% of control | 93.3% and 100% | signoff mutants, signoff-2 | met |
-| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 131,223 at synthesis, 139,614 placed and routed | signoff-2 | over the estimate, within the ceiling; see runs/coef_width.rst |
-| setup at SS, placed, func | no worse than -44 ps at placement | -28.2 ps after the setup repair at placement (-183.7 ps before it) | place-8 | met |
-| setup at SS, func, routed | 0 ps | -29.0 ps, 207 endpoints, TNS -1.42 ns | signoff-2 | open |
-| hold at FF, func and shift | 0 ps | -4.3 ps in func (2 scan_in endpoints), -33.3 ps in shift (synchronizer first stages) | signoff-2 | open |
-| routing, DRC, LVS, GDS | clean | 0 router and 0 DRC violations, LVS clean (metal traced to cell pins) | signoff-2 | met |
-| gate-level simulation | the bench on both netlists | passes from three random starts and from all ones | signoff-2 | met |
-| insertion delay | 350 ps | 297.3 ps func, 321.2 ps shift (routed, SS) | signoff-2 | met |
-| north and south port registers | 280 to 350 ps | 256.5 to 285.6 ps (routed, func, SS) | signoff-2 | open |
-| skew among unscheduled flops | 80 ps | 55.4 ps | signoff-2 | met |
-| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 12.7 ps from plan, 47.7 ps from nominal | signoff-2 | met |
-| hold buffers and delay cells | under 10% of cell area | 0.88% | signoff-2 | met |
-| SLVT share | at most 28% of cells | 25.00% after Vt recovery | signoff-2 | met |
-| slew | 320 ps | 136 pins over at SS (test_mode to the root muxes, scan_en at clock gates) | signoff-2 | open |
-| static IR drop | 3% per rail | 3.46% VDD, 3.47% VSS at the training macros (estimate: stated macro power, typical SRAM views) | signoff-2 | open |
-| power | none set | 105.5 mW in the workload, 81.4 mW of it macros (estimate) | signoff-2 | reported |
-| utilization at floorplan | 52% | 52% (54.8% routed) | signoff-2 | met |
-| scan | 16 chains, one domain each | 16 chains, 9,924 flops, shift simulation passes on the final netlist | signoff-2 | met |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-2 | met |
+| mutants caught | 85% of all, 70% of control | 93.3% and 100% | signoff mutants, signoff-3 | met |
+| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 133,590 at synthesis, 144,644 placed and routed | signoff-3 | over the estimate, within the ceiling; see runs/coef_width.rst |
+| setup at SS, placed, func | no worse than -44 ps at placement | -28.2 ps after the setup repair at placement (-183.7 ps before it); -32.9 ps on the RTL of 47fc17a | place-8, signoff-3 | met |
+| setup at SS, func, routed | 0 ps | -21.7 ps, 137 endpoints, TNS -0.99 ns | signoff-3 | open |
+| hold, func and shift, every corner | 0 ps | one endpoint, scan_in[2] to a scan flop's SI: -6.4 ps in func, -12.6 ps in shift, both at SS | signoff-3 | open |
+| routing, DRC, LVS, GDS | clean | 0 router and 0 DRC violations, LVS clean (metal traced to cell pins) | signoff-3 | met |
+| gate-level simulation | the bench on both netlists | passes from three random starts and from all ones | signoff-3 | met |
+| netlist against RTL | match | pass, 104 of 31,444 points on random cycles | signoff-3 | met |
+| insertion delay | 350 ps | 319.2 ps func, 333.0 ps shift (routed, SS) | signoff-3 | met |
+| north and south port registers | 280 to 350 ps | 291.0 to 319.2 ps (routed, func, SS) | signoff-3 | met |
+| skew among unscheduled flops | 80 ps | 59.6 ps | signoff-3 | met |
+| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 18.5 ps from plan, 53.5 ps from nominal | signoff-3 | met |
+| hold buffers and delay cells | under 10% of cell area | 1.04% | signoff-3 | met |
+| SLVT share | at most 28% of cells | 25.00% after Vt recovery | signoff-3 | met |
+| slew, capacitance, port buffers | 320 ps slew, a buffer at every port | pass | signoff-3 | met |
+| static IR drop | 3% per rail | 2.48% (17.4 mV) (estimate: stated macro power, typical SRAM views) | signoff-3 | met |
+| power | none set | 105.8 mW in the workload, 81.4 mW of it macros (estimate) | signoff-3 | reported |
+| utilization at floorplan | 52% | 52% (55.4% routed) | signoff-3 | met |
+| scan | 16 chains, one domain each | 16 chains, 9,861 stages, shift simulation passes on the final netlist | signoff-3 | met |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-3 | met |
 
 ## Tools
 
@@ -105,8 +105,8 @@ from .ci/run.
 
 ## Open items
 
-signoff/pending lists every check that is not met, with its figure: setup
-slack (-29.0 ps), hold in shift on the synchronizer first stages, slew on
-the test_mode and scan_en nets, the static IR drop at the training macros,
-register matching of unpacked arrays against the RTL, and the port register
-clock window.
+signoff/pending lists the one check that is not met, slack, with its
+figures. Setup misses by 21.7 ps at SS on the five-operand sums of the slope
+stage and the sum of squares, and the CORDIC pair stages come next. Hold
+misses on one path, from the `scan_in[2]` port to a scan flop's SI pin,
+by 12.6 ps at SS in shift. No ECO has been run on the routed database.
