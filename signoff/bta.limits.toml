@@ -84,3 +84,9 @@ max = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# Outline fixed at RTL freeze: die 402.740 x 103.685 um
+[[goal]]
+figure = "die_area_um2"
+min = 41750
+max = 41760
