@@ -391,10 +391,18 @@ line. It is computed after the slope, off the latency path::
     RSS  = max(0, Svv - A[0] - A[1] - X)
     V    = (RSS * RN2) >>> 24
     M    = (Sm * RN2) >>> 24
-    quality = min(65535, floor(M * 2^16 / (1024 + V)))
+    quality = min(65535, floor(M * 2^14 / (1024 + V)))
 
 ``X`` is the part of the phase energy that the line explains, since
 ``num^2 / D = Dc^2 D / 256`` in ``u`` units and ``v`` is ``u / 64``.
+
+Quality rises with the mean magnitude ``M`` and falls with the residual
+spread ``V``, so it orders bursts by level and by fit residual. A correlator
+product has a magnitude of at most 2^15, which the CORDIC gain and the final
+shift by four make a bin magnitude of at most 3,372, so a clean preamble
+(``V`` near 0) reads at most 16 times that, 53,952, and never saturates.
+A clean preamble at a quarter of the level reads about a quarter of the
+quality of one at full level.
 
 Rotator
 ~~~~~~~

@@ -247,7 +247,7 @@ def quality(sums, constants, dc):
     rss = max(0, sums["Svv"] - a[0] - a[1] - x)
     v = (rss * constants["RN2"]) >> 24
     m = (sums["Sm"] * constants["RN2"]) >> 24
-    return min(65535, (m << 16) // (1024 + v))
+    return min(65535, (m << 14) // (1024 + v))
 
 
 # Rotator

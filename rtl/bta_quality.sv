@@ -271,8 +271,9 @@ module bta_quality (
     end
   end
 
-  // Quality M 2^16 / (1024 + V), saturating at 65535. The mean magnitude is the
-  // divider's starting remainder, so only the 16 quotient bits take steps.
+  // Quality M 2^14 / (1024 + V), saturating at 65535. The mean magnitude less its
+  // two low bits is the divider's starting remainder, and those two bits lead the
+  // numerator, so only the 16 quotient bits take steps.
   assign spread_divisor = 40'd1024 + 40'(line_product[62:24]);
   assign divide_load = (line_state == LINE_SPREAD) && (line_count == line_steps);
 
@@ -284,8 +285,8 @@ module bta_quality (
     .clk            (clk),
     .load           (divide_load),
     .step           (divide_busy),
-    .head           (40'(mean_mag)),
-    .numerator      (16'd0),
+    .head           (40'(mean_mag[21:2])),
+    .numerator      ({mean_mag[1:0], 14'd0}),
     .fill           (1'b0),
     .divisor        (spread_divisor),
     .quotient       (divide_quotient)
@@ -312,7 +313,7 @@ module bta_quality (
 
   always_ff @(posedge clk) begin
     if (divide_load) begin
-      divide_saturate <= 40'(mean_mag) >= spread_divisor;
+      divide_saturate <= 40'(mean_mag[21:2]) >= spread_divisor;
     end
   end
 
