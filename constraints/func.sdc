@@ -127,13 +127,22 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_dsp]
 
 # Crossings into clk_mac
-# FIFO pointers and held result words, bounded at the clk_mac period.
+# Held result words, bounded at the clk_mac period. They are written before
+# the Gray write pointer moves and read only below the synchronized pointer.
 set_max_delay 3215.02 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_mac]
+# The result FIFO's write pointer and the descriptor FIFO's read pointer are
+# Gray-coded and change on clk_dsp edges. Their bits must arrive within one
+# clk_dsp period of each other, or the synchronizer can see two steps at once,
+# so their first stages are bounded at the faster clock's period.
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_dsp] \
+  -to [get_cells {u_mac_port/u_result_fifo/u_write_pointer_sync/first_stage* u_mac_port/u_descriptor_fifo/u_read_pointer_sync/first_stage*}]
 # A synchronizer stage samples these paths, so no hold requirement applies.
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_mac]
 
 # Crossings into clk_cfg
 # Bridge acknowledges, status and held read data, bounded at the clk_cfg period.
+# Every bit is a toggle or a level flag, or data held until a synchronized
+# toggle qualifies it, so no group of bits must arrive together here.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]
 # A synchronizer stage samples these paths, so no hold requirement applies.
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]
