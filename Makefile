@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 
 # Whole-run targets
-.PHONY: reset-x cell-shares clock-report scan-shift own-checks layout-picture
+.PHONY: reset-x cell-shares clock-report scan-shift own-checks layout-picture cells-by-unit
 .PHONY: all cases check-model lint bench bench-widths test ci-signoff early check-floorplan signoff clean
 
 all: place
@@ -69,6 +69,14 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Tables of the final database
+cells-by-unit: final
+	UNIT_CELLS_INPUT=$(SYNTH_NETLIST) UNIT_CELLS_COUNTS=build/checks/units_synth.tsv openroad -exit -no_init scripts/unit_cells.tcl
+	UNIT_CELLS_INPUT=$(FINAL_ODB) UNIT_CELLS_COUNTS=build/checks/units_final.tsv openroad -exit -no_init scripts/unit_cells.tcl
+	tclsh scripts/unit_table.tcl -figures "cells registers area" synthesis build/checks/units_synth.tsv \
+	  final build/checks/units_final.tsv > build/checks/cells-by-unit.rst
+	@echo "cells-by-unit: wrote build/checks/cells-by-unit.rst"
 
 # Whole sign-off: the flow to GDS, the signoff command and the own checks.
 # Every part runs, and the target fails when any of them fails.

@@ -175,3 +175,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,644
      - 17,995 (55.4% of the core)
      - signoff-3.rst
+   * - cells-by-unit
+     - synthesis at 2 threads of 9307645 flat and per module, 831fc20, and 47fc17a flat, beside the signoff-3 netlist
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 102,523 / 127,699 / 131,223 / 102,539
+     - 12,736 / 15,460 / 15,878 / 12,834
+     - cells-by-unit.rst
