@@ -57,9 +57,6 @@ clock-report: final
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_report.tcl
 
-layout-picture: final
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FINAL_ODB) PICTURE_OUT=doc/images/route.png openroad -exit -no_init scripts/layout_picture.tcl
-
 scan-shift: final
 	scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_WORK)/scan_chains.tsv
 
@@ -70,7 +67,13 @@ own-checks:
 	done; \
 	exit $$status
 
-# Tables of the final database
+# Pictures and tables of the final database
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+layout-picture: final
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_BOXES=build/checks/layout_units.txt openroad -exit -no_init scripts/layout_picture.tcl
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/checks/layout_units.txt doc/images/layout.png
+
 cells-by-unit: final
 	UNIT_CELLS_INPUT=$(SYNTH_NETLIST) UNIT_CELLS_COUNTS=build/checks/units_synth.tsv openroad -exit -no_init scripts/unit_cells.tcl
 	UNIT_CELLS_INPUT=$(FINAL_ODB) UNIT_CELLS_COUNTS=build/checks/units_final.tsv openroad -exit -no_init scripts/unit_cells.tcl

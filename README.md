@@ -10,9 +10,21 @@ burst. The block is written in SystemVerilog for ASAP7 at 1.125 GHz, with 15
 SRAM macros, placed flat with OpenROAD-flow-scripts driven by the project's
 own Tcl.
 
-![Routed layout: eight lane columns with their cos/sin tables at the south edge, training macros in a row in the north half, signal wires on M2 to M7](doc/images/route.png)
+![Final layout of run signoff-3, standard cells coloured by unit, macros outlined, wires left out](doc/images/layout.png)
 
-The picture is the routed database of run signoff-3 (scripts/layout_picture.tcl, `make layout-picture`), without the supply straps.
+The picture is the final database of run signoff-3 (`make layout-picture`,
+scripts/layout_picture.tcl and scripts/layout_picture.py). Each standard cell
+takes the colour of its unit, as the legend shows: each lane in its own light
+tone with its CORDIC darker, the fit stages, the centre and port units, and
+the port buffers. The clock tree and the repair and hold buffers lie in light
+grey under the units, and wires, tap and fill cells are left out. The white
+outlines are the macros: the eight cos/sin tables against the south edge, the
+two payload buffers beside the tables of lanes 2 and 5, and the five training
+macros in a row in the north half. The fit takes the centre column and most
+of the columns of lanes 3 and 4, so the logic of lanes 1 to 6 lies about one
+column outward from its own, away from its table, while lanes 0 and 7 keep
+their columns (doc/floorplan.rst). runs/cells-by-unit.rst counts the cells of
+each unit.
 
 **Status: not signed off. RTL frozen.** The RTL is frozen from commit
 831fc20. From there on an RTL change needs a reason from a report, a review
@@ -100,7 +112,8 @@ from .ci/run.
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
-| `make layout-picture` | the routed layout picture in doc/images |
+| `make layout-picture` | the layout picture by unit in doc/images |
+| `make cells-by-unit` | cells, registers and area by unit on the synthesized netlist and the final database, as an rst table in build/checks |
 | `make signoff` | the flow to GDS, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Open items
