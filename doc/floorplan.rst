@@ -5,8 +5,8 @@ Floorplan
 the south, which take the die's width. Data enters along the north edge and
 leaves along the south edge, so every lane is a column that runs from its 16
 input bits down to its 16 output bits. The centre logic (unwrap, fit, commit,
-burst control) has a column of its own between lanes 3 and 4. The MAC port is
-at the east end and the register port at the west end.
+burst control) is planned in a column of its own between lanes 3 and 4. The
+MAC port is at the east end and the register port at the west end.
 
 The flow scripts in flow/scripts build this floorplan by query from the
 synthesized netlist, so you never edit coordinates by hand. ``make floorplan``
@@ -24,7 +24,11 @@ The core holds the standard cells and the macros at 52% utilization in a
    W = 2\sqrt{A_{core}}, \qquad H = \frac{W}{4}
 
 The standard-cell area is counted after the scan swap, so the scan flops are
-inside the 52%. The macro area comes from the LEF outlines.
+inside the 52%. The macro area comes from the LEF outlines. The outline was
+fixed at RTL freeze, and the figures are those of the frozen RTL as run
+signoff-3 synthesized it (commit 47fc17a). The lock holds the die area
+between 41,750 and 41,760 um2, so a synthesis that moves the outline fails
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +37,11 @@ inside the 52%. The macro area comes from the LEF outlines.
      - count
      - area (um2)
    * - standard cells from synthesis
-     - 114,527
-     - 14,098.2
+     - 133,590
+     - 16,167.8
    * - added by the scan swap (SDFH for DFFHQN)
-     - 9,473 flops
-     - 690.6
+     - 9,925 flops
+     - 691.8
    * - fakeram7_256x32, 8.36 x 42.0 um
      - 8
      - 2,809.0
@@ -49,30 +53,98 @@ inside the 52%. The macro area comes from the LEF outlines.
      - 561.8
    * - total
      -
-     - 18,598.5
+     - 20,669.2
    * - core at 52%
      -
-     - 35,766.3
+     - 39,748.5
 
-The floorplan snaps this to 349 rows of 0.27 um and to the 54 nm site, which
-gives a core of 378.162 x 94.230 um (52.2%) and, with a 2 um margin, a die of
-382.239 x 98.560 um. These figures come from run place-1, the first synthesis and
-placement of the full RTL at ``COEF_WIDTH`` 10. The core follows the
-synthesized area until the outline is fixed at RTL freeze: at ``COEF_WIDTH`` 8
-with the pipelined fit (run place-3) it is 363.582 x 90.720 um, with lane
-columns of 38.664 um and a centre column of 54.270 um.
+This gives W = 398.741 um and H = 99.685 um, and with the 2 um margin a die
+of 402.740 x 103.685 um (41,758 um2). The core edges then move inward to the
+54 nm site grid and to whole rows of 0.27 um, which leaves a core of 398.682 x
+99.360 um (7,383 sites by 368 rows, 39,613 um2) from (2.052, 2.160) to
+(400.734, 101.520). The cells and macros fill 52.2% of it. The 72
+synchronizer flops that the scan swap keeps are counted with the cells from
+synthesis.
 
-Timing repair at the floorplan and one tie cell for each unstitched scan
-input raise the utilization to 53.5% before placement, and placement
-buffering raises it to 59%. The tie cells go when the chains are stitched.
+Timing repair at the floorplan and the tie cells on the unstitched scan
+inputs raise the design area to 21,112 um2 (53.3%), and the tap cells to
+21,264 um2 (53.7%) before placement. The tie cells go when the chains are
+stitched. The routed design of run signoff-3 holds 21,957 um2 (55.4% of the
+core), of which 17,995 um2 are standard cells without taps and fill.
+runs/cells-by-unit.rst gives these cells by unit.
 
 Columns
 -------
 
-The centre column is planned at 54 um, enough for the centre logic at the
-strip's density. The eight lane columns share the rest equally, rounded down
-to the site grid, and the centre column takes the remainder. In run place-1
-each lane column is 40.500 um wide and the centre column 54.162 um.
+The eight lane columns share the core width less the centre column equally,
+rounded down to the site grid, and the centre column takes the remainder.
+flow/scripts/columns.tcl makes this split from the core that the floorplan
+step built, with ``BTA_CENTRE_WIDTH`` at 54 um:
+
+.. math::
+
+   w_{lane} = 0.054 \left\lfloor \frac{398.682 - 54}{8 \times 0.054} \right\rfloor
+   = 0.054 \times 797 = 43.038\ \mathrm{um}, \qquad
+   w_{centre} = 398.682 - 8 \times 43.038 = 54.378\ \mathrm{um}
+
+Lanes 0 to 3 therefore span x = 2.052 to 174.204 um, the centre column 174.204
+to 228.582 um, and lanes 4 to 7 228.582 to 400.734 um. The macros and pins
+are placed by these columns and the placement report counts by them, but no
+region constraint holds the standard cells to them.
+
+The centre column has been 54 um wide since the first placement (run
+place-1), before the fit was split and mapped per module. At the frozen RTL the fit alone holds 5,416 um2 of cells (45,177
+cells, runs/cells-by-unit.rst), and at the 56% density of placement it needs
+about 9,700 um2, against 5,217 um2 of the centre column that the training
+macro of bank 2 leaves free. Each lane holds 1,125 to 1,189 um2, which at the
+same density needs about 2,100 um2 of the 3,290 to 3,820 um2 that a lane
+column leaves free of macros. The fit therefore takes the centre column and
+most of the columns of lanes 3 and 4, and the logic of lanes 1 to 6 is placed
+about one column outward from its own, away from its table. Lanes 0 and 7 keep
+their columns. The layout picture in the README shows this by unit.
+
+The placement report (flow/scripts/place_report.tcl) gives the cell area in
+each column and half of the core against the area that the macros and their
+halos leave free. In run signoff-3 it gave these densities after detailed
+placement, before the clock tree and the repairs that follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - south half
+     - north half
+   * - lane 0
+     - 53.0%
+     - 28.7%
+   * - lane 1
+     - 52.7%
+     - 55.3%
+   * - lane 2
+     - 56.5%
+     - 53.5%
+   * - lane 3
+     - 55.8%
+     - 55.1%
+   * - centre
+     - 56.7%
+     - 55.9%
+   * - lane 4
+     - 55.9%
+     - 56.5%
+   * - lane 5
+     - 55.7%
+     - 51.0%
+   * - lane 6
+     - 55.5%
+     - 52.6%
+   * - lane 7
+     - 37.2%
+     - 49.2%
+
+The placer evens the density out to about 56% wherever the macros leave room.
+Only the north half of lane 0 and the south half of lane 7, at the two ends of
+the strip, stay well below it.
 
 Macros
 ------
@@ -113,7 +185,7 @@ pins between tracks, which stopped detailed routing in run signoff-1. The
 training row therefore stands at 60.48 um, the step nearest 60% of the core
 height.
 
-A table (42 um) and a payload macro (33.6 um) cannot stack in a 94.2 um core
+A table (42 um) and a payload macro (33.6 um) cannot stack in a 99.4 um core
 with the training row above them, which is why the payload macros stand
 beside the tables. Rotating a macro by 90 degrees is avoided because its M4
 supply bars would then run parallel to the M5 straps that feed them.
