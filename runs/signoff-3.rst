@@ -157,4 +157,5 @@ Own checks
 Die 402.740 x 103.685 um (41,758 um2), core 398.682 x 99.360 um, 144,644
 cells placed, 17,995 um2 of standard cells (55.4% of the core with the
 macros), 596 mm of wire, power 105.8 mW of which 81.4 mW is the macros
-(estimate). The layout picture is doc/images/route.png.
+(estimate). The layout picture is doc/images/layout.png, with the cells
+coloured by unit (runs/cells-by-unit.rst counts them).
