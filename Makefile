@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 
 # Whole-run targets
-.PHONY: reset-x cell-shares clock-report scan-shift own-checks layout-picture
+.PHONY: reset-x cell-shares clock-report scan-shift own-checks layout-picture cells-by-unit
 .PHONY: all cases check-model lint bench bench-widths test ci-signoff early check-floorplan signoff clean
 
 all: place
@@ -57,9 +57,6 @@ clock-report: final
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_report.tcl
 
-layout-picture: final
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FINAL_ODB) PICTURE_OUT=doc/images/route.png openroad -exit -no_init scripts/layout_picture.tcl
-
 scan-shift: final
 	scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_WORK)/scan_chains.tsv
 
@@ -69,6 +66,20 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Pictures and tables of the final database
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+layout-picture: final
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_BOXES=build/checks/layout_units.txt openroad -exit -no_init scripts/layout_picture.tcl
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/checks/layout_units.txt doc/images/layout.png
+
+cells-by-unit: final
+	UNIT_CELLS_INPUT=$(SYNTH_NETLIST) UNIT_CELLS_COUNTS=build/checks/units_synth.tsv openroad -exit -no_init scripts/unit_cells.tcl
+	UNIT_CELLS_INPUT=$(FINAL_ODB) UNIT_CELLS_COUNTS=build/checks/units_final.tsv openroad -exit -no_init scripts/unit_cells.tcl
+	tclsh scripts/unit_table.tcl -figures "cells registers area" synthesis build/checks/units_synth.tsv \
+	  final build/checks/units_final.tsv > build/checks/cells-by-unit.rst
+	@echo "cells-by-unit: wrote build/checks/cells-by-unit.rst"
 
 # Whole sign-off: the flow to GDS, the signoff command and the own checks.
 # Every part runs, and the target fails when any of them fails.
