@@ -181,7 +181,7 @@ The directed runs load a training spectrum equal to the conjugate of the
 preamble, with every bin at ``|x|^2`` of 1100 or more. Every correlator
 product is then real and positive, its CORDIC phase is exactly 0, the fit sums
 vanish, and every complete burst with a valid commit reports a delay of 0 and
-a quality of ``64 * ((Sm * RN2) >> 24)``, where ``Sm`` is the sum of the
+a quality of ``16 * ((Sm * RN2) >> 24)``, where ``Sm`` is the sum of the
 magnitudes of the unmasked bins. The mask removes the bins with ``|f| >= 120``
 and DC in both blocks and bins 40 to 42 in block 1, which gives
 ``COMMIT_INFO`` with 238 and 235 unmasked bins and a widest gap of 3. Word 0 of

@@ -1336,10 +1336,13 @@ module bta_tb;
       end
     end
 
-    // Every unmasked phase is 0, so the fit sums vanish and quality is 64 times the mean magnitude
+    // Every unmasked phase is 0, so V is 0 and quality is M * 2^14 / 1024, 16 times the mean magnitude
     reciprocal = round_divide(longint'(1) << 24, longint'(expected_unmasked[0] + expected_unmasked[1]));
     mean = (magnitude_sum * reciprocal) >> 24;
-    expected_quality = mean * 64 > 65535 ? 65535 : int'(mean * 64);
+    expected_quality = int'((mean << 14) / 1024);
+    if (expected_quality > 65535) begin
+      expected_quality = 65535;
+    end
   endtask
 
   function automatic logic [139:0] training_beat(int block, int beat);
