@@ -126,6 +126,10 @@ Test cases
      - clean, collision-like (same magnitudes, random phases) and noise-only preambles
      - 3
      - 288
+   * - quality_order
+     - a clean preamble at full scale, the same at a quarter of full scale, and the full-scale one with Gaussian noise of standard deviation 100 in I and Q
+     - 3
+     - 288
    * - commit_refused
      - one unmasked bin in block 1, then a 32-bin gap, each refused and followed by a burst, then a valid commit and a burst
      - 3
@@ -146,9 +150,9 @@ Test cases
 The generator checks the intent of every case against the model before it
 writes it: the measured delay of each clean burst is within 1/64 sample of
 the delay applied, the noisy ones within 0.25 sample, and each case asserts
-its own pairing, codes, clamps and bit-exact beats. The delay of exactly -128
-samples is a half-turn step on every bin and reads as +128, so its result is
-``Dc = 32767``.
+its own pairing, codes, clamps, quality order and bit-exact beats. The delay
+of exactly -128 samples is a half-turn step on every bin and reads as +128, so
+its result is ``Dc = 32767``.
 
 Case files
 ----------

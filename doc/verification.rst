@@ -48,7 +48,7 @@ repository root. The RTL files are those of design.json, in their order:
 
 Run the binary from the repository root, because the cases are read from
 tests/cases by relative path. The build takes about three minutes on three
-threads, and all runs together take about 22 seconds.
+threads, and all runs together take about 30 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,9 @@ design review that each run answers.
      - R8
    * - ``+test=case +case=quality +seed=3``
      - clean, collision-like and noise-only preambles
+     - R7
+   * - ``+test=case +case=quality_order +seed=11``
+     - a clean preamble at full scale, the same at a quarter of full scale, and the full-scale one with Gaussian noise of about its own power, all at -37.6 samples. Besides matching results.hex, the bench checks that the three qualities fall in that order and that neither clean one reads 65535
      - R7
    * - ``+test=case +case=commit_refused +seed=4``
      - a mask with one unmasked bin in a block, a mask with a 32-bin gap, then a valid commit

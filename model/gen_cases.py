@@ -20,6 +20,7 @@ PAUSE = 0x3FF
 
 AMPLITUDE = 90
 CLEAN_TOLERANCE = 1 / 64
+QUALITY_ORDER_NOISE = 100
 
 EXPECT_REGISTERS = (model.REG_CTRL, model.REG_STATUS, model.REG_ERROR, model.REG_DELAY_LIMIT,
                     model.REG_DROP_COUNT, model.REG_COMMIT_INFO, model.REG_ID)
@@ -407,6 +408,32 @@ def case_quality(out_dir, coef_width):
     return bta
 
 
+def case_quality_order(out_dir, coef_width):
+    case = Case("quality_order", 808, coef_width)
+    case.start(no_mask())
+    tau = -37.6
+
+    # Full scale, a magnitude of 127 at every phase
+    case.burst(tau, payload=1)
+
+    # Quarter scale, same preamble
+    quarter_scale = [[value / 4 for value in delayed(case.preamble.bins[k], tau, case.rng.uniform(0, 2 * math.pi))]
+                     for k in range(2)]
+    case.burst(tau, payload=1, received=quarter_scale)
+
+    # Full scale with noise of about the signal's power. Milder noise leaves V far below 1024,
+    # so quality drops clearly only once the unwrap slips and the residual spans whole turns.
+    case.burst(tau, payload=1, noise=QUALITY_ORDER_NOISE, tolerance=None)
+    case.plan_descriptors()
+    bta = case.finish(out_dir)
+
+    full, quarter, noisy = [burst.quality for burst in bta.bursts]
+    assert 65535 > full > quarter > noisy, (full, quarter, noisy)
+    assert noisy < quarter / 2, (quarter, noisy)
+    print("%-16s quality full %d, quarter %d, noisy %d" % ("", full, quarter, noisy))
+    return bta
+
+
 def case_commit_refused(out_dir, coef_width):
     case = Case("commit_refused", 505, coef_width)
 
@@ -509,6 +536,7 @@ CASES = {
     "gaps": case_gaps,
     "delays": case_delays,
     "quality": case_quality,
+    "quality_order": case_quality_order,
     "commit_refused": case_commit_refused,
     "extremes": case_extremes,
     "late_descriptor": case_late_descriptor,

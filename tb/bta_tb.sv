@@ -591,6 +591,7 @@ module bta_tb;
 
   result_t result_expect[$];
   logic [51:0] result_got[$];
+  logic [51:0] result_taken[$];
   int results_received = 0;
   int result_ready_mode = 0;
   realtime result_last_edge = 0.0;
@@ -620,7 +621,7 @@ module bta_tb;
       got = result_got[0];
       if (((got ^ head.value) & head.mask) == 52'h0) begin
         void'(result_expect.pop_front());
-        void'(result_got.pop_front());
+        result_taken.push_back(result_got.pop_front());
         results_received++;
       end else if (head.optional) begin
         void'(result_expect.pop_front());
@@ -1670,15 +1671,39 @@ module bta_tb;
     $display("bench: %s drained, %0d south beats and %0d results so far", what, south_checked, results_received);
   endtask
 
+  // Full scale clean above quarter scale clean above noisy, and no clean preamble saturated
+  task automatic check_quality_order(input int first_taken);
+    int quality[$];
+    for (int index = first_taken; index < result_taken.size(); index++) begin
+      if (result_taken[index][3:0] == 4'b0000) begin
+        quality.push_back(int'(result_taken[index][19:4]));
+      end
+    end
+    if (quality.size() != 3) begin
+      fail($sformatf("quality order: %0d complete results, expected 3", quality.size()));
+    end
+    $display("bench: quality full scale %0d, quarter scale %0d, noisy %0d", quality[0], quality[1], quality[2]);
+    if (quality[0] == 65535 || quality[1] == 65535) begin
+      fail($sformatf("quality order: a clean preamble saturates (full scale %0d, quarter scale %0d)",
+                     quality[0], quality[1]));
+    end
+    if (!(quality[0] > quality[1] && quality[1] > quality[2])) begin
+      fail($sformatf("quality order: full scale %0d, quarter scale %0d, noisy %0d are out of order",
+                     quality[0], quality[1], quality[2]));
+    end
+  endtask
+
   task automatic run_case(input string name);
     bit leaves[];
     bit last_preamble[];
     int config_index;
     int sent;
     int pause_beat;
+    int first_taken;
     load_case(name);
     $display("bench: reset");
     reset_all();
+    first_taken = result_taken.size();
     $display("bench: configuration");
     apply_case_config(0, config_index);
     analyse_case_bursts(leaves, last_preamble);
@@ -1701,6 +1726,9 @@ module bta_tb;
     queue_case_north(leaves, last_preamble, 1'b0, sent, case_counts[0]);
     run_traffic_and_drain(name);
     check_case_registers();
+    if (name == "quality_order") begin
+      check_quality_order(first_taken);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
