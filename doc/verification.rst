@@ -48,7 +48,7 @@ repository root. The RTL files are those of design.json, in their order:
 
 Run the binary from the repository root, because the cases are read from
 tests/cases by relative path. The build takes about three minutes on three
-threads, and all runs together take about 22 seconds.
+threads, and all runs together take about 30 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,9 @@ design review that each run answers.
      - R8
    * - ``+test=case +case=quality +seed=3``
      - clean, collision-like and noise-only preambles
+     - R7
+   * - ``+test=case +case=quality_order +seed=11``
+     - a clean preamble at full scale, the same at a quarter of full scale, and the full-scale one with Gaussian noise of about its own power, all at -37.6 samples. Besides matching results.hex, the bench checks that the three qualities fall in that order and that neither clean one reads 65535
      - R7
    * - ``+test=case +case=commit_refused +seed=4``
      - a mask with one unmasked bin in a block, a mask with a 32-bin gap, then a valid commit
@@ -181,7 +184,7 @@ The directed runs load a training spectrum equal to the conjugate of the
 preamble, with every bin at ``|x|^2`` of 1100 or more. Every correlator
 product is then real and positive, its CORDIC phase is exactly 0, the fit sums
 vanish, and every complete burst with a valid commit reports a delay of 0 and
-a quality of ``64 * ((Sm * RN2) >> 24)``, where ``Sm`` is the sum of the
+a quality of ``16 * ((Sm * RN2) >> 24)``, where ``Sm`` is the sum of the
 magnitudes of the unmasked bins. The mask removes the bins with ``|f| >= 120``
 and DC in both blocks and bins 40 to 42 in block 1, which gives
 ``COMMIT_INFO`` with 238 and 235 unmasked bins and a widest gap of 3. Word 0 of
