@@ -111,3 +111,13 @@ run record (runs/) that covers the finding.
      - A preamble-only burst left a slope that the next burst's payload took.
      - Every buffered block carries a burst number, and a beat's slope is known only from its own burst's entry of the slope table.
      - bench runs ``case extremes`` and ``pairing`` (preamble-only burst followed by a payload burst)
+   * - R20
+     - medium
+     - Every clean full-scale preamble read 65535, the saturation value of quality, so two clean preambles at full and at a quarter of full scale with equal delay returned the same quality, and ranging could not tell them apart.
+     - The mean magnitude is scaled by 2^14 instead of 2^16. A bin magnitude is at most 3,372, so a clean preamble reads at most 53,952. Note that V is in (1/64 turn) squared against the constant 1024, so quality falls with the fit residual only for gross phase errors. Noise up to about half the signal level lowers it by less than 12% in the model.
+     - bench run ``case quality_order`` (clean at full and at a quarter of full scale, and a noisy burst, with the order checked by the bench itself); model check
+   * - R21
+     - medium
+     - The result FIFO's write pointer and the descriptor FIFO's read pointer cross from clk_dsp to clk_mac bounded only at the clk_mac period (3,215 ps). Bits of a Gray pointer that arrive more than one clk_dsp period apart can show two steps at the receiver.
+     - The first stages of both pointer synchronizers are bounded at 888.889 ps, the FIFO words stay at the clk_mac period. The other multi-bit crossings into clk_dsp were already bounded at 888.889 ps, and those into clk_cfg carry only toggles, level flags and held data.
+     - signoff timing in func at SS and FF (the path delay group), with the bound's reason in constraints/func.sdc
