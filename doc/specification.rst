@@ -402,7 +402,10 @@ product has a magnitude of at most 2^15, which the CORDIC gain and the final
 shift by four make a bin magnitude of at most 3,372, so a clean preamble
 (``V`` near 0) reads at most 16 times that, 53,952, and never saturates.
 A clean preamble at a quarter of the level reads about a quarter of the
-quality of one at full level.
+quality of one at full level. ``V`` is in units of (1/64 turn)^2, so quality
+halves only at an rms phase residual of half a turn. It reacts to gross phase
+errors (collisions, unwrap slips, noise near the signal level) far more than
+to moderate noise.
 
 Rotator
 ~~~~~~~
