@@ -53,9 +53,14 @@ reset-x:
 cell-shares: final
 	CELL_SHARES_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/cell_shares.tcl
 
+# Sign-off's own extraction at each corner, which make signoff writes
+SIGNOFF_OUT = build/signoff/bta
+SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
+SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
+
 clock-report: final
-	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
-	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_report.tcl
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) \
+	  CLOCK_SPEF_FAST=$(SPEF_FAST) openroad -exit -no_init scripts/clock_report.tcl
 
 layout-picture: final
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FINAL_ODB) PICTURE_OUT=doc/images/route.png openroad -exit -no_init scripts/layout_picture.tcl

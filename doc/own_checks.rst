@@ -65,7 +65,12 @@ constraints/func.sdc or constraints/shift.sdc. Parasitics come from a SPEF
 file when you name one for the corner, and are otherwise estimated from the
 placement with the platform's layer RC. The estimate puts the clock wires on
 M5, as the clock tree step does, so that a report on the tree's database
-gives the figures that the flow saw.
+gives the figures that the flow saw. ``make clock-report`` names the SPEF
+that sign-off extracted for each corner (build/signoff/bta/parasitics), so it
+runs after ``signoff run``, as ``make signoff`` orders it. That extraction
+writes the names of the clock buffers under a kept module with plain
+slashes, where the database escapes them, so the script renames those
+instances and nets in its session before it reads the SPEF.
 
 The arrival at a clock pin is the late arrival of its rising edge, with the
 SDC's derates applied. You can run the script on any database that has a
@@ -112,9 +117,9 @@ corner is measured and reported beside them. The checks work as follows:
 
 The output folder holds the arrival at every clock pin
 (arrivals_MODE_CORNER.tsv), the slew at every clock tree pin
-(slews_MODE_CORNER.tsv), and the schedule table skew_schedule.tsv, with the
-planned and the achieved offset of each macro clock pin at each corner. The
-skew schedule page takes its achieved offsets from that table.
+(slews_MODE_CORNER.tsv), the schedule table skew_schedule.tsv, with the
+planned and the achieved offset of each macro clock pin at each corner, and
+the CHECK lines in verdicts.tsv.
 
 The report does not cover the typical corner, the clock-pin slew and port
 register alignment that ``signoff`` judges itself, or the enable pins of clock

@@ -25,6 +25,40 @@ set sdc_dir [setting CLOCK_SDC_DIR constraints]
 set out_dir [setting CLOCK_OUT build/checks/clock_report]
 set corners [setting CLOCK_CORNERS {slow fast}]
 
+# Write escaped slashes in names plainly
+# The clock tree builder escapes the slashes in the names of its buffers and
+# nets under a kept module, and sign-off's extraction writes them plainly.
+# Rename them so that every net of that SPEF finds its parasitics.
+proc plain_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+      incr renamed
+    }
+  }
+  puts "clock_report: $renamed names with escaped slashes written plainly"
+}
+
+# Read a SPEF file with its own hierarchy divider
+# Sign-off writes flat names that contain a slash and divides hierarchy with a
+# bar, so the timer must split names on the divider that the file declares.
+proc read_spef_file {path} {
+  plain_names
+  set divider /
+  set channel [open $path r]
+  for {set line 0} {$line < 50 && [gets $channel text] >= 0} {incr line} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} {
+      break
+    }
+  }
+  close $channel
+  sta::set_path_divider $divider
+  read_spef $path
+  sta::set_path_divider /
+}
+
 # Measure one mode at one corner
 proc measure {mode corner} {
   global odb_file sdc_dir out_dir
@@ -92,7 +126,7 @@ proc measure {mode corner} {
   set spef [setting CLOCK_SPEF_[string toupper $corner] ""]
   if {$spef ne ""} {
     puts "clock_report: $mode $corner, reading $spef"
-    read_spef $spef
+    read_spef_file $spef
   } else {
     puts "clock_report: $mode $corner, estimating parasitics from placement"
     estimate_parasitics -placement
@@ -229,6 +263,7 @@ proc read_table {path} {
 
 proc fail_all {message} {
   puts "clock_report: $message"
+  file delete $::out_dir/verdicts.tsv
   foreach key {clock_insertion clock_port_window clock_skew clock_schedule clock_tree_slew} {
     puts "CHECK $key FAIL $message"
   }
@@ -243,6 +278,7 @@ if {$judged_corner ni $corners} {
   fail_all "the $judged_corner corner is not among CLOCK_CORNERS"
 }
 file mkdir $out_dir
+file delete $out_dir/verdicts.tsv $out_dir/skew_schedule.tsv
 set script [file normalize [info script]]
 foreach corner $corners {
   foreach mode $modes {
@@ -499,13 +535,17 @@ if {$limited == 0} {
 }
 lappend lines [list clock_tree_slew [expr {$over > 0 ? "FAIL" : "PASS"}] $figure]
 
-# Print the verdicts
+# Print the verdicts and keep them for the documents
 set failed 0
+set verdicts [open $out_dir/verdicts.tsv w]
+puts $verdicts "key\tresult\tfigure"
 foreach line $lines {
   lassign $line key result figure
   puts "CHECK $key $result $figure"
+  puts $verdicts [join [list $key $result $figure] \t]
   if {$result eq "FAIL"} {
     set failed 1
   }
 }
+close $verdicts
 exit $failed
