@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 
 # Whole-run targets
-.PHONY: reset-x cell-shares clock-report scan-shift own-checks layout-picture
+.PHONY: reset-x cell-shares clock-report scan-shift own-checks layout-picture port-report integration-tables
 .PHONY: all cases check-model lint bench bench-widths test ci-signoff early check-floorplan signoff clean
 
 all: place
@@ -67,6 +67,20 @@ layout-picture: final
 
 scan-shift: final
 	scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_WORK)/scan_chains.tsv
+
+# Integration and skew schedule tables
+# Name the run and the commit that built its final database, as in
+# make integration-tables RUN=signoff-3 RUN_COMMIT=ea5ae40. Sign-off and the
+# clock report must have run on that database, as make signoff leaves them.
+port-report: final
+	PORT_ODB=$(FINAL_ODB) PORT_SPEF_SLOW=$(SPEF_SLOW) PORT_SPEF_FAST=$(SPEF_FAST) \
+	  openroad -exit -no_init scripts/port_report.tcl
+
+integration-tables: port-report
+	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
+	  --odb $(FINAL_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff $(SIGNOFF_OUT) \
+	  --clock-report build/checks/clock_report --port-report build/checks/port_report \
+	  --views build/views --out doc/generated
 
 own-checks:
 	@status=0; \

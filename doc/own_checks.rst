@@ -119,7 +119,8 @@ The output folder holds the arrival at every clock pin
 (arrivals_MODE_CORNER.tsv), the slew at every clock tree pin
 (slews_MODE_CORNER.tsv), the schedule table skew_schedule.tsv, with the
 planned and the achieved offset of each macro clock pin at each corner, and
-the CHECK lines in verdicts.tsv.
+the CHECK lines in verdicts.tsv. ``make integration-tables`` builds the
+tables of the skew schedule and integration pages from these files.
 
 The report does not cover the typical corner, the clock-pin slew and port
 register alignment that ``signoff`` judges itself, or the enable pins of clock

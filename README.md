@@ -82,7 +82,7 @@ from .ci/run.
 | flow/ | ORFS settings by stage and the flow's Tcl hooks |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, floorplan, clocks and resets, verification, design review |
+| doc/ | specification, interface, floorplan, clocks and resets, integration notes, skew schedule, verification, design review; doc/generated holds the tables that scripts/integration_tables.py writes |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Make targets
@@ -101,6 +101,8 @@ from .ci/run.
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
 | `make layout-picture` | the routed layout picture in doc/images |
+| `make port-report` | pins, supply straps, port budgets and slack on the final database (scripts/port_report.tcl) |
+| `make integration-tables RUN=... RUN_COMMIT=...` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a finished run |
 | `make signoff` | the flow to GDS, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Open items
