@@ -94,7 +94,7 @@ from .ci/run.
 | flow/ | ORFS settings by stage and the flow's Tcl hooks |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, floorplan, clocks and resets, verification, design review |
+| doc/ | specification, interface, floorplan, clocks and resets, integration notes, skew schedule, verification, design review; doc/generated holds the tables that scripts/integration_tables.py writes |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Make targets
@@ -114,6 +114,8 @@ from .ci/run.
 | `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
 | `make layout-picture` | the layout picture by unit in doc/images |
 | `make cells-by-unit` | cells, registers and area by unit on the synthesized netlist and the final database, as an rst table in build/checks |
+| `make port-report` | pins, supply straps, port budgets and slack on the final database (scripts/port_report.tcl) |
+| `make integration-tables RUN=... RUN_COMMIT=...` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a finished run |
 | `make signoff` | the flow to GDS, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Open items
