@@ -175,3 +175,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,644
      - 17,995 (55.4% of the core)
      - signoff-3.rst
+   * - grt-loss
+     - clock tree database of signoff-3, global route again at the commit that records this run, timing repair with the wire capacitance of M2 to M7 at 0.75
+     - global route
+     - -20.5 (scaled capacitance), -82.1 (platform values)
+     - -414 (scaled capacitance)
+     - +10.0 at the repair's margin
+     - 0
+     - not run
+     - 144,492
+     - not measured
+     - grt-loss.rst
