@@ -93,10 +93,10 @@ derates M2 to M7 by 25% and routes clocks on M4 to M7).
 
 The setup repair at global route started from -64.1 ps with 782 failing
 endpoints, held -45.4 ps from its 120th pass on, and ended at -45.1 ps
-after 3,909 resizes (3,688 of them Vt swaps), 89 buffers and 8 clones. The
-repair after the tree had made 3,719 resizes (3,516 Vt swaps), 29 buffers
-and 5 clones, so most cells on these paths were already SLVT and there was
-little left to try against a loss that was not there.
+after 3,909 resizes (3,688 of them Vt swaps), 89 buffers and 8 clones, with
+629 endpoints failing. Sign-off on the extracted layout found 137 failing.
+The repair after the tree had made 3,719 resizes (3,516 Vt swaps), 29
+buffers and 5 clones.
 
 Fix
 ---
@@ -106,7 +106,9 @@ platform's values before the timing repair at global route. The slew repair
 ahead of it keeps the full values, because in run signoff-2 some long nets
 were slower once routed than at global route. The scale was chosen by
 timing 5_1_grt of signoff-3 again with scaled layer RC and comparing the 200
-paths with their extracted slack:
+paths with their extracted slack. The error is the estimate less the
+extracted slack, its spread is one standard deviation over the paths, and
+the clock error is that of the mean launch and capture arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +117,8 @@ paths with their extracted slack:
      - WNS
      - TNS
      - mean slack
-     - mean error against extraction
-     - spread (1 sigma)
+     - mean error
+     - spread
      - clock error
    * - platform values
      - -45.7
