@@ -186,3 +186,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 102,523 / 127,699 / 131,223 / 102,539
      - 12,736 / 15,460 / 15,878 / 12,834
      - cells-by-unit.rst
+   * - grt-loss
+     - clock tree database of signoff-3, global route again at the commit that records this run, timing repair with the wire capacitance of M2 to M7 at 0.75
+     - global route
+     - -20.5 (scaled capacitance), -82.1 (platform values)
+     - -414 (scaled capacitance)
+     - +10.0 at the repair's margin
+     - 0
+     - not run
+     - 144,492
+     - not measured
+     - grt-loss.rst
