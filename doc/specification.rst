@@ -201,8 +201,8 @@ corrected payload beat must be at the south port by cycle 32.
      - 2
    * - regression tree and final sums
      - 2
-   * - slope operand hold, multiply-add in two halves, round, clamp
-     - 4
+   * - slope operand hold, carry-save multiply-add in two halves, final add, round, clamp
+     - 5
    * - slope table and start delay broadcast, lane start phase
      - 2
    * - table read, fold and coefficient mux
@@ -212,9 +212,9 @@ corrected payload beat must be at the south port by cycle 32.
    * - round, saturate, south register
      - 1
    * - total
-     - 30
+     - 31
 
-The two spare cycles are the margin. The bench's workload run measures 30. A CORDIC iteration at the slow corner is
+The spare cycle is the margin. The bench's workload run measures 31. A CORDIC iteration at the slow corner is
 a 19-bit add whose sign steers the next, about 300 ps, so no stage holds more
 than two.
 

@@ -12,8 +12,10 @@ module bta_fit_beat (
 
   output logic                beat_block,
   output logic [4:0]          beat_index,
-  output logic signed [22:0]  beat_phase,
-  output logic signed [25:0]  beat_weighted,
+  output logic signed [21:0]  beat_phase_low,
+  output logic signed [21:0]  beat_phase_high,
+  output logic signed [21:0]  beat_odd_pairs,
+  output logic signed [21:0]  beat_odd_lanes,
   output logic signed [16:0]  beat_coarse,
   output logic [111:0]        beat_lanes,
   output logic [15:0]         beat_mag
@@ -22,8 +24,10 @@ module bta_fit_beat (
   logic               clk_beat;
   logic signed [19:0] phase [8];
   logic signed [13:0] coarse [8];
-  logic signed [22:0] phase_total;
-  logic signed [25:0] weighted_total;
+  logic signed [21:0] phase_low;
+  logic signed [21:0] phase_high;
+  logic signed [21:0] odd_pairs;
+  logic signed [21:0] odd_lanes;
   logic signed [16:0] coarse_total;
 
   bta_clock_gate u_gate_beat (
@@ -41,14 +45,20 @@ module bta_fit_beat (
     end
   end
 
-  // Sum the beat's phases, their frequency weights and coarse phases
+  // Sum the phases in four groups of four lanes, to keep each add four
+  // operands deep. The lane-weighted sum is 4 phase_high + 2 odd_pairs +
+  // odd_lanes, which the block sums expand.
   always_comb begin
-    phase_total = '0;
-    weighted_total = '0;
+    phase_low = '0;
+    phase_high = '0;
+    odd_pairs = '0;
+    odd_lanes = '0;
     coarse_total = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      phase_total = phase_total + 23'(phase[lane]);
-      weighted_total = weighted_total + 26'(phase[lane]) * 26'(lane);
+      if (lane < 4) phase_low = phase_low + 22'(phase[lane]);
+      else phase_high = phase_high + 22'(phase[lane]);
+      if (lane[1]) odd_pairs = odd_pairs + 22'(phase[lane]);
+      if (lane[0]) odd_lanes = odd_lanes + 22'(phase[lane]);
       coarse_total = coarse_total + 17'(coarse[lane]);
     end
   end
@@ -56,8 +66,10 @@ module bta_fit_beat (
   always_ff @(posedge clk_beat) begin
     beat_block <= uw_block;
     beat_index <= uw_beat;
-    beat_phase <= phase_total;
-    beat_weighted <= weighted_total;
+    beat_phase_low <= phase_low;
+    beat_phase_high <= phase_high;
+    beat_odd_pairs <= odd_pairs;
+    beat_odd_lanes <= odd_lanes;
     beat_coarse <= coarse_total;
     for (int lane = 0; lane < 8; lane++) begin
       beat_lanes[14*lane +: 14] <= coarse[lane];

@@ -15,33 +15,34 @@ module bta_fit_squares (
   output logic [35:0]   sum_vv
 );
 
-  logic             clk_magnitude;
+  logic             clk_half;
   logic             clk_square;
   logic             clk_total;
   logic             clk_accumulate;
 
   logic             square_valid;
   logic             total_valid;
-  logic [13:0]      value [8];
+  logic signed [13:0] value [8];
   // Pack the lane registers, since synthesis infers unpacked arrays as
   // memories and names the bits of their merged words unlike the RTL
-  logic [7:0][13:0] magnitude;
-  logic [7:0][26:0] square;
+  logic [7:0][20:0] square_low;
+  logic [7:0][20:0] square_high;
+  logic [3:0][27:0] square;
   logic [29:0]      square_beat;
   logic [29:0]      square_total;
-  logic             magnitude_block;
-  logic [4:0]       magnitude_beat;
+  logic             half_block;
+  logic [4:0]       half_beat;
   logic             square_block;
   logic [4:0]       square_beat_index;
   logic             total_block;
   logic [4:0]       total_beat;
 
   // Clock gates, one for each stage
-  bta_clock_gate u_gate_magnitude (
+  bta_clock_gate u_gate_half (
     .clk         (clk),
     .enable      (beat_valid),
     .test_enable (scan_en),
-    .gclk        (clk_magnitude)
+    .gclk        (clk_half)
   );
 
   bta_clock_gate u_gate_square (
@@ -77,35 +78,40 @@ module bta_fit_squares (
     end
   end
 
-  // Take each coarse phase's magnitude
+  // Take each coarse phase
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      value[lane] = beat_lanes[14*lane +: 14];
+      value[lane] = $signed(beat_lanes[14*lane +: 14]);
     end
   end
 
-  always_ff @(posedge clk_magnitude) begin
+  // Square each phase in two halves of the multiplier, v v[6:0] and
+  // v v[13:7], signed. The sign of v drops out of the square, so no
+  // magnitude is taken.
+  always_ff @(posedge clk_half) begin
     for (int lane = 0; lane < 8; lane++) begin
-      magnitude[lane] <= value[lane][13] ? 14'(-value[lane]) : value[lane];
+      square_low[lane] <= 21'(value[lane] * $signed({1'b0, value[lane][6:0]}));
+      square_high[lane] <= 21'(value[lane] * $signed(value[lane][13:7]));
     end
-    magnitude_block <= beat_block;
-    magnitude_beat <= beat_index;
+    half_block <= beat_block;
+    half_beat <= beat_index;
   end
 
-  // Square each magnitude
+  // Join the halves and add the squares in lane pairs
   always_ff @(posedge clk_square) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      square[lane] <= 27'(magnitude[lane]) * 27'(magnitude[lane]);
+    for (int pair = 0; pair < 4; pair++) begin
+      square[pair] <= 28'($signed(square_low[2*pair])) + (28'($signed(square_high[2*pair])) <<< 7)
+                      + 28'($signed(square_low[2*pair+1])) + (28'($signed(square_high[2*pair+1])) <<< 7);
     end
-    square_block <= magnitude_block;
-    square_beat_index <= magnitude_beat;
+    square_block <= half_block;
+    square_beat_index <= half_beat;
   end
 
-  // Add the beat's squares
+  // Add the beat's pairs
   always_comb begin
     square_beat = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      square_beat = square_beat + 30'(square[lane]);
+    for (int pair = 0; pair < 4; pair++) begin
+      square_beat = square_beat + 30'(square[pair]);
     end
   end
 

@@ -47,8 +47,10 @@ module bta_slope_fit (
   logic               beat_valid;
   logic               beat_block;
   logic [4:0]         beat_index;
-  logic signed [22:0] beat_phase;
-  logic signed [25:0] beat_weighted;
+  logic signed [21:0] beat_phase_low;
+  logic signed [21:0] beat_phase_high;
+  logic signed [21:0] beat_odd_pairs;
+  logic signed [21:0] beat_odd_lanes;
   logic signed [16:0] beat_coarse;
   logic [111:0]       beat_lanes;
   logic [15:0]        beat_mag;
@@ -57,7 +59,8 @@ module bta_slope_fit (
   logic               sum_block;
   logic [4:0]         sum_beat;
   logic signed [27:0] sum_u;
-  logic signed [35:0] sum_d;
+  logic signed [35:0] sum_d_lanes;
+  logic signed [35:0] sum_d_running;
   logic signed [21:0] sum_v;
   logic [21:0]        sum_m;
   logic [35:0]        sum_vv;
@@ -119,38 +122,43 @@ module bta_slope_fit (
   assign block_end = sum_valid && (sum_beat == 5'd31);
 
   bta_fit_beat u_beat (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .uw_valid      (uw_valid),
-    .uw_block      (uw_block),
-    .uw_beat       (uw_beat),
-    .uw_phase      (uw_phase),
-    .uw_mag_sum    (uw_mag_sum),
-    .beat_block    (beat_block),
-    .beat_index    (beat_index),
-    .beat_phase    (beat_phase),
-    .beat_weighted (beat_weighted),
-    .beat_coarse   (beat_coarse),
-    .beat_lanes    (beat_lanes),
-    .beat_mag      (beat_mag)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .uw_valid        (uw_valid),
+    .uw_block        (uw_block),
+    .uw_beat         (uw_beat),
+    .uw_phase        (uw_phase),
+    .uw_mag_sum      (uw_mag_sum),
+    .beat_block      (beat_block),
+    .beat_index      (beat_index),
+    .beat_phase_low  (beat_phase_low),
+    .beat_phase_high (beat_phase_high),
+    .beat_odd_pairs  (beat_odd_pairs),
+    .beat_odd_lanes  (beat_odd_lanes),
+    .beat_coarse     (beat_coarse),
+    .beat_lanes      (beat_lanes),
+    .beat_mag        (beat_mag)
   );
 
   bta_fit_sums u_sums (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .beat_valid    (beat_valid),
-    .beat_block    (beat_block),
-    .beat_index    (beat_index),
-    .beat_phase    (beat_phase),
-    .beat_weighted (beat_weighted),
-    .beat_coarse   (beat_coarse),
-    .beat_mag      (beat_mag),
-    .sum_block     (sum_block),
-    .sum_beat      (sum_beat),
-    .sum_u         (sum_u),
-    .sum_d         (sum_d),
-    .sum_v         (sum_v),
-    .sum_m         (sum_m)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid),
+    .beat_block      (beat_block),
+    .beat_index      (beat_index),
+    .beat_phase_low  (beat_phase_low),
+    .beat_phase_high (beat_phase_high),
+    .beat_odd_pairs  (beat_odd_pairs),
+    .beat_odd_lanes  (beat_odd_lanes),
+    .beat_coarse     (beat_coarse),
+    .beat_mag        (beat_mag),
+    .sum_block       (sum_block),
+    .sum_beat        (sum_beat),
+    .sum_u           (sum_u),
+    .sum_d_lanes     (sum_d_lanes),
+    .sum_d_running   (sum_d_running),
+    .sum_v           (sum_v),
+    .sum_m           (sum_m)
   );
 
   bta_fit_squares u_squares (
@@ -167,20 +175,21 @@ module bta_slope_fit (
   );
 
   bta_fit_product u_product (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .block_end   (block_end),
-    .sum_block   (sum_block),
-    .sum_u       (sum_u),
-    .sum_d       (sum_d),
-    .exponent    (exponent),
-    .cr          (cr),
-    .cg_offset0  (cg_offset0),
-    .cg_offset1  (cg_offset1),
-    .square_end  (square_end),
-    .slope_valid (slope_valid),
-    .slope_dc    (slope_dc)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .block_end     (block_end),
+    .sum_block     (sum_block),
+    .sum_u         (sum_u),
+    .sum_d_lanes   (sum_d_lanes),
+    .sum_d_running (sum_d_running),
+    .exponent      (exponent),
+    .cr            (cr),
+    .cg_offset0    (cg_offset0),
+    .cg_offset1    (cg_offset1),
+    .square_end    (square_end),
+    .slope_valid   (slope_valid),
+    .slope_dc      (slope_dc)
   );
 
   bta_quality u_quality (

@@ -60,7 +60,7 @@ module bta_unwrap (
   logic [7:0]         predict_carried;
   logic signed [20:0] predict_carry_product;
   logic signed [14:0] predict_step;
-  logic [15:0]        predict_mag_sum;
+  logic [1:0][14:0]   predict_mag_halves;
 
   logic signed [22:0] gap_product [8];
   logic signed [22:0] offset [8];
@@ -143,7 +143,7 @@ module bta_unwrap (
     .step                  (step),
     .gap_carry             (gap_carry),
     .predict_carry_product (predict_carry_product),
-    .predict_mag_sum       (predict_mag_sum)
+    .predict_mag_halves    (predict_mag_halves)
   );
 
   // Find each bin's previous unmasked bin and the gap to it
@@ -211,7 +211,7 @@ module bta_unwrap (
     turn_theta <= predict_theta;
     turn_block <= predict_block;
     turn_beat <= predict_beat;
-    turn_mag_sum <= predict_mag_sum;
+    turn_mag_sum <= 16'(predict_mag_halves[1]) + 16'(predict_mag_halves[0]);
   end
 
   // Add up the turn steps across the beat (Sklansky prefix)

@@ -175,3 +175,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,644
      - 17,995 (55.4% of the core)
      - signoff-3.rst
+   * - fit-sums
+     - slope-fit sums restructured, in the outline of signoff-3, 4 threads
+     - detailed placement
+     - -5.0
+     - -58
+     - not judged
+     - not run
+     - not run
+     - 138,172 and 5,233 tap cells
+     - 17,465 (standard cells without tap cells)
+     - fit-sums.rst

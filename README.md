@@ -31,7 +31,7 @@ SS is 0.63 V and 100 C.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | sustained rate | 32 cycles a block | 32.0 | bench `workload`, signoff goals | met |
-| last preamble beat to first payload beat | 32 cycles | 30 | bench `workload`, signoff goals | met |
+| last preamble beat to first payload beat | 32 cycles | 31 | bench `workload`, signoff goals | met |
 | line and branch coverage | 90% each | 99.7% lines, 99.1% branches | signoff coverage | met |
 | mutants caught | 85% of all, 70% of control | 93.3% and 100% | signoff mutants, signoff-3 | met |
 | standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 133,590 at synthesis, 144,644 placed and routed | signoff-3 | over the estimate, within the ceiling; see runs/coef_width.rst |
