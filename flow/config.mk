@@ -46,11 +46,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-# The core holds standard cells and macros at 52% in a 4:1 strip, wide side
-# north. The scan swap runs first, so the sizing counts the scan flops.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 2
+# The outline is frozen at the RTL freeze: the 4:1 strip, wide side north,
+# that 52% of the frozen cell and macro area gave (doc/floorplan.rst). The
+# core's lower left corner lies on the site and row grid.
+export DIE_AREA = 0 0 402.740 103.685
+export CORE_AREA = 2.052 2.160 400.734 101.520
 export PRE_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export FOOTPRINT_TCL = flow/scripts/floorplan.tcl
 export BTA_CENTRE_WIDTH = 54

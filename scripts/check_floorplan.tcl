@@ -38,7 +38,7 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER PDN_TCL BTA_CENTRE_WIDTH BTA_MACRO_HALO} {
+foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER PDN_TCL BTA_CENTRE_WIDTH BTA_MACRO_HALO} {
   if {![dict exists $settings $name]} {
     give_up "settings $config_path have no $name"
   }
@@ -84,11 +84,14 @@ foreach instance [$block(floorplan) getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-set target [dict get $settings CORE_UTILIZATION]
-check utilization [expr {$target == 52 && abs($utilization - 52) <= 2}] \
-  [format "%.1f%% of the core at the floorplan, setting %s%%, target 52%%" $utilization $target]
+check utilization [expr {abs($utilization - 52) <= 2}] \
+  [format "%.1f%% of the core at the floorplan, target 52%%" $utilization]
+set die [$block(floorplan) getDieArea]
+set outline [format "%.3f %.3f %.3f %.3f" [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+check outline [expr {$outline eq "0.000 0.000 402.740 103.685" && [dict get $settings DIE_AREA] eq "0 0 402.740 103.685"}] \
+  "die $outline um, frozen at 0 0 402.740 103.685"
 set aspect [expr {[$core dx] / double([$core dy])}]
-check aspect [expr {abs($aspect - 4) <= 0.1 && [dict get $settings CORE_ASPECT_RATIO] == 0.25}] \
+check aspect [expr {abs($aspect - 4) <= 0.1}] \
   [format "core %.2f x %.2f um, %.2f to 1, long edges north and south" \
     [microns [$core dx]] [microns [$core dy]] $aspect]
 
