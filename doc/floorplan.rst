@@ -143,11 +143,14 @@ edge. The pin placer of the flow is not used.
      - ifft_valid, ifft_sob, ifft_burst, ifft_first
      - under the centre column
    * - east
-     - mac_desc_*, clk_mac, rst_mac_n, mac_res_*
+     - mac_desc_*, clk_mac, rst_mac_n, mac_res_*, scan_in[14], scan_out[14]
      - from north to south, above the table of lane 7
    * - west
-     - cfg_*, clk_cfg, rst_cfg_n, scan_en, scan_in[15:0], scan_out[15:0]
+     - cfg_*, clk_cfg, rst_cfg_n, scan_en, the other scan_in and scan_out pins
      - from north to south, above the table of lane 0
+
+Chain 14 is the ``clk_mac`` chain, and every ``clk_mac`` flop is placed near
+the east edge, so its two ports stand with the MAC port.
 
 The east and west pins start 4 um above the tables, which stand against those
 edges, and stop 2 um below the core's top edge.
@@ -330,17 +333,25 @@ through buffers, inverters, the CLK pin of each clock gate and the root mux.
 The trace must reach exactly one of ``clk_dsp``, ``clk_mac`` and ``clk_cfg``,
 and nothing but ``scan_clk`` and ``test_mode`` besides. Every domain gets one
 chain, and each further chain goes to the domain whose chains are longest at
-that point, so the chains are shared in proportion to the flop counts. A
-domain's flops are sorted from west to east and cut into one slab for each of
-its chains, with sizes that differ by one flop at most. Within a slab the
-chain runs north and south in serpentine strips about
-:math:`\sqrt{2 A / n}` wide, where :math:`A` is the slab's area and
-:math:`n` its flop count, so a strip holds about two flops across. The chains
-of ``clk_dsp`` are numbered by position, west first, and are followed by
-the ``clk_mac`` and ``clk_cfg`` chains, so that with the present counts chains
-0 to 13 are ``clk_dsp``, 14 is ``clk_mac`` and 15 is ``clk_cfg``. The func
-constraints time each scan port against the clock of its chain on that
-numbering. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+that point, so the chains are shared in proportion to the flop counts. The
+chains of ``clk_dsp`` are numbered first and are followed by the ``clk_mac``
+and ``clk_cfg`` chains, so that with the present counts chains 0 to 13 are
+``clk_dsp``, 14 is ``clk_mac`` and 15 is ``clk_cfg``. The func constraints
+time each scan port against the clock of its chain on that numbering. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+Every chain starts and ends beside its ports, so that the port paths are
+short and the hold repair can settle them. The two free flops of the domain
+nearest ``scan_in[i]`` and ``scan_out[i]`` are taken first as the chain's
+head and tail. The rest of the domain is cut into wedges around the mean
+position of the domain's scan pins, with flop counts that differ by one at
+most. The chains take the wedges in the order of their pins along the edge,
+so that no two cross at the pins. Within its wedge a chain runs out along the
+half on the side of ``scan_in`` and back along the other half. Each half is
+ordered in serpentine rings about :math:`\sqrt{2 A / n}` deep, where
+:math:`A` is the half's area and :math:`n` its flop count, so a ring holds
+about two flops along the radius. runs/scan-order.rst compares the chain ends
+with those of the earlier slab order.
 
 The script stops with an error when it finds no scan flop, a flop without one
 functional clock, a synchronizer stage among the scan flops, a chain that

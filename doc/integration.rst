@@ -15,10 +15,11 @@ carries the FFT input (``fft_*``) and, at its centre, ``clk_dsp``,
 IFFT output (``ifft_*``). Lane ``j``'s 16 data bits lie over its own column on
 both edges, in lane order from west to east, so the FFT and IFFT blocks can
 abut with straight wiring. The MAC port (``clk_mac``, ``rst_mac_n``,
-``mac_*``) is on the east edge, and the register port (``clk_cfg``,
-``rst_cfg_n``, ``cfg_*``) with the scan ports (``scan_en``, ``scan_in``,
-``scan_out``) on the west edge. The outline of the current floorplan is given
-in doc/floorplan.rst. It is not frozen yet.
+``mac_*``) is on the east edge with the ports of scan chain 14
+(``scan_in[14]``, ``scan_out[14]``), and the register port (``clk_cfg``,
+``rst_cfg_n``, ``cfg_*``) with the other scan ports (``scan_en``,
+``scan_in``, ``scan_out``) on the west edge. The outline of the current
+floorplan is given in doc/floorplan.rst. It is not frozen yet.
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block is fed over
 its M9 straps, so your grid must drop onto them.

@@ -175,3 +175,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,644
      - 17,995 (55.4% of the core)
      - signoff-3.rst
+   * - scan-order
+     - synthesis of signoff-3, chains ordered from their ports, ports of chain 14 on the east edge, 4 threads
+     - detailed placement
+     - -29.9
+     - -2,433
+     - not judged
+     - not run
+     - not run
+     - 139,365 without taps
+     - 17,345 without taps
+     - scan-order.rst

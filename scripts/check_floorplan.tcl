@@ -234,7 +234,7 @@ foreach bterm [$placed getBTerms] {
   switch -glob $name {
     fft_* - clk_dsp - rst_dsp_n - scan_clk - test_mode { set want north }
     ifft_* { set want south }
-    mac_* - clk_mac - rst_mac_n { set want east }
+    mac_* - clk_mac - rst_mac_n - {scan_in\[14\]} - {scan_out\[14\]} { set want east }
     default { set want west }
   }
   if {$edge ne $want} {

@@ -156,13 +156,23 @@ set table_height [expr {[[[dict get $tables 0] getMaster] getHeight] / double($m
 set side_bottom [expr {$columns::bottom + $table_height + 2 * $halo}]
 set side_top [expr {$columns::top - $halo}]
 
+# Put the ports of the clk_mac scan chain (14 in the stitch's numbering) with
+# the MAC port, because every clk_mac flop is placed near the east edge and a
+# chain must start and end beside its ports.
+set mac_scan {scan_in[14] scan_out[14]}
 set east [list mac_desc_valid mac_desc_ready mac_desc_apply {*}[bus mac_desc_tag 15 0] \
   clk_mac rst_mac_n mac_res_valid mac_res_ready {*}[bus mac_res_status 3 0] \
   {*}[bus mac_res_tag 15 0] {*}[bus mac_res_int 7 0] {*}[bus mac_res_frac 7 0] \
-  {*}[bus mac_res_quality 15 0]]
+  {*}[bus mac_res_quality 15 0] {*}$mac_scan]
 place_edge $block [lreverse $east] east M4 $side_bottom $side_top
 
-set west [list scan_en {*}[bus scan_in 15 0] {*}[bus scan_out 15 0] \
+set scan_west {}
+foreach name [concat [bus scan_in 15 0] [bus scan_out 15 0]] {
+  if {$name ni $mac_scan} {
+    lappend scan_west $name
+  }
+}
+set west [list scan_en {*}$scan_west \
   cfg_req cfg_we {*}[bus cfg_addr 11 0] clk_cfg rst_cfg_n cfg_ack \
   {*}[bus cfg_wdata 31 0] {*}[bus cfg_rdata 31 0]]
 place_edge $block [lreverse $west] west M4 $side_bottom $side_top

@@ -137,26 +137,56 @@ proc ::scan_stitch::y_of {instance} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Order one chain in serpentine strips that run north and south
-# The strip width follows the flop density, about sqrt(2 * area / flops), so a
-# strip holds roughly two flops across.
-proc ::scan_stitch::serpentine {flops} {
-  set xs [lmap flop $flops {x_of $flop}]
-  set ys [lmap flop $flops {y_of $flop}]
-  set x_low [tcl::mathfunc::min {*}$xs]
-  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set strips [expr {max(1, round($width / sqrt(2.0 * $width * $height / [llength $flops])))}]
-  set strip_width [expr {double($width) / $strips}]
+# Give the centre of a port's pin
+proc ::scan_stitch::pin_of {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+    utl::error FLW 911 "scan_stitch: no placed port $name"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Give the distance and angle of a point seen from a domain's apex
+# Angles count from the direction of the domain's flops, so they never wrap.
+proc ::scan_stitch::polar {frame x y} {
+  lassign $frame apex_x apex_y direction
+  set dx [expr {$x - $apex_x}]
+  set dy [expr {$y - $apex_y}]
+  set angle [expr {atan2($dy, $dx) - $direction}]
+  set pi [expr {acos(-1)}]
+  if {$angle > $pi} {
+    set angle [expr {$angle - 2 * $pi}]
+  } elseif {$angle <= -$pi} {
+    set angle [expr {$angle + 2 * $pi}]
+  }
+  return [list [expr {hypot($dx, $dy)}] $angle]
+}
+
+# Order one leg of a chain outward from the apex in serpentine rings
+# A ring is about sqrt(2 * area / flops) deep, so it holds roughly two flops
+# along the radius, and the sweep across the leg turns at every ring.
+proc ::scan_stitch::leg {flops frame} {
+  if {![llength $flops]} {
+    return {}
+  }
+  set polars [lmap flop $flops {polar $frame [x_of $flop] [y_of $flop]}]
+  set radii [lmap entry $polars {lindex $entry 0}]
+  set angles [lmap entry $polars {lindex $entry 1}]
+  set r_low [tcl::mathfunc::min {*}$radii]
+  set r_high [tcl::mathfunc::max {*}$radii]
+  set spread [expr {[tcl::mathfunc::max {*}$angles] - [tcl::mathfunc::min {*}$angles]}]
+  set area [expr {max(1.0, 0.5 * $spread * ($r_high * $r_high - $r_low * $r_low))}]
+  set depth [expr {max(1.0, sqrt(2.0 * $area / [llength $flops]))}]
 
   set keyed {}
-  foreach flop $flops x $xs y $ys {
-    set strip [expr {min($strips - 1, int(($x - $x_low) / $strip_width))}]
-    set along [expr {$strip % 2 ? -$y : $y}]
-    lappend keyed [list $strip $along $x $flop]
+  foreach flop $flops radius $radii angle $angles {
+    set ring [expr {int(($radius - $r_low) / $depth)}]
+    set along [expr {$ring % 2 ? -$angle : $angle}]
+    lappend keyed [list $ring $along $radius $flop]
   }
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -real -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
   return [lmap entry $keyed {lindex $entry 3}]
 }
@@ -230,36 +260,110 @@ for {set given [dict size $chains_of]} {$given < $::scan_stitch::chain_count} {i
   dict incr chains_of $longest
 }
 
-# Cut each domain into slabs from west to east, one a chain
-# Slab sizes differ by one flop at most, so lengths within a domain stay balanced.
+# Number the chains of clk_dsp first, then clk_mac and clk_cfg
+# Fixed numbers let the func constraints time each scan port against the
+# clock of its chain.
+set first_index 0
+set indices_of [dict create]
+foreach domain {clk_dsp clk_mac clk_cfg} {
+  if {![dict exists $chains_of $domain]} {
+    continue
+  }
+  set count [dict get $chains_of $domain]
+  for {set index $first_index} {$index < $first_index + $count} {incr index} {
+    dict lappend indices_of $domain $index
+  }
+  incr first_index $count
+}
+
+# Cut each domain into wedges around its ports, one a chain
+# The apex is the mean of the domain's scan pins, and the wedges hold equal
+# flop counts within one. A chain runs out along the half of its wedge on the
+# side of scan_in and back along the other half, so that both ends lie beside
+# the ports. Chains take the wedges in the order of their pins, so that no two
+# cross at the apex.
 set chains {}
-dict for {domain count} $chains_of {
-  set flops [lsort -integer -index 0 [lmap flop [dict get $flops_of $domain] {list [::scan_stitch::x_of $flop] $flop}]]
-  set size [llength $flops]
+dict for {domain indices} $indices_of {
+  set pins {}
+  foreach index $indices {
+    lappend pins [::scan_stitch::pin_of $block "scan_in\[$index\]"] [::scan_stitch::pin_of $block "scan_out\[$index\]"]
+  }
+  set apex_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+  set apex_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+  set flops [dict get $flops_of $domain]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $flops {::scan_stitch::x_of $flop}]] / double([llength $flops])}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap flop $flops {::scan_stitch::y_of $flop}]] / double([llength $flops])}]
+  set frame [list $apex_x $apex_y [expr {atan2($centre_y - $apex_y, $centre_x - $apex_x)}]]
+
+  # Rank the chains by where their pins stand across the direction of the flops
+  set across_x [expr {-sin([lindex $frame 2])}]
+  set across_y [expr {cos([lindex $frame 2])}]
+  set sides {}
+  foreach index $indices {
+    lassign [::scan_stitch::pin_of $block "scan_in\[$index\]"] in_x in_y
+    lassign [::scan_stitch::pin_of $block "scan_out\[$index\]"] out_x out_y
+    set in_across [expr {($in_x - $apex_x) * $across_x + ($in_y - $apex_y) * $across_y}]
+    set out_across [expr {($out_x - $apex_x) * $across_x + ($out_y - $apex_y) * $across_y}]
+    lappend sides [list $index [expr {$in_across + $out_across}] [expr {$in_across >= $out_across}]]
+  }
+  set sides [lsort -real -decreasing -index 1 $sides]
+
+  # Take the free flops nearest each chain's ports as its head and tail
+  # The flops of the wedge apex are too few for every chain, so the ends are
+  # chosen first and the wedges are cut from what remains.
+  set ends_of [dict create]
+  foreach side $sides {
+    set index [lindex $side 0]
+    set ends {}
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+      lassign [::scan_stitch::pin_of $block $port] pin_x pin_y
+      set nearest -1
+      set best 0
+      set position 0
+      foreach flop $flops {
+        set distance [expr {abs([::scan_stitch::x_of $flop] - $pin_x) + abs([::scan_stitch::y_of $flop] - $pin_y)}]
+        if {$nearest < 0 || $distance < $best} {
+          set nearest $position
+          set best $distance
+        }
+        incr position
+      }
+      lappend ends [lindex $flops $nearest]
+      set flops [lreplace $flops $nearest $nearest]
+    }
+    dict set ends_of $index $ends
+  }
+
+  set keyed [lmap flop $flops {
+    list [lindex [::scan_stitch::polar $frame [::scan_stitch::x_of $flop] [::scan_stitch::y_of $flop]] 1] $flop
+  }]
+  set keyed [lsort -real -decreasing -index 0 $keyed]
+  set size [llength $keyed]
   set start 0
-  for {set slab 0} {$slab < $count} {incr slab} {
-    set end [expr {($slab + 1) * $size / $count}]
-    set members [lmap entry [lrange $flops $start [expr {$end - 1}]] {lindex $entry 1}]
-    set ordered [::scan_stitch::serpentine $members]
-    set centre [expr {[tcl::mathop::+ {*}[lmap flop $ordered {::scan_stitch::x_of $flop}]] / [llength $ordered]}]
-    lappend chains [list $centre $domain $ordered]
+  set cut 0
+  foreach side $sides {
+    lassign $side index across in_on_top
+    incr cut
+    set end [expr {$cut * $size / [llength $sides]}]
+    set wedge [lmap entry [lrange $keyed $start [expr {$end - 1}]] {lindex $entry 1}]
+    set middle [expr {[llength $wedge] / 2}]
+    set upper [lrange $wedge 0 [expr {$middle - 1}]]
+    set lower [lrange $wedge $middle end]
+    if {$in_on_top} {
+      set ordered [concat [::scan_stitch::leg $upper $frame] [lreverse [::scan_stitch::leg $lower $frame]]]
+    } else {
+      set ordered [concat [::scan_stitch::leg $lower $frame] [lreverse [::scan_stitch::leg $upper $frame]]]
+    }
+    lassign [dict get $ends_of $index] head tail
+    lappend chains [list $index $domain [list $head {*}$ordered $tail]]
     set start $end
   }
 }
-
-# Number the clk_dsp chains from west to east, then clk_mac and clk_cfg
-# Fixed numbers let the func constraints time each scan port against the
-# clock of its chain.
-set order {clk_dsp 0 clk_mac 1 clk_cfg 2}
 set chains [lsort -integer -index 0 $chains]
-set chains [lsort -command [list apply {{order a b} {
-  expr {[dict get $order [lindex $a 1]] - [dict get $order [lindex $b 1]]}
-}} $order] $chains]
 
 # Check each chain before any connection is made
-set index 0
 foreach chain $chains {
-  lassign $chain centre domain ordered
+  lassign $chain index domain ordered
   foreach flop $ordered {
     if {[::scan_stitch::domain_of $flop] ne $domain} {
       utl::error FLW 916 "scan_stitch: chain $index mixes $domain with the clock of [$flop getName]"
@@ -270,16 +374,14 @@ foreach chain $chains {
       utl::error FLW 917 "scan_stitch: chain $index ends on the synchronizer stage [$end getName]"
     }
   }
-  incr index
 }
 
 # Stitch SI pins and the scan ports
 set ties_removed 0
 set rows {}
 set total_wire 0
-set index 0
 foreach chain $chains {
-  lassign $chain centre domain ordered
+  lassign $chain index domain ordered
   set previous [::scan_stitch::port_net $block "scan_in\[$index\]"]
   foreach flop $ordered {
     set scan_input [$flop findITerm SI]
@@ -308,12 +410,17 @@ foreach chain $chains {
 
   set wire [expr {[::scan_stitch::wire_length $ordered] / double($micron)}]
   set total_wire [expr {$total_wire + $wire}]
-  set first [[lindex $ordered 0] getName]
-  set last [[lindex $ordered end] getName]
-  puts [format "scan_stitch: chain %2d %-8s %5d flops, %7.1f um between flops, first %s, last %s" \
-    $index $domain [llength $ordered] $wire $first $last]
+  set first [lindex $ordered 0]
+  set last [lindex $ordered end]
+  lassign [::scan_stitch::pin_of $block "scan_in\[$index\]"] in_x in_y
+  lassign [::scan_stitch::pin_of $block "scan_out\[$index\]"] out_x out_y
+  set in_distance [expr {(abs([::scan_stitch::x_of $first] - $in_x) + abs([::scan_stitch::y_of $first] - $in_y)) / $micron}]
+  set out_distance [expr {(abs([::scan_stitch::x_of $last] - $out_x) + abs([::scan_stitch::y_of $last] - $out_y)) / $micron}]
+  set first [$first getName]
+  set last [$last getName]
+  puts [format "scan_stitch: chain %2d %-8s %5d flops, %7.1f um between flops, first %s %.1f um from scan_in, last %s %.1f um from scan_out" \
+    $index $domain [llength $ordered] $wire $first $in_distance $last $out_distance]
   lappend rows [list $index [llength $ordered] $first $last]
-  incr index
 }
 
 # Look for an SI pin that is still tied
