@@ -32,6 +32,7 @@ bench-widths:
 
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 
 # Sign-off groups that CI runs
 ci-signoff:
@@ -70,10 +71,13 @@ own-checks:
 	done; \
 	exit $$status
 
-# Whole sign-off: the flow to GDS, the signoff command and the own checks.
-# Every part runs, and the target fails when any of them fails.
+# Whole sign-off: the flow to GDS, the hand-off views with their check, the
+# signoff command and the own checks. Every part runs, and the target fails
+# when any of them fails. The views come first, because signoff compares
+# the committed ones with them.
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/bta.toml -j $(THREADS) --record --out build/signoff/bta || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

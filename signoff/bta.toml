@@ -113,3 +113,72 @@ reason = "answer held in clk_dsp until the synchronized answer toggle has been s
 scheme = "qualified"
 from = ["u_mac_port.u_descriptor_fifo.memory", "u_mac_port.u_result_fifo.memory"]
 reason = "FIFO words written before the Gray write pointer moves and read only below the synchronized pointer"
+
+# Hand-off views that the repository keeps, as make views builds them
+[[rebuilt]]
+committed = "views/bta.lef"
+built = "build/views/bta.lef"
+
+[[rebuilt]]
+committed = "views/bta_ss.lib"
+built = "build/views/bta_ss.lib"
+
+[[rebuilt]]
+committed = "views/bta_ff.lib"
+built = "build/views/bta_ff.lib"
+
+# Faults for the own checks
+# The layout faults rewrite built files in place with their old dates, so
+# that make rebuilds nothing, and the stage files up to the final database
+# must be there for make to see the flow as done.
+[[fault]]
+name = "reset_x_gray_pointer"
+patch = "tests/faults/reset_x_gray_pointer.patch"
+command = "make reset-x"
+says = "CHECK reset_x FAIL"
+
+[[fault]]
+name = "slvt_share"
+build = "openroad -exit -no_init tests/faults/slvt_share.tcl"
+command = "make cell-shares"
+says = "CHECK slvt_cell_share FAIL"
+needs = ["build/flow/results/asap7/bta/base/1_synth.odb", "build/flow/results/asap7/bta/base/2_floorplan.odb",
+  "build/flow/results/asap7/bta/base/3_place.odb", "build/flow/results/asap7/bta/base/4_cts.odb",
+  "build/flow/results/asap7/bta/base/5_1_grt.odb", "build/flow/results/asap7/bta/base/5_route.odb",
+  "build/flow/results/asap7/bta/base/6_final.odb", "build/flow/results/asap7/bta/base/6_final.gds",
+  "build/flow/results/asap7/bta/base/6_final.v"]
+
+[[fault]]
+name = "macro_clock"
+build = "openroad -exit -no_init tests/faults/macro_clock.tcl"
+command = "make clock-report"
+says = "without a clock"
+needs = ["build/flow/results/asap7/bta/base/1_synth.odb", "build/flow/results/asap7/bta/base/2_floorplan.odb",
+  "build/flow/results/asap7/bta/base/3_place.odb", "build/flow/results/asap7/bta/base/4_cts.odb",
+  "build/flow/results/asap7/bta/base/5_1_grt.odb", "build/flow/results/asap7/bta/base/5_route.odb",
+  "build/flow/results/asap7/bta/base/6_final.odb", "build/flow/results/asap7/bta/base/6_final.gds",
+  "build/flow/results/asap7/bta/base/6_final.v", "build/flow/results/asap7/bta/base/6_final.spef"]
+
+[[fault]]
+name = "scan_break"
+build = "tests/faults/scan_break.sh"
+command = "make scan-shift"
+says = "CHECK scan_shift FAIL"
+needs = ["build/flow/results/asap7/bta/base/1_synth.odb", "build/flow/results/asap7/bta/base/2_floorplan.odb",
+  "build/flow/results/asap7/bta/base/3_place.odb", "build/flow/results/asap7/bta/base/4_cts.odb",
+  "build/flow/results/asap7/bta/base/5_1_grt.odb", "build/flow/results/asap7/bta/base/5_route.odb",
+  "build/flow/results/asap7/bta/base/6_final.odb", "build/flow/results/asap7/bta/base/6_final.gds",
+  "build/flow/results/asap7/bta/base/6_final.v"]
+
+[[fault]]
+name = "shifted_arc"
+build = "tclsh tests/faults/shift_arc.tcl"
+command = "make check-views"
+says = "differs by"
+needs = ["build/flow/results/asap7/bta/base/1_synth.odb", "build/flow/results/asap7/bta/base/2_floorplan.odb",
+  "build/flow/results/asap7/bta/base/3_place.odb", "build/flow/results/asap7/bta/base/4_cts.odb",
+  "build/flow/results/asap7/bta/base/5_1_grt.odb", "build/flow/results/asap7/bta/base/5_route.odb",
+  "build/flow/results/asap7/bta/base/6_final.odb", "build/flow/results/asap7/bta/base/6_final.gds",
+  "build/flow/results/asap7/bta/base/6_final.v", "build/views/bta.gds", "build/views/bta.lef",
+  "build/views/bta.v", "build/views/bta_physical.v", "build/views/bta_ss.lib", "build/views/bta_ff.lib",
+  "build/views/bta_ss.spef", "build/views/bta_ff.spef", "build/views/bta_func.sdc", "build/views/bta_shift.sdc"]
