@@ -5,9 +5,9 @@ set limit_ps 5.0
 # Figures that the model cannot carry are reported and not judged. A model
 # has one delay table an arc, written from the latest path, so the earliest
 # clock-to-output is not in it. The reset pins are bounded by
-# set_max_delay -ignore_clock_latency, which an arc cannot express. The scan
-# outputs end long wires, whose delay the model's tables miss (10 to 19 ps
-# at 4 fF in run views-1), and carry no data in functional mode.
+# set_max_delay -ignore_clock_latency, which an arc cannot express. The
+# tables of the scan outputs come out 10 to 19 ps early at 4 fF (run
+# views-1), and these pins carry no data in functional mode.
 set unjudged_figures {output_min}
 set unjudged_groups {reset scan_out}
 set view_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]

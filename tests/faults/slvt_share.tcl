@@ -8,12 +8,12 @@ set date [file mtime $odb_file]
 read_db $odb_file
 set db [ord::get_db]
 
-# Swap every fifth logic cell that has an SLVT twin
+# Swap every fifth logic cell that has an SLVT twin and no dont-touch
 set swapped 0
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t)_(L|R)$} [$master getName] -> stem]} {
+  if {[$inst isDoNotTouch] || [$master getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t)_(L|R)$} [$master getName] -> stem]} {
     continue
   }
   incr count
