@@ -70,6 +70,57 @@ low in this release.
 Hand-off views
 --------------
 
-The routed database, GDS, LEF, Liberty, netlist and SPEF are not produced
-yet, because the flow ends at placement. The constraints for both modes are
-in constraints/.
+``make views`` writes the views from the final routed database into
+build/views. An ECO stage can point ``HANDOFF_ODB`` and ``HANDOFF_GDS`` at its
+own database and GDS. The LEF abstract and both timing models are also kept
+in views/, where ``make update-views`` copies them after a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents
+   * - bta.gds
+     - the final GDS
+   * - bta.lef
+     - abstract with the outline, every signal pin on its layer and place,
+       the VDD and VSS pins on the M9 straps, and obstructions on M1 to M9
+       (on M9 only between the supply pins)
+   * - bta.v, bta_physical.v
+     - final netlist, without and with the fill, decap and tap cells (the
+       second with supply pins)
+   * - bta_ss.lib, bta_ff.lib
+     - timing models at SS and FF in functional mode
+   * - bta_ss.spef, bta_ff.spef
+     - parasitics of the final database, extracted with the platform's rules
+   * - bta_func.sdc, bta_shift.sdc
+     - the constraints of both modes as plain SDC commands, with every
+       comment and exception reason kept
+
+Each model is written in a session with only its corner loaded, so the fast
+model has fast clock-to-output times. It gives setup and hold at every
+input, the clock-to-output time of every output, and the clock latency of
+the port registers (``min_clock_tree_path`` and ``max_clock_tree_path``).
+The model already carries the block's 5% OCV derates and the 10% derate on
+the SRAMs, so you must not derate the ``bta`` instance again at the top.
+
+A few things are not in the models:
+
+* An arc has one delay table, taken from the latest path. The earliest
+  clock-to-output time is 40 to 120 ps shorter on some outputs, so judge
+  hold at the receivers of ``bta``'s outputs on the netlist with its SPEF.
+* The reset pins are bounded by ``set_max_delay -ignore_clock_latency``,
+  which a Liberty arc cannot express. Their arcs include the clock latency
+  of the reset synchronizers.
+* The tables of the scan outputs come out 10 to 19 ps early at a 4 fF load,
+  and are flatter than the netlist's over load. These pins carry no data in
+  functional mode.
+* There is no model of scan shift mode. Time shift on the netlist with
+  bta_shift.sdc.
+
+The SDC files are in ps and fF. Read a Liberty in ps, such as the standard
+cells or a ``bta`` model, before the macros' Liberty, which is in ns,
+because the first library read sets the units of the constraints. The port
+budgets in the SDC count from a register of the block (``-reference_pin``),
+which only a session with the netlist can resolve.

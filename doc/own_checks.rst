@@ -3,8 +3,8 @@ Own sign-off checks
 
 The ``signoff`` command does not measure the clock tree against the block's
 own targets, the share of hold cells and SLVT cells, the outputs in a
-four-state reset simulation, or the scan chains. Four short scripts in
-scripts/ cover these. Each one prints its progress as it runs and ends with
+four-state reset simulation, the scan chains, or the hand-off timing models.
+Five short scripts in scripts/ cover these. Each one prints its progress as it runs and ends with
 one line for each figure that it judges::
 
     CHECK clock_skew PASS 41.3 ps (clk_dsp, func, slow, limit 80)
@@ -49,6 +49,9 @@ figure that the line gives.
    * - scan_shift.sh
      - scan_shift
      - every chain gives its pattern back after exactly its length
+   * - check_views.tcl
+     - views
+     - every model within 5 ps of the netlist at each port, at SS and FF
 
 The limits are those of the specification, section Clock tree and skew
 schedule, and of its section Floorplan.
@@ -263,3 +266,67 @@ The simulation has no delays, so it shows how the chains are connected and
 not their timing, which the shift mode's hold and setup checks cover. The
 first and last columns of the chain list are not compared with the netlist,
 and capture is not simulated.
+
+Hand-off view check
+-------------------
+
+scripts/check_views.tcl runs as the last step of ``make views``. It first
+reads bta_func.sdc and bta_shift.sdc as they stand on the netlist, in a
+session without the constraints' helpers, and fails if a name in them
+matches nothing. For each corner it then times the block twice in OpenROAD, in one session on bta.v with
+its SPEF, and in one on the timing model, which a small top instantiates
+under the LEF abstract. Both sessions read bta_func.sdc without the driving
+cells and the reference pins, so that every port is timed against the clock
+at the block's clock pin. The model's own instance is not derated again.
+
+The script compares the setup and hold slack of every input, the latest
+clock-to-output time of every output and the earliest and latest clock
+latency of the port registers. A difference over 5 ps fails. The earliest
+clock-to-output time, the reset pins and the scan outputs are reported and
+not judged (see the integration notes, section Hand-off views). The table of
+differences by port group is written to build/views/check/differences.tsv::
+
+    check_views: ss, south  output_max    132 ports, max difference +2.32 ps at ifft_data[80]
+    CHECK views PASS largest difference 2.32 ps (ss, ifft_data[80] output_max), limit 5 ps
+
+The input and latency figures agree to within 0.01 ps because the model's
+arcs are moved by the derates' share measured on the same ports. There they
+show that the Liberty carries the figures and that both sessions read the
+views alike. The output figures go through the model's load tables and are
+an independent comparison.
+
+Faults
+------
+
+Each own check has a fault in signoff/bta.toml that plants a bad input in a
+copy of the project and its build. A fault that edits a built file keeps
+that file's date, so that make rebuilds nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - fault
+     - planted input
+     - message
+   * - reset_x_gray_pointer
+     - the descriptor FIFO's write Gray pointer loses its reset
+       (tests/faults/reset_x_gray_pointer.patch)
+     - CHECK reset_x FAIL
+   * - slvt_share
+     - every fifth LVT or RVT cell of the final database swapped to its SLVT
+       twin (tests/faults/slvt_share.tcl)
+     - CHECK slvt_cell_share FAIL
+   * - macro_clock
+     - the clock pin of one SRAM disconnected in the final database
+       (tests/faults/macro_clock.tcl)
+     - without a clock
+   * - scan_break
+     - the scan input of the 1000th scan flop of the final netlist tied low
+       (tests/faults/scan_break.sh)
+     - CHECK scan_shift FAIL
+   * - shifted_arc
+     - the setup arc of ``fft_sob`` in the slow model moved by 20 ps
+       (tests/faults/shift_arc.tcl)
+     - differs by
+

@@ -175,3 +175,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,644
      - 17,995 (55.4% of the core)
      - signoff-3.rst
+   * - views-1
+     - hand-off views of the signoff-3 database, scripts of commit 4ba7714
+     - views and their check
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 
+     - 
+     - views-1.rst

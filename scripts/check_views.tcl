@@ -214,10 +214,66 @@ proc measure {corner side} {
   puts "check_views: $corner $side, done"
 }
 
+# Read one hand-off SDC as it stands on the netlist
+proc read_constraints {mode} {
+  global view_dir kit_dir macros
+  suppress_message STA 1212
+  suppress_message ODB 0227
+
+  puts "check_views: $mode constraints, reading the netlist"
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_[format $group $vt SS]
+    }
+  }
+  foreach macro $macros {
+    read_liberty $kit_dir/lib/NLDM/$macro.lib
+  }
+  read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $kit_dir/lef/$macro.lef
+  }
+  read_verilog $view_dir/bta.v
+  link_design bta
+
+  puts "check_views: $mode constraints, reading bta_$mode.sdc"
+  read_sdc $view_dir/bta_$mode.sdc
+
+  # Look up every name that the file queries
+  set channel [open $view_dir/bta_$mode.sdc r]
+  set text [read $channel]
+  close $channel
+  set queries 0
+  set unmatched 0
+  foreach {query command patterns} [regexp -all -inline {\[(get_ports|get_pins|get_clocks|get_lib_cells|get_cells|get_nets) \{([^\}]*)\}\]} $text] {
+    foreach pattern $patterns {
+      incr queries
+      if {![llength [$command -quiet $pattern]]} {
+        incr unmatched
+        puts "check_views: $mode constraints, $command $pattern matches nothing"
+      }
+    }
+  }
+  if {$queries == 0 || $unmatched > 0} {
+    error "$unmatched of $queries names in bta_$mode.sdc match nothing"
+  }
+  puts "check_views: $mode constraints, $queries names found"
+}
+
 if {[info exists ::env(CHECK_VIEWS_SESSION)]} {
-  lassign $::env(CHECK_VIEWS_SESSION) corner side
-  if {[catch {measure $corner $side} message]} {
-    puts "check_views: $corner $side failed: $message"
+  lassign $::env(CHECK_VIEWS_SESSION) name side
+  if {$side eq "constraints"} {
+    set session [list read_constraints $name]
+  } else {
+    set session [list measure $name $side]
+  }
+  if {[catch $session message]} {
+    puts "check_views: $name $side failed: $message"
     exit 2
   }
   exit 0
@@ -250,15 +306,24 @@ proc port_group {name} {
 }
 
 # Check that every view is there
-foreach file {bta.v bta.lef bta_ss.lib bta_ff.lib bta_ss.spef bta_ff.spef bta_func.sdc} {
+foreach file {bta.v bta.lef bta_ss.lib bta_ff.lib bta_ss.spef bta_ff.spef bta_func.sdc bta_shift.sdc} {
   if {![file readable $view_dir/$file]} {
     fail_check "cannot read $view_dir/$file"
   }
 }
 file mkdir $out_dir
 
-# Run both sides of each corner and compare them
+# Read both SDC files as they stand, without the constraints' helpers
 set script [file normalize [info script]]
+foreach mode {func shift} {
+  set ::env(CHECK_VIEWS_SESSION) "$mode constraints"
+  if {[catch {exec openroad -exit -no_init -threads 1 $script >@ stdout 2>@ stderr}]} {
+    fail_check "cannot read bta_$mode.sdc on the netlist"
+  }
+  unset ::env(CHECK_VIEWS_SESSION)
+}
+
+# Run both sides of each corner and compare them
 set summary [open $out_dir/differences.tsv w]
 puts $summary "corner\tgroup\tfigure\tports\tmax_difference_ps\tworst_port\tjudged"
 set over 0

@@ -78,10 +78,12 @@ from .ci/run.
 | tb/ | the self-checking testbench and the macro models |
 | model/ | the bit-accurate reference model and the case generator |
 | tests/cases/ | generated test cases (with their generator) and small test inputs |
+| tests/faults/ | deliberate faults that the own checks must catch, named in signoff/bta.toml |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS settings by stage and the flow's Tcl hooks |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
+| views/ | the LEF abstract and timing models that `make views` wrote from the last routed database |
 | doc/ | specification, interface, floorplan, clocks and resets, verification, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -100,8 +102,10 @@ from .ci/run.
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
+| `make views` | hand-off views in build/views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes) and their check against the netlist |
+| `make update-views` | copies the LEF and both models into views/ |
 | `make layout-picture` | the routed layout picture in doc/images |
-| `make signoff` | the flow to GDS, `signoff run` with `--record`, and every own check; fails where any of them fails |
+| `make signoff` | the flow to GDS, the views, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Open items
 
