@@ -219,3 +219,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 139,365 without taps
      - 17,345 without taps
      - scan-order.rst
+   * - views-1
+     - hand-off views of the signoff-3 database, scripts of commit 4ba7714
+     - views and their check
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 
+     - 
+     - views-1.rst
