@@ -115,9 +115,9 @@ Test cases
      - 20
      - 3040
    * - gaps
-     - DC bin masked at ±70 and ±100 samples, a three-bin notch at ±40 and 100.5 samples, an 8-bin gap with 5 degrees of phase noise and the bin before it 25 degrees off at 0 and 60 samples
-     - 10
-     - 960
+     - DC bin masked at ±70 and ±100 samples, a three-bin notch at ±40 and 100.5 samples, an 8-bin gap with 5 degrees of phase noise and the bin before it 25 degrees off at 0 and 60 samples, with valid low before beat 22 of each preamble block at 60 samples, and a 15-bin gap (bins 33 to 47) at 40.75 and 12.75 samples with bin 48 just above the lower wrap edge of its prediction
+     - 12
+     - 1152
    * - delays
      - +127.7, -127.5, -0.3 and -128 samples with ``DELAY_LIMIT`` at 0xFFFF, then 60.25, -45.5 and 10 samples with a limit of 20 samples
      - 7
@@ -153,6 +153,17 @@ the delay applied, the noisy ones within 0.25 sample, and each case asserts
 its own pairing, codes, clamps, quality order and bit-exact beats. The delay
 of exactly -128 samples is a half-turn step on every bin and reads as +128, so
 its result is ``Dc = 32767``.
+
+The gaps case places a value at an edge of the arithmetic, where a single
+wrong prediction shows at the ports. Bin 48 is lane 0 of beat 22 and follows
+a 15-bin gap that starts in beat 20, so the whole gap is carried from earlier
+beats. Its received value is chosen so that its unwrap residual
+``wrap12(theta - theta_last - q)`` lies less than 8 times the carried gap
+above -2048, with bit 6 of the step clear. A prediction that grows by 8 per
+carried bin then wraps the residual by a turn, and every later bin of the
+block with it. The delay must be positive, so that the phase falls from bin to bin,
+because the next bin's raw difference is the slope minus that residual and
+must stay within half a turn.
 
 Case files
 ----------
@@ -213,8 +224,10 @@ north beat. After a write to ``CTRL`` it polls ``STATUS`` before it goes on:
 
 A case never sets enable and commit in one write. A word with address 0x3FF
 is a pause mark, not a write. Its data gives a north beat count: the testbench
-sends north beats until it has sent that many, and then applies the writes
-that follow the mark. Enable is set whenever north beats are sent. Address
+sends north beats until it has sent that many, holds ``fft_valid`` low for at
+least one cycle, and then applies the writes that follow the mark. A mark that
+no write follows is therefore a valid-low gap before a chosen beat, also inside
+a block. Enable is set whenever north beats are sent. Address
 0x3FF is unmapped, so a testbench that wrote the mark as a register would
 apply every write before any traffic, and the case would fail.
 

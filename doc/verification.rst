@@ -87,7 +87,7 @@ design review that each run answers.
      - The workload case twice, without a reset between the passes and with a flush of the descriptor FIFO before the second. Pass 1 has ``fft_valid`` high in every cycle from the first beat to the last and gives both figures. Pass 2 has ``fft_valid`` low once before each burst, 0 beats ahead of its first block for the first burst, 1 for the second and so on. Both passes check every south beat and result, the same latency for every burst, and that the south port never falls more than one block behind. This run gives the activity for power.
      - R1, R11
    * - ``+test=case +case=gaps +seed=1``
-     - DC bin masked in both blocks, a three-bin notch and an eight-bin gap after a noisy bin, with recommits in the stream
+     - DC bin masked in both blocks, a three-bin notch, an eight-bin gap after a noisy bin with ``fft_valid`` low after the masked beat, and a 15-bin gap across a beat boundary whose next bin lies at the wrap edge of its prediction, with recommits in the stream
      - R2
    * - ``+test=case +case=delays +seed=2``
      - delays near both ends of the range, the fraction and the floor of the integer delay, and the clamp
@@ -170,7 +170,9 @@ commit bit it polls ``STATUS`` until the commit ends, after a write that clears
 enable it polls until ``STATUS.stopped`` is set, and after a write that sets
 enable it waits six ``clk_dsp`` cycles. A write to the unmapped address 0x3FF
 is a pause mark: the writes after it are applied when as many north beats as
-its data have been sent, with the north stream held meanwhile. Descriptor
+its data have been sent, with the north stream held meanwhile. The bench
+holds ``fft_valid`` low for at least one cycle at every mark, so a mark that
+no write follows is a valid-low gap before an exact beat. Descriptor
 ``k`` is offered once its release count of north beats has been sent. The
 first entry of ``results.hex`` is the reset result of the case's power-up
 reset, which the bench has already checked. When the traffic has drained the
@@ -279,6 +281,31 @@ and 572 of 577 branches (99.1%). The points that no run reaches are these:
      - Every committed mask in the cases leaves a negative block 1 sum. Committing the mirrored notch (bins -42 to -40 in block 1) would reach it.
    * - negative saturation of ``Dc`` at -32768 (bta_fit_product.sv)
      - It needs a fitted slope below -128 samples, which no generated case has.
+
+Mutants
+-------
+
+The ``mutants`` check of ``signoff`` runs the bench on mutants of the RTL,
+each one bit of an operator, condition, constant or register inverted or
+stuck. You can run it alone::
+
+    signoff run signoff/bta.toml --only mutants -j 3 --out build/signoff/mutants
+
+Random traffic seldom reaches the mutants below, so the cases build the
+inputs that show them on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - what shows it at the ports
+   * - bit 6 of ``step_now`` stuck at 1 in the carried gap product (bta_unwrap_gap.sv)
+     - Whenever bit 6 of the step is clear, the prediction of a bin whose previous unmasked bin lies in an earlier beat grows by 8 for every carried bin.
+     - gaps case, 15-bin gap: the residual of bin 48 lies less than 8 times its carried gap (15) above -2048. The mutant wraps it by a turn, which moves every later bin of the block and then ``Dc``.
+   * - test enable of the clock gate of the unwrap predict stage inverted (bta_clock_gate.sv)
+     - The predict registers load in every cycle, also while ``pv_valid`` is low.
+     - gaps case, eight-bin gap at 60 samples: ``fft_valid`` is low for a cycle after the masked beat 21 of each preamble block. The correlator then repeats that beat, and the carried gap grows by 8 bins too many. That moves the prediction of bin 48 by one step (about -7680), and the bin is unwrapped two turns low.
 
 What the bench does not check
 -----------------------------

@@ -74,9 +74,70 @@ class Preamble:
     def __init__(self, rng):
         self.bins = [qpsk(rng), qpsk(rng)]
 
+    def conjugate(self):
+        return [[(int(value.real), int(-value.imag)) for value in self.bins[k]] for k in range(2)]
+
     def training(self, masks):
-        conjugate = [[(int(value.real), int(-value.imag)) for value in self.bins[k]] for k in range(2)]
-        return model.training_words(conjugate, masks)
+        return model.training_words(self.conjugate(), masks)
+
+    def training_bins(self, masks):
+        """Return training[k][index] = (ti, tq, mask), as the model reads the store."""
+        return [[(ti, tq, masks[k][index]) for index, (ti, tq) in enumerate(self.conjugate()[k])]
+                for k in range(2)]
+
+
+# Preambles at the edges of the arithmetic
+
+def correlator_theta(value, training):
+    return model.cordic(*model.correlate(value[0], value[1], training[0], training[1]))[0]
+
+
+def bins_near(value, reach):
+    i, q = quantize(value)
+    return [(i + di, q + dq) for di in range(-reach, reach + 1) for dq in range(-reach, reach + 1)
+            if -128 <= i + di <= 127 and -128 <= q + dq <= 127]
+
+
+def carried_wrap_block(case, k, tau, target):
+    """Return preamble block k at delay tau with bin target just above the lower wrap edge.
+
+    target is the first unmasked bin after a gap that crosses a beat boundary,
+    so its prediction takes the carried part of the gap times the step. The
+    residual is placed less than eight times the carried gap above -2048, where
+    a prediction 8 too large per carried bin wraps it by a turn. The step must
+    have bit 6 clear.
+    """
+    training = case.preamble.training_bins(case.masks)[k]
+    mask = case.masks[k]
+    block = [quantize(v) for v in delayed(case.preamble.bins[k], tau, case.rng.uniform(0, 2 * math.pi))]
+    thetas = [correlator_theta(block[index], training[index]) for index in range(model.BINS)]
+    u = model.unwrap_block(thetas, mask)
+
+    # Step of the last beat with nine unmasked bins, and the prediction across the gap
+    last = max(index for index in range(target) if not mask[index])
+    full = max(beat for beat in range(1, last // 8 + 1) if not any(mask[8 * beat - 1:8 * beat + 8]))
+    step = model.sat(u[8 * full + 7] - u[8 * full - 1], 15)
+    gap = target - last - 1
+    carried = 8 * (target // 8) - last - 1
+    prediction = (gap * step + 4) >> 3
+    if carried <= 0 or step & 64:
+        raise AssertionError("%s: bin %d carries %d bins at step %d" % (case.name, target, carried, step))
+
+    # Pick the received bin nearest the middle of the window
+    low = -2048
+    high = -2048 + 8 * carried
+    goal = (low + high) // 2
+    angle = (2 * math.pi * (thetas[last] + prediction + goal) / 4096
+             - cmath.phase(complex(*training[target][:2])))
+    best = None
+    for value in bins_near(127 * cmath.exp(1j * angle), 3):
+        residual = model.wrap12(correlator_theta(value, training[target]) - thetas[last] - prediction)
+        if low <= residual < high and (best is None or abs(residual - goal) < abs(best[0] - goal)):
+            best = (residual, value)
+    if best is None:
+        raise AssertionError("%s: no bin reaches the wrap window of bin %d" % (case.name, target))
+    block[target] = best[1]
+    return [complex(i, q) for i, q in block]
 
 
 # Case builder
@@ -132,8 +193,15 @@ class Case:
 
     # North stream
 
-    def block(self, beats, burst=0, first=0):
+    def hold(self):
+        """Put a pause mark with no writes here, which the bench turns into a valid-low cycle."""
+        self.config.append((PAUSE, len(self.north)))
+        self.paused_at = len(self.north)
+
+    def block(self, beats, burst=0, first=0, holds=()):
         for beat, data in enumerate(beats):
+            if beat in holds:
+                self.hold()
             word = (beat == 0, burst, first, data)
             self.north.append(word)
             self.events.append(("beat",) + word)
@@ -144,11 +212,12 @@ class Case:
             self.block(beats_of(block_bins), burst=burst)
 
     def burst(self, tau, payload=1, apply=1, descriptor=True, paired=None, tolerance=CLEAN_TOLERANCE,
-              received=None, payload_bins=None, stop_after=None, lead=None, **impairments):
+              received=None, payload_bins=None, stop_after=None, lead=None, holds=(), **impairments):
         """Send one burst and plan its descriptor.
 
         received overrides the two preamble blocks, payload_bins the payload.
         stop_after=1 sends preamble 0 only, so the next block aborts the burst.
+        holds lists the beats of each preamble block that follow a valid-low cycle.
         """
         start = len(self.north)
         if received is None:
@@ -156,7 +225,7 @@ class Case:
                                 rng=self.rng, **impairments) for k in range(2)]
         blocks = 2 if stop_after is None else stop_after
         for k in range(blocks):
-            self.block(beats_of([quantize(v) for v in received[k]]), burst=1, first=int(k == 0))
+            self.block(beats_of([quantize(v) for v in received[k]]), burst=1, first=int(k == 0), holds=holds)
 
         sent_payload = []
         if stop_after is None:
@@ -355,7 +424,19 @@ def case_gaps(out_dir, coef_width):
                             phase_noise=math.radians(5), rng=case.rng)
             block[39 + 128] *= cmath.exp(1j * math.radians(25))
             received.append(block)
-        case.burst(tau, payload=1, received=received, tolerance=0.25)
+
+        # Drop valid after the masked beat at 60 samples. The beat's state must
+        # hold, since a gap counted twice moves the prediction of bin 48 by a step.
+        holds = (22,) if tau else ()
+        case.burst(tau, payload=1, received=received, tolerance=0.25, holds=holds)
+
+    # Fifteen-bin gap across a beat boundary, with the first bin after it just
+    # above the lower wrap edge of its prediction
+    gap = range(33, 48)
+    case.recommit([mask_of(gap), mask_of(gap)])
+    for tau in (40.75, 12.75):
+        received = [carried_wrap_block(case, k, tau, 48 + 128) for k in range(2)]
+        case.burst(tau, payload=1, received=received)
 
     case.plan_descriptors()
     return case.finish(out_dir)
@@ -374,6 +455,7 @@ def case_delays(out_dir, coef_width):
     case.write(model.REG_DELAY_LIMIT, 20 * 256)
     for tau in (60.25, -45.5, 10.0):
         case.burst(tau, payload=1)
+
     case.plan_descriptors()
     bta = case.finish(out_dir)
 

@@ -1699,6 +1699,7 @@ module bta_tb;
     int config_index;
     int sent;
     int pause_beat;
+    int pause_index;
     int first_taken;
     load_case(name);
     $display("bench: reset");
@@ -1710,7 +1711,9 @@ module bta_tb;
     queue_case_expectations(north_beats_sent);
     $display("bench: traffic with valid-low gaps at %0d per mille", north_gap_permille);
 
-    // Stop the north stream at each pause mark for the writes that follow it
+    // Stop the north stream at each pause mark for the writes that follow it.
+    // Queue a valid-low cycle at the mark, so that a mark without writes is a
+    // gap at an exact beat, also inside a block.
     sent = 0;
     while (config_index < case_counts[2]) begin
       pause_beat = int'(case_config[config_index][31:0]);
@@ -1718,10 +1721,12 @@ module bta_tb;
         fail($sformatf("pause mark at line %0d of config.hex is out of order", config_index + 1));
       end
       queue_case_north(leaves, last_preamble, 1'b0, sent, pause_beat);
+      north_queue.push_back('{1'b0, 1'b0, 1'b0, 1'b0, 128'h0, 1'b0, 1'b0, -1, 0});
       wait_north_sent();
       sent = pause_beat;
-      $display("bench: pause after north beat %0d for register writes", sent);
+      pause_index = config_index;
       apply_case_config(config_index + 1, config_index);
+      $display("bench: pause after north beat %0d, %0d register writes", sent, config_index - pause_index - 1);
     end
     queue_case_north(leaves, last_preamble, 1'b0, sent, case_counts[0]);
     run_traffic_and_drain(name);
