@@ -119,9 +119,9 @@ Test cases
      - 12
      - 1152
    * - delays
-     - +127.7, -127.5, -0.3 and -128 samples with ``DELAY_LIMIT`` at 0xFFFF, then 60.25, -45.5 and 10 samples with a limit of 20 samples
-     - 7
-     - 672
+     - +127.7, -127.5, -0.3 and -128 samples with ``DELAY_LIMIT`` at 0xFFFF, then 60.25, -45.5 and 10 samples with a limit of 20 samples, then 5.502, -11.248 and 17.377 samples with the DC bin masked and the fit at most 512 below a step of ``Dc``
+     - 10
+     - 960
    * - quality
      - clean, collision-like (same magnitudes, random phases) and noise-only preambles
      - 3
@@ -154,16 +154,24 @@ its own pairing, codes, clamps, quality order and bit-exact beats. The delay
 of exactly -128 samples is a half-turn step on every bin and reads as +128, so
 its result is ``Dc = 32767``.
 
-The gaps case places a value at an edge of the arithmetic, where a single
-wrong prediction shows at the ports. Bin 48 is lane 0 of beat 22 and follows
-a 15-bin gap that starts in beat 20, so the whole gap is carried from earlier
-beats. Its received value is chosen so that its unwrap residual
-``wrap12(theta - theta_last - q)`` lies less than 8 times the carried gap
-above -2048, with bit 6 of the step clear. A prediction that grows by 8 per
-carried bin then wraps the residual by a turn, and every later bin of the
-block with it. The delay must be positive, so that the phase falls from bin to bin,
-because the next bin's raw difference is the slope minus that residual and
-must stay within half a turn.
+Two cases place values at the edges of the arithmetic, where a single wrong
+carry or prediction shows at the ports:
+
+* In the gaps case, bin 48 is lane 0 of beat 22 and follows a 15-bin gap
+  that starts in beat 20, so the whole gap is carried from earlier beats. Its
+  received value is chosen so that its unwrap residual
+  ``wrap12(theta - theta_last - q)`` lies less than 8 times the carried gap
+  above -2048, with bit 6 of the step clear. A prediction that grows by 8 per
+  carried bin then wraps the residual by a turn, and every later bin of the
+  block with it. The delay must be positive, so that the phase falls from bin to bin,
+  because the next bin's raw difference is the slope minus that residual and
+  must stay within half a turn.
+* In the delays case, six received bins of the last three preambles are moved
+  by up to three steps in I and Q, so that the fit ``y`` lies 1 to 512 below
+  a step of ``Dc``, that is, ``2^E - ((y + 2^(E-1)) mod 2^E)`` is 1 to 512.
+  The moves are found by matching the fit changes of two halves of the bins.
+  The DC mask is committed first, because with no bin masked ``CG = -CR / 2``
+  and every fit is a multiple of ``CG``, which cannot be brought that close.
 
 Case files
 ----------

@@ -90,7 +90,7 @@ design review that each run answers.
      - DC bin masked in both blocks, a three-bin notch, an eight-bin gap after a noisy bin with ``fft_valid`` low after the masked beat, and a 15-bin gap across a beat boundary whose next bin lies at the wrap edge of its prediction, with recommits in the stream
      - R2
    * - ``+test=case +case=delays +seed=2``
-     - delays near both ends of the range, the fraction and the floor of the integer delay, and the clamp
+     - delays near both ends of the range, the fraction and the floor of the integer delay, the clamp, and three fits that end at most 512 below a step of ``Dc``
      - R8
    * - ``+test=case +case=quality +seed=3``
      - clean, collision-like and noise-only preambles
@@ -291,7 +291,7 @@ stuck. You can run it alone::
 
     signoff run signoff/bta.toml --only mutants -j 3 --out build/signoff/mutants
 
-Random traffic seldom reaches the mutants below, so the cases build the
+Random traffic seldom reaches the three mutants below, so the cases build the
 inputs that show them on purpose.
 
 .. list-table::
@@ -306,6 +306,9 @@ inputs that show them on purpose.
    * - test enable of the clock gate of the unwrap predict stage inverted (bta_clock_gate.sv)
      - The predict registers load in every cycle, also while ``pv_valid`` is low.
      - gaps case, eight-bin gap at 60 samples: ``fft_valid`` is low for a cycle after the masked beat 21 of each preamble block. The correlator then repeats that beat, and the carried gap grows by 8 bins too many. That moves the prediction of bin 48 by one step (about -7680), and the bin is unwrapped two turns low.
+   * - bit 8 of a carry word of the partial product sum stuck at 1 (bta_fit_product.sv)
+     - The fit grows by 512 in each block in which that carry bit is 0.
+     - delays case, last three bursts: each fit ends 1 to 512 below a step of ``Dc``, so ``Dc`` and the rotated payload change.
 
 What the bench does not check
 -----------------------------

@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import bisect
 import cmath
 import math
 import os
@@ -138,6 +139,73 @@ def carried_wrap_block(case, k, tau, target):
         raise AssertionError("%s: no bin reaches the wrap window of bin %d" % (case.name, target))
     block[target] = best[1]
     return [complex(i, q) for i, q in block]
+
+
+def fit_numerator(sums, constants):
+    """Return the fit ahead of its rounding shift, as model.fit forms it."""
+    return (-(sums["Sfu"][0] + sums["Sfu"][1]) * constants["CR"]
+            + sums["Su"][0] * constants["CG"][0]
+            + sums["Su"][1] * constants["CG"][1])
+
+
+def rounding_margin(sums, constants):
+    """Return how far the fit may grow before Dc steps up."""
+    span = 1 << constants["E"]
+    return span - (fit_numerator(sums, constants) + (span >> 1)) % span
+
+
+def combine(options):
+    """Return {total change of the fit: bins} over every choice of one option per bin."""
+    totals = {0: ()}
+    for changes in options:
+        totals = {total + change: chosen + (value,)
+                  for total, chosen in totals.items() for change, value in changes.items()}
+    return totals
+
+
+def rounding_edge_preamble(case, tau, tuning, margin, attempts=40):
+    """Return two preamble blocks at delay tau whose fit lies at most margin below a step of Dc.
+
+    A few received bins (tuning, as (block, index)) are moved by up to three
+    steps in I and Q. Each move changes the phase of its own bin only, and so
+    the fit by the phase change times -f CR + CG[k]. The moves are matched from
+    two halves of the bins.
+    """
+    training = case.preamble.training_bins(case.masks)
+    constants = model.commit_constants(*case.masks)
+    span = 1 << constants["E"]
+    for _ in range(attempts):
+        blocks = [[quantize(v) for v in delayed(case.preamble.bins[k], tau, case.rng.uniform(0, 2 * math.pi))]
+                  for k in range(2)]
+        measured = model.measure(blocks, training, constants)
+        start = rounding_margin(measured["sums"], constants)
+        wanted = start if start < span // 2 else start - span
+
+        options = []
+        for k, index in tuning:
+            weight = -(index - 128) * constants["CR"] + constants["CG"][k]
+            changes = {}
+            for value in bins_near(complex(*blocks[k][index]), 3):
+                delta = model.wrap12(correlator_theta(value, training[k][index]) - measured["theta"][k][index])
+                changes.setdefault(delta * weight, value)
+            options.append(changes)
+        half = len(options) // 2
+        left = combine(options[:half])
+        right = combine(options[half:])
+        keys = sorted(left)
+
+        # Match a change of the fit in [wanted - margin, wanted - 1]
+        for change, chosen in sorted(right.items()):
+            position = bisect.bisect_left(keys, wanted - margin - change)
+            if position == len(keys) or keys[position] > wanted - 1 - change:
+                continue
+            for (k, index), value in zip(tuning, left[keys[position]] + chosen):
+                blocks[k][index] = value
+            measured = model.measure(blocks, training, constants)
+            if 1 <= rounding_margin(measured["sums"], constants) <= margin:
+                return [[complex(i, q) for i, q in block] for block in blocks]
+            break
+    raise AssertionError("%s: no preamble at %.4f samples ends within %d of a step" % (case.name, tau, margin))
 
 
 # Case builder
@@ -366,6 +434,11 @@ def extreme_bins(rng):
     return [(rng.choice((127, -128)), rng.choice((127, -128))) for _ in range(model.BINS)]
 
 
+# Bins moved to bring a fit to a rounding step, as (block, index), at both
+# band edges, near DC and between
+EDGE_TUNING = ((0, 7), (0, 64), (0, 135), (1, 125), (1, 186), (1, 247))
+
+
 def no_mask():
     return [[0] * model.BINS, [0] * model.BINS]
 
@@ -456,6 +529,15 @@ def case_delays(out_dir, coef_width):
     for tau in (60.25, -45.5, 10.0):
         case.burst(tau, payload=1)
 
+    # Fits that end at most 512 below a step of Dc, half a code from the
+    # delays applied, so that a product sum 512 too large moves the code. Commit
+    # the DC mask first, because with no bin masked CG = -CR / 2, and every fit
+    # is then a multiple of CG that cannot come that close.
+    case.recommit(dc_mask())
+    edges = []
+    for tau in (5.501953125, -11.248046875, 17.376953125):
+        received = rounding_edge_preamble(case, tau, EDGE_TUNING, 512)
+        edges.append(case.burst(tau, payload=1, received=received))
     case.plan_descriptors()
     bta = case.finish(out_dir)
 
@@ -463,8 +545,12 @@ def case_delays(out_dir, coef_width):
     assert codes[0] == (127, 179) and codes[1] == (0x80, 128) and codes[2] == (0xFF, 179), codes
     assert codes[3] == (127, 255), codes
     clamps = [burst.clamped for burst in bta.bursts]
-    assert clamps == [False, False, False, False, True, True, False], clamps
+    assert clamps == [False, False, False, False, True, True, False, False, False, False], clamps
     assert bta.bursts[4].da == 5120 and bta.bursts[5].da == -5120
+    constants = model.commit_constants(*case.masks)
+    margins = [rounding_margin(plan["model"].measured["sums"], constants) for plan in edges]
+    assert all(1 <= margin <= 512 for margin in margins), margins
+    print("%-16s rounding margins %s" % ("", ", ".join(str(margin) for margin in margins)))
     return bta
 
 
