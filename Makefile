@@ -32,6 +32,7 @@ bench-widths:
 
 include flow/flow.mk
 include flow/route.mk
+include flow/eco.mk
 
 # Sign-off groups that CI runs
 ci-signoff:
@@ -50,18 +51,18 @@ test: check-model ci-signoff place early check-floorplan
 reset-x:
 	scripts/reset_x.sh
 
-cell-shares: final
-	CELL_SHARES_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/cell_shares.tcl
+cell-shares: eco
+	CELL_SHARES_ODB=$(ECO_ODB) openroad -exit -no_init scripts/cell_shares.tcl
 
-clock-report: final
-	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
-	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_report.tcl
+clock-report: eco
+	CLOCK_ODB=$(ECO_ODB) CLOCK_SPEF_SLOW=$(ECO_SPEF) \
+	  CLOCK_SPEF_FAST=$(ECO_SPEF) openroad -exit -no_init scripts/clock_report.tcl
 
-layout-picture: final
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FINAL_ODB) PICTURE_OUT=doc/images/route.png openroad -exit -no_init scripts/layout_picture.tcl
+layout-picture: eco
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ECO_ODB) PICTURE_OUT=doc/images/route.png openroad -exit -no_init scripts/layout_picture.tcl
 
-scan-shift: final
-	scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_WORK)/scan_chains.tsv
+scan-shift: eco
+	scripts/scan_shift.sh $(ECO_NETLIST) $(FLOW_WORK)/scan_chains.tsv
 
 own-checks:
 	@status=0; \
@@ -70,9 +71,9 @@ own-checks:
 	done; \
 	exit $$status
 
-# Whole sign-off: the flow to GDS, the signoff command and the own checks.
-# Every part runs, and the target fails when any of them fails.
-signoff: final
+# Whole sign-off: the flow to GDS and its ECO, the signoff command and the
+# own checks. Every part runs, and the target fails when any of them fails.
+signoff: eco
 	@status=0; \
 	signoff run signoff/bta.toml -j $(THREADS) --record --out build/signoff/bta || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

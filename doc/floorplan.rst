@@ -402,6 +402,22 @@ threads. Each stage is redone only when the content of its inputs changes
 the functional constraints), and then every later stage is redone too. A
 changed date alone redoes nothing.
 
+``make eco`` closes what remains of timing on the routed database. It times
+the final database in func and shift mode at the slow and fast corners, one
+session each with the flow's SPEF read into that corner. One session with
+both corners and the func constraints then repairs setup by sizing (5 ps
+margin) and hold with buffers (10 ps margin), each within 200 iterations, and
+puts a delay cell before each endpoint still below zero in func, and before
+each shift miss whose estimated slack is still below the margin. Only new and resized cells are legalized, the others stay locked.
+A second session routes the changed nets, fills and writes
+build/eco/bta_eco.odb, its DEF, netlist and SPEF, and the GDS is streamed
+from the DEF as the flow does. The stage times the result as before and
+writes build/eco/report.txt with the figures before and after, the cells
+added and resized and the router's violation count. It fails when the router
+leaves a violation or any session stops. Sign-off and the own checks read
+its output, and ``make signoff`` runs it. Note that the route can take 41 GB,
+so it must not run beside another route.
+
 ``make check-floorplan`` holds the placed design to this plan. It checks the
 utilization at the floorplan, the aspect ratio, all 15 macros (placed, fixed,
 apart, inside the core, in their columns and orientations, with halos clear

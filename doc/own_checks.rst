@@ -15,6 +15,10 @@ unparsed line in a table or a session that stops. While a figure misses its
 limit, it stands in signoff/pending under the key of its line, with the
 figure that the line gives.
 
+``make cell-shares``, ``make clock-report`` and ``make scan-shift`` read the
+output of the ECO stage (build/eco/bta_eco.odb, its SPEF and its netlist),
+which is what sign-off reads too.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 18 60
@@ -127,13 +131,14 @@ Hold cells and SLVT share
 scripts/cell_shares.tcl reads a database and counts its logic cells, which
 are the cells of LEF class CORE, including tie cells. Taps, fill, decap and
 macros are left out. A hold cell is a buffer that ``repair_timing -hold``
-inserted, which the resizer names ``holdN``, or any delay cell. ASAP7 has four
+inserted, which the resizer names ``holdN`` (inside a module too), a delay
+cell that the ECO stage inserted (``hold_eco_N``), or any delay cell. ASAP7 has four
 delay cells, HB1xp67 to HB4xp67, and no DLY cells. The flow's don't-use list
 keeps the HB cells out, so the resizer inserts plain buffers. Their area is
 given as a share of the logic cells' area. The SLVT share is the number of
 cells whose name ends in ``_ASAP7_75t_SL``, as a share of the logic cells::
 
-    CELL_SHARES_ODB=build/flow/results/asap7/bta/base/6_final.odb \
+    CELL_SHARES_ODB=build/eco/bta_eco.odb \
         openroad -exit -no_init scripts/cell_shares.tcl
 
 A buffer that is inserted by hand under another name, for example with
@@ -191,7 +196,7 @@ lines that start with ``#`` are skipped. The chain number selects ``scan_in``
 and ``scan_out``, and the list must have 16 chains. Both arguments are
 optional::
 
-    scripts/scan_shift.sh build/flow/results/asap7/bta/base/6_final.v build/flow/scan_chains.tsv
+    scripts/scan_shift.sh build/eco/bta_eco.v build/flow/scan_chains.tsv
 
 Before it compiles, the script counts the SDFH cells in the netlist and fails
 unless the lengths in the list add up to that count. The testbench

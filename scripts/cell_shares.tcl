@@ -47,8 +47,9 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_area [expr {$cell_area + $area}]
 
-  # Count resizer hold buffers (holdN) and the kit's HB delay cells
-  if {[regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^(HB[0-9]|DLY)} $name]} {
+  # Count resizer hold buffers (holdN, also inside a module), the ECO's
+  # delay cells (hold_eco_N) and the kit's HB delay cells
+  if {[regexp {(^|/)hold(_eco_)?[0-9]+$} [$inst getName]] || [regexp {^(HB[0-9]|DLY)} $name]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
     dict incr masters $name

@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/bta/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bta/base/6_final.odb"
-gds = "build/flow/results/asap7/bta/base/6_final.gds"
+odb = "build/eco/bta_eco.odb"
+gds = "build/eco/bta_eco.gds"
 
 # Functional mode, the main one
 [[mode]]

@@ -1,0 +1,83 @@
+# Timing ECO on the routed database
+#
+# The stage times the final database in each mode at each corner, repairs
+# setup and hold on it, routes the changes and writes its own database, GDS,
+# netlist and SPEF. It is redone when the final database is rewritten or the
+# content of its scripts and constraints changes.
+
+ECO_DIR = build/eco
+ECO_ODB = $(ECO_DIR)/bta_eco.odb
+ECO_GDS = $(ECO_DIR)/bta_eco.gds
+ECO_NETLIST = $(ECO_DIR)/bta_eco.v
+ECO_SPEF = $(ECO_DIR)/bta_eco.spef
+
+# Pin the threads, so that the repair and the route repeat exactly
+ECO_THREADS = 4
+
+# Repair margins (ps) and bounds. The setup margin is the flow's own
+# estimate error at the final report. The hold margin is the flow's, which
+# left nothing open at sign-off in run signoff-3 except the one scan port.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+export ECO_MAX_ITERATIONS = 200
+
+# Cell for what the hold repair leaves (RSZ-0064), and the number of rounds
+export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
+export ECO_DELAY_STEPS = 3
+
+eco_INPUTS = flow/config.mk flow/finish.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
+
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) BTA_LATE_STAGES=1 \
+  OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+
+.PHONY: eco
+
+eco: $(ECO_ODB) $(ECO_GDS)
+
+# Time a database in both modes at both corners, one session each (database,
+# SPEF, folder)
+define eco_timing
+	mkdir -p $(ECO_DIR)/$(3)
+	pids=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    echo "eco: timing $(3) the ECO, $$mode at the $$corner corner"; \
+	    ECO_ODB=$(1) ECO_SPEF=$(2) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SDC=constraints/$$mode.sdc \
+	      ECO_TIMING_OUT=$(ECO_DIR)/$(3)/$${mode}_$$corner.tsv \
+	      $(ORFS_ECO) NUM_CORES=1 run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_$(3)_$${mode}_$$corner \
+	      > $(ECO_DIR)/$(3)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^eco_timing:" $(ECO_DIR)/$(3)/*.log; \
+	if [ $$status -ne 0 ]; then echo "eco: a timing session $(3) the ECO failed"; exit 1; fi
+endef
+
+$(ECO_ODB) $(ECO_NETLIST) $(ECO_SPEF) &: $(FINAL_ODB) $(FLOW_STAMPS)/eco.sha
+	rm -rf $(ECO_DIR)
+	$(call eco_timing,$(FINAL_ODB),$(FLOW_RESULTS)/6_final.spef,before)
+	ECO_ODB=$(FINAL_ODB) ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=constraints/func.sdc \
+	  ECO_DIR=$(ECO_DIR) ECO_BEFORE=$(ECO_DIR)/before ECO_THREADS=$(ECO_THREADS) \
+	  $(ORFS_ECO) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	@echo "eco: free memory before the route, which can take 41 GB"; free -g
+	ECO_DIR=$(ECO_DIR) ECO_THREADS=$(ECO_THREADS) \
+	  $(ORFS_ECO) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  || { rm -f $(ECO_ODB); exit 1; }
+	$(call eco_timing,$(ECO_ODB),$(ECO_SPEF),after) || { rm -f $(ECO_ODB); exit 1; }
+	@{ printf "%-6s %-5s %-6s %10s %10s %10s %10s %8s %8s\n" mode corner check \
+	    "worst" "after" "total" "after" "failing" "after"; \
+	  for file in $(ECO_DIR)/before/*.tsv; do \
+	    paste $$file $(ECO_DIR)/after/$$(basename $$file); \
+	  done | awk -F'\t' '{ printf "%-6s %-5s %-6s %10s %10s %10s %10s %8s %8s\n", $$1, $$2, $$3, $$4, $$10, $$5, $$11, $$6, $$12 }'; \
+	  echo; cat $(ECO_DIR)/summary.tsv; } | tee $(ECO_DIR)/report.txt
+
+# Stream the GDS as the flow does, from the ECO's DEF
+$(ECO_GDS): $(ECO_ODB)
+	mkdir -p $(ECO_DIR)/logs
+	$(ORFS_ECO) do-klayout_tech do-klayout do-gds-merged \
+	  RESULTS_DIR=$(abspath $(ECO_DIR)/results) OBJECTS_DIR=$(abspath $(ECO_DIR)/objects) \
+	  LOG_DIR=$(abspath $(ECO_DIR)/logs) GDS_MERGED_FILE=$(abspath $@)

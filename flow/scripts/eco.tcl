@@ -1,0 +1,277 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+proc say {message} {
+  puts "eco: $message"
+  flush stdout
+}
+
+proc stop {message} {
+  utl::error FLW 960 "eco: $message"
+}
+
+foreach name {ECO_ODB ECO_SPEF ECO_SDC ECO_DIR ECO_BEFORE ECO_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+  ECO_MAX_ITERATIONS ECO_DELAY_CELL ECO_DELAY_STEPS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+set eco_dir $::env(ECO_DIR)
+set_thread_count $::env(ECO_THREADS)
+suppress_message STA 1212
+
+# Load both corners with the func constraints and the extracted parasitics
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc figures {} {
+  format "setup %.1f ps (slow), hold %.1f ps (slow), %.1f ps (fast)" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]
+}
+
+# Find an endpoint, a pin or an output port
+proc endpoint {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    stop "no pin or port $name"
+  }
+  return $object
+}
+
+proc hold_slack {pin} {
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach path [sta::find_timing_paths -path_delay min -scenes $corner -to [endpoint $pin] -group_path_count 1] {
+      lappend slacks [expr {[$path slack] * 1e12}]
+    }
+  }
+  if {![llength $slacks]} {
+    stop "no func hold path ends at $pin"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+say "loaded, [figures]"
+
+# Read the hold misses of the shift mode
+# The session times func only, so each shift miss is tracked by the change
+# of its func hold slack, which comes from the same data path.
+set shift_misses [dict create]
+foreach path [glob -nocomplain [file join $::env(ECO_BEFORE) shift_*.hold_ends]] {
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line \t] pin slack
+    if {![dict exists $shift_misses $pin] || $slack < [dict get $shift_misses $pin]} {
+      dict set shift_misses $pin $slack
+    }
+  }
+  close $file
+}
+set func_hold_before [dict create]
+dict for {pin slack} $shift_misses {
+  dict set func_hold_before $pin [hold_slack $pin]
+  say [format "shift hold miss at %s, %.1f ps, func %.1f ps" $pin $slack [dict get $func_hold_before $pin]]
+}
+
+# Take the fillers out, then record every cell and the pins of every net
+remove_fillers
+set masters_before [dict create]
+foreach instance [$block getInsts] {
+  dict set masters_before [$instance getName] [[$instance getMaster] getName]
+}
+proc net_pins {net} {
+  lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Start the incremental global route
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Repair setup, then hold, within explicit margins and iteration bounds
+# Pin swaps and buffer removal are left out, so that every change shows as a
+# new or resized cell or a net whose pins changed. Setup is repaired by sizing
+# alone, because rebuffering builds its trees from global routes, which the
+# incremental start does not give for every net (RSZ-0074).
+set bounds [list -max_iterations $::env(ECO_MAX_ITERATIONS) -skip_pin_swap -skip_buffer_removal]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning {*}$bounds
+say "setup repaired, [figures]"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$bounds
+say "hold repaired, [figures]"
+
+# Delay what the hold repair left, one cell at a time
+# RSZ-0064 leaves endpoints that the repair gives up on. Shift misses count
+# with the func slack that they have gained so far.
+set delay_cells {}
+proc insert_delay {name} {
+  global block delay_cells
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set location [[sta::sta_to_db_inst [[lindex $pin 0] instance]] getLocation]
+  } else {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      stop "no pin or port $name"
+    }
+    set box [$bterm getBBox]
+    set location [list [$box xMin] [$box yMin]]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set index [llength $delay_cells]
+  insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [endpoint $name] \
+    -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]] \
+    -buffer_name hold_eco_$index -net_name hold_eco_net_$index
+  lappend delay_cells hold_eco_$index
+}
+set margin $::env(ECO_HOLD_MARGIN)
+for {set step 0} {$step < $::env(ECO_DELAY_STEPS)} {incr step} {
+  set short {}
+  foreach corner {slow fast} {
+    foreach path [sta::find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -slack_max 0] {
+      lappend short [get_full_name [$path pin]]
+    }
+  }
+  dict for {pin slack} $shift_misses {
+    set gained [expr {[hold_slack $pin] - [dict get $func_hold_before $pin]}]
+    if {$slack + $gained < $margin} {
+      lappend short $pin
+    }
+  }
+  set short [lsort -unique $short]
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    say [format "delay cell %d before %s, hold %.1f ps in func" [llength $delay_cells] $pin [hold_slack $pin]]
+    insert_delay $pin
+  }
+}
+say "[llength $delay_cells] delay cells, [figures]"
+
+# Sort the cells into added, resized and unchanged
+set added {}
+set resized {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {![dict exists $masters_before $name]} {
+    lappend added $instance
+  } elseif {[dict get $masters_before $name] ne [[$instance getMaster] getName]} {
+    lappend resized $instance
+  }
+}
+set removed 0
+dict for {name master} $masters_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+say "[llength $added] cells added, [llength $resized] resized, $removed removed"
+
+# Legalize only the added and resized cells
+set locked {}
+set moving [dict create]
+foreach instance [concat $added $resized] {
+  dict set moving [$instance getName] 1
+}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "PLACED" && ![dict exists $moving [$instance getName]]} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+check_placement -verbose
+say "[llength $locked] cells held in place"
+
+# Destroy the wires of every net whose pins changed or moved
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach instance [concat $added $resized] {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+say "[destroy_wires [dict values $touched]] wires destroyed on [dict size $touched] touched nets"
+global_route -end_incremental
+
+# Write the repaired database for the route session, with the wire count
+# that shows how much the router must redo
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+say "$routed of [llength [$block getNets]] nets keep their wires"
+write_db [file join $eco_dir eco_repaired.odb]
+
+# Record the changes
+set file [open [file join $eco_dir changes.tsv] w]
+puts $file [join {change instance from to} \t]
+foreach instance $added {
+  puts $file [join [list added [$instance getName] {} [[$instance getMaster] getName]] \t]
+}
+foreach instance $resized {
+  puts $file [join [list resized [$instance getName] [dict get $masters_before [$instance getName]] [[$instance getMaster] getName]] \t]
+}
+close $file
+set file [open [file join $eco_dir summary.tsv] w]
+puts $file [join [list added [llength $added]] \t]
+puts $file [join [list resized [llength $resized]] \t]
+puts $file [join [list removed $removed] \t]
+puts $file [join [list delay_cells [llength $delay_cells]] \t]
+puts $file [join [list touched_nets [dict size $touched]] \t]
+puts $file [join [list nets_with_wires $routed] \t]
+close $file
+say "repair done"

@@ -1,0 +1,120 @@
+# Timing ECO routing
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+proc say {message} {
+  puts "eco_route: $message"
+  flush stdout
+}
+
+proc stop {message} {
+  utl::error FLW 961 "eco_route: $message"
+}
+
+foreach name {ECO_DIR ECO_THREADS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+set eco_dir $::env(ECO_DIR)
+set_thread_count $::env(ECO_THREADS)
+
+# Read the repaired database alone, without timing data, to keep the
+# router's memory down
+read_db [file join $eco_dir eco_repaired.odb]
+set block [ord::get_db_block]
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {![grt::have_routes]} {
+  stop "the repaired database has no global route"
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Route the touched nets
+# DRT-1231 can stop the router on a pin without an access point, on a net
+# that was not touched. Its wires are destroyed too and the route repeated.
+set meminfo [open /proc/meminfo]
+regexp {MemAvailable:\s+(\d+)} [read $meminfo] -> available
+close $meminfo
+say [format "%.1f GB available before the detailed route" [expr {$available / 1048576.0}]]
+set route_drc [file join $eco_dir route_drc.rpt]
+set route_args [list -output_drc $route_drc -verbose 1 -drc_report_iter_step 5]
+set attempts 0
+while 1 {
+  incr attempts
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempts > 2 || ![string match *DRT-1231* $message]} {
+    stop "detailed_route stopped: $message"
+  }
+  set blocked {}
+  foreach word [regexp -all -inline {[^\s,;:']+} $message] {
+    set iterm [$block findITerm $word]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend blocked [$iterm getNet]
+    }
+  }
+  if {![llength $blocked]} {
+    stop "DRT-1231 names no pin with a net: $message"
+  }
+  say "DRT-1231 on [join [lmap net $blocked {$net getName}] {, }], destroying their wires"
+  global_route -start_incremental
+  destroy_wires $blocked
+  global_route -end_incremental
+}
+
+# Count what the router left
+if {![file exists $route_drc]} {
+  stop "the router wrote no report $route_drc"
+}
+set file [open $route_drc]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+say "$violations routing violations after $attempts detailed route runs"
+if {$violations > 0} {
+  stop "the router left $violations violations, see $route_drc"
+}
+
+# Fill and tie every cell to the supplies
+filler_placement $::env(FILL_CELLS)
+set held_cells {}
+foreach instance [$block getInsts] {
+  if {[$instance isDoNotTouch]} {
+    lappend held_cells $instance
+    $instance setDoNotTouch 0
+  }
+}
+global_connect
+foreach instance $held_cells {
+  $instance setDoNotTouch 1
+}
+
+# Write the database, its DEF for the GDS and the netlist
+write_db [file join $eco_dir bta_eco.odb]
+file mkdir [file join $eco_dir results]
+write_def [file join $eco_dir results 6_final.def]
+write_verilog [file join $eco_dir bta_eco.v] -remove_cells [find_physical_only_masters]
+
+# Extract the ECO database as the flow does
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $eco_dir bta_eco.spef]
+
+# Record the route
+set file [open [file join $eco_dir summary.tsv] a]
+puts $file [join [list route_runs $attempts] \t]
+puts $file [join [list route_violations $violations] \t]
+close $file
+say "done"

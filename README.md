@@ -98,10 +98,11 @@ from .ci/run.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan settings check |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
+| `make eco` | timing ECO on the final database: times both modes at both corners, repairs setup by sizing and hold with buffers, routes the changes, and writes build/eco (database, GDS, netlist, SPEF and report.txt) |
 | `make reset-x` | four-state reset simulation in Icarus |
-| `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
+| `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the ECO database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
 | `make layout-picture` | the routed layout picture in doc/images |
-| `make signoff` | the flow to GDS, `signoff run` with `--record`, and every own check; fails where any of them fails |
+| `make signoff` | the flow to GDS and the ECO, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Open items
 
