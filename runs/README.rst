@@ -186,3 +186,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 139,365 without taps
      - 17,345 without taps
      - scan-order.rst
+   * - eco-1
+     - ECO stage on a copy of the signoff-3 results, 4 threads
+     - ECO detailed route, stopped in its third iteration (DRT-1231)
+     - -18.6 (repair estimate)
+     - 
+     - +7.9 (func, FF, repair estimate)
+     - 
+     - 273 at the stop
+     - 144,957 (313 added, 1,596 resized)
+     - 
+     - eco-1.rst

@@ -59,15 +59,24 @@ while 1 {
   if {$attempts > 2 || ![string match *DRT-1231* $message]} {
     stop "detailed_route stopped: $message"
   }
+
+  # Find the pins in the session's log, since the error carries only its code
+  set log_path [file join $::env(LOG_DIR) eco_route.log]
+  if {![file readable $log_path]} {
+    stop "DRT-1231, and no log $log_path to read its pins from"
+  }
+  set log [open $log_path]
+  set text [read $log]
+  close $log
   set blocked {}
-  foreach word [regexp -all -inline {[^\s,;:']+} $message] {
-    set iterm [$block findITerm $word]
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend blocked [$iterm getNet]
     }
   }
   if {![llength $blocked]} {
-    stop "DRT-1231 names no pin with a net: $message"
+    stop "DRT-1231 names no pin with a net in $log_path"
   }
   say "DRT-1231 on [join [lmap net $blocked {$net getName}] {, }], destroying their wires"
   global_route -start_incremental

@@ -110,4 +110,8 @@ signoff/pending lists the one check that is not met, slack, with its
 figures. Setup misses by 21.7 ps at SS on the five-operand sums of the slope
 stage and the sum of squares, and the CORDIC pair stages come next. Hold
 misses on one path, from the `scan_in[2]` port to a scan flop's SI pin,
-by 12.6 ps at SS in shift. No ECO has been run on the routed database.
+by 12.6 ps at SS in shift. The ECO stage (`make eco`) repairs both on the
+routed database. Its first trial (runs/eco-1) settled the hold miss and
+brought setup to -18.6 ps in the repair's own estimate, but its detailed
+route stopped on DRT-1231, so no ECO database exists yet and `make signoff`,
+which now reads the ECO output, has not been run on one.
