@@ -32,6 +32,13 @@ bench-widths:
 
 include flow/flow.mk
 include flow/route.mk
+include flow/eco.mk
+
+# The ECO stage's output is the signed-off database, and the views and own
+# checks read it
+HANDOFF_ODB = $(ECO_ODB)
+HANDOFF_GDS = $(ECO_GDS)
+HANDOFF_NETLIST = $(ECO_NETLIST)
 include flow/views.mk
 
 # Sign-off groups that CI runs
@@ -51,32 +58,32 @@ test: check-model ci-signoff place early check-floorplan
 reset-x:
 	scripts/reset_x.sh
 
-cell-shares: final
-	CELL_SHARES_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/cell_shares.tcl
+cell-shares: eco
+	CELL_SHARES_ODB=$(HANDOFF_ODB) openroad -exit -no_init scripts/cell_shares.tcl
 
 # Sign-off's own extraction at each corner, which make signoff writes
 SIGNOFF_OUT = build/signoff/bta
 SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
 SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
 
-clock-report: final
-	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) \
+clock-report: eco
+	CLOCK_ODB=$(HANDOFF_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) \
 	  CLOCK_SPEF_FAST=$(SPEF_FAST) openroad -exit -no_init scripts/clock_report.tcl
 
-scan-shift: final
-	scripts/scan_shift.sh $(FINAL_NETLIST) $(FLOW_WORK)/scan_chains.tsv
+scan-shift: eco
+	scripts/scan_shift.sh $(HANDOFF_NETLIST) $(FLOW_WORK)/scan_chains.tsv
 
 # Integration and skew schedule tables
 # Name the run and the commit that built its final database, as in
 # make integration-tables RUN=signoff-3 RUN_COMMIT=ea5ae40. Sign-off and the
 # clock report must have run on that database, as make signoff leaves them.
-port-report: final
-	PORT_ODB=$(FINAL_ODB) PORT_SPEF_SLOW=$(SPEF_SLOW) PORT_SPEF_FAST=$(SPEF_FAST) \
+port-report: eco
+	PORT_ODB=$(HANDOFF_ODB) PORT_SPEF_SLOW=$(SPEF_SLOW) PORT_SPEF_FAST=$(SPEF_FAST) \
 	  openroad -exit -no_init scripts/port_report.tcl
 
 integration-tables: port-report
 	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
-	  --odb $(FINAL_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff $(SIGNOFF_OUT) \
+	  --odb $(HANDOFF_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff $(SIGNOFF_OUT) \
 	  --clock-report build/checks/clock_report --port-report build/checks/port_report \
 	  --views build/views --out doc/generated
 
@@ -90,22 +97,22 @@ own-checks:
 # Pictures and tables of the final database
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-layout-picture: final
-	PICTURE_ODB=$(FINAL_ODB) PICTURE_BOXES=build/checks/layout_units.txt openroad -exit -no_init scripts/layout_picture.tcl
+layout-picture: eco
+	PICTURE_ODB=$(HANDOFF_ODB) PICTURE_BOXES=build/checks/layout_units.txt openroad -exit -no_init scripts/layout_picture.tcl
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/checks/layout_units.txt doc/images/layout.png
 
-cells-by-unit: final
+cells-by-unit: eco
 	UNIT_CELLS_INPUT=$(SYNTH_NETLIST) UNIT_CELLS_COUNTS=build/checks/units_synth.tsv openroad -exit -no_init scripts/unit_cells.tcl
-	UNIT_CELLS_INPUT=$(FINAL_ODB) UNIT_CELLS_COUNTS=build/checks/units_final.tsv openroad -exit -no_init scripts/unit_cells.tcl
+	UNIT_CELLS_INPUT=$(HANDOFF_ODB) UNIT_CELLS_COUNTS=build/checks/units_final.tsv openroad -exit -no_init scripts/unit_cells.tcl
 	tclsh scripts/unit_table.tcl -figures "cells registers area" synthesis build/checks/units_synth.tsv \
 	  final build/checks/units_final.tsv > build/checks/cells-by-unit.rst
 	@echo "cells-by-unit: wrote build/checks/cells-by-unit.rst"
 
-# Whole sign-off: the flow to GDS, the hand-off views with their check, the
-# signoff command and the own checks. Every part runs, and the target fails
+# Whole sign-off: the flow to GDS and its ECO, the hand-off views with their
+# check, the signoff command and the own checks. Every part runs, and the target fails
 # when any of them fails. The views come first, because signoff compares
 # the committed ones with them.
-signoff: final
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/bta.toml -j $(THREADS) --record --out build/signoff/bta || status=1; \

@@ -230,3 +230,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 
      - 
      - views-1.rst
+   * - eco-1
+     - ECO stage on a copy of the signoff-3 results, 4 threads
+     - ECO detailed route, stopped in its third iteration (DRT-1231)
+     - -18.6 (repair estimate)
+     - 
+     - +7.9 (func, FF, repair estimate)
+     - 
+     - 273 at the stop
+     - 144,957 (313 added, 1,596 resized)
+     - 
+     - eco-1.rst

@@ -114,15 +114,16 @@ from .ci/run.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan settings check |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
+| `make eco` | timing ECO on the final database: times both modes at both corners, repairs setup by sizing and hold with buffers, routes the changes, and writes build/eco (database, GDS, netlist, SPEF and report.txt) |
 | `make reset-x` | four-state reset simulation in Icarus |
-| `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
+| `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the ECO database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
 | `make views` | hand-off views in build/views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes) and their check against the netlist |
 | `make update-views` | copies the LEF and both models into views/ |
 | `make layout-picture` | the layout picture by unit in doc/images |
 | `make cells-by-unit` | cells, registers and area by unit on the synthesized netlist and the final database, as an rst table in build/checks |
 | `make port-report` | pins, supply straps, port budgets and slack on the final database (scripts/port_report.tcl) |
 | `make integration-tables RUN=... RUN_COMMIT=...` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a finished run |
-| `make signoff` | the flow to GDS, the views, `signoff run` with `--record`, and every own check; fails where any of them fails |
+| `make signoff` | the flow to GDS, the ECO, the views, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Open items
 
@@ -130,4 +131,8 @@ signoff/pending lists the one check that is not met, slack, with its
 figures. Setup misses by 21.7 ps at SS on the five-operand sums of the slope
 stage and the sum of squares, and the CORDIC pair stages come next. Hold
 misses on one path, from the `scan_in[2]` port to a scan flop's SI pin,
-by 12.6 ps at SS in shift. No ECO has been run on the routed database.
+by 12.6 ps at SS in shift. The ECO stage (`make eco`) repairs both on the
+routed database. Its first trial (runs/eco-1) settled the hold miss and
+brought setup to -18.6 ps in the repair's own estimate, but its detailed
+route stopped on DRT-1231, so no ECO database exists yet and `make signoff`,
+which now reads the ECO output, has not been run on one.
