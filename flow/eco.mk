@@ -12,7 +12,7 @@ ECO_NETLIST = $(ECO_DIR)/bta_eco.v
 ECO_SPEF = $(ECO_DIR)/bta_eco.spef
 
 # Pin the threads, so that the repair and the route repeat exactly
-ECO_THREADS = 4
+ECO_THREADS = 8
 
 # Repair margins (ps) and bounds. The setup margin is the flow's own
 # estimate error at the final report. The hold margin is the flow's, which

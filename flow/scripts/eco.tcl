@@ -92,8 +92,15 @@ dict for {pin slack} $shift_misses {
   say [format "shift hold miss at %s, %.1f ps, func %.1f ps" $pin $slack [dict get $func_hold_before $pin]]
 }
 
-# Take the fillers out, then record every cell and the pins of every net
+# Take the fillers out, then record every cell, the pins of every net and
+# the nets that have wires
 remove_fillers
+set wired_before 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired_before
+  }
+}
 set masters_before [dict create]
 foreach instance [$block getInsts] {
   dict set masters_before [$instance getName] [[$instance getMaster] getName]
@@ -273,5 +280,6 @@ puts $file [join [list removed $removed] \t]
 puts $file [join [list delay_cells [llength $delay_cells]] \t]
 puts $file [join [list touched_nets [dict size $touched]] \t]
 puts $file [join [list nets_with_wires $routed] \t]
+puts $file [join [list wires_lost [expr {$wired_before - $routed}]] \t]
 close $file
 say "repair done"

@@ -41,6 +41,21 @@ proc destroy_wires {nets} {
   return $count
 }
 
+# Read what the repair changed
+set summary [dict create]
+set file [open [file join $eco_dir summary.tsv]]
+foreach line [split [read $file] \n] {
+  if {[llength [split $line \t]] == 2} {
+    dict set summary {*}[split $line \t]
+  }
+}
+close $file
+foreach key {added wires_lost} {
+  if {![dict exists $summary $key]} {
+    stop "the repair's summary has no $key"
+  }
+}
+
 # Route the touched nets
 # DRT-1231 can stop the router on a pin without an access point, on a net
 # that was not touched. Its wires are destroyed too and the route repeated.
@@ -51,7 +66,13 @@ say [format "%.1f GB available before the detailed route" [expr {$available / 10
 set route_drc [file join $eco_dir route_drc.rpt]
 set route_args [list -output_drc $route_drc -verbose 1 -drc_report_iter_step 5]
 set attempts 0
-while 1 {
+set route_needed [expr {[dict get $summary added] > 0 || [dict get $summary wires_lost] > 0}]
+if {!$route_needed} {
+  say "no cell added and no wire lost, so the routed wires stand and the router does not run"
+  set file [open $route_drc w]
+  close $file
+}
+while {$route_needed} {
   incr attempts
   if {![catch {detailed_route {*}$route_args} message]} {
     break
