@@ -61,10 +61,15 @@ reset-x:
 cell-shares: eco
 	CELL_SHARES_ODB=$(HANDOFF_ODB) openroad -exit -no_init scripts/cell_shares.tcl
 
-# Sign-off's own extraction at each corner, which make signoff writes
+# The ECO database's extraction serves both corners, because the platform
+# has one set of extraction rules
 SIGNOFF_OUT = build/signoff/bta
-SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
-SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
+SPEF_SLOW = $(ECO_SPEF)
+SPEF_FAST = $(ECO_SPEF)
+
+# Sign-off's own extraction at each corner, which make signoff leaves
+SIGNOFF_SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
+SIGNOFF_SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
 
 clock-report: eco
 	CLOCK_ODB=$(HANDOFF_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) \
@@ -78,7 +83,7 @@ scan-shift: eco
 # make integration-tables RUN=signoff-3 RUN_COMMIT=ea5ae40. Sign-off and the
 # clock report must have run on that database, as make signoff leaves them.
 port-report: eco
-	PORT_ODB=$(HANDOFF_ODB) PORT_SPEF_SLOW=$(SPEF_SLOW) PORT_SPEF_FAST=$(SPEF_FAST) \
+	PORT_ODB=$(HANDOFF_ODB) PORT_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) PORT_SPEF_FAST=$(SIGNOFF_SPEF_FAST) \
 	  openroad -exit -no_init scripts/port_report.tcl
 
 integration-tables: port-report

@@ -44,8 +44,12 @@ proc plain_names {} {
 # Read a SPEF file with its own hierarchy divider
 # Sign-off writes flat names that contain a slash and divides hierarchy with a
 # bar, so the timer must split names on the divider that the file declares.
+# The flow's own extraction keeps the escaped slashes of the database, and
+# then no name is rewritten.
 proc read_spef_file {path} {
-  plain_names
+  if {[catch {exec grep -q -m 1 {\\/} $path}]} {
+    plain_names
+  }
   set divider /
   set channel [open $path r]
   for {set line 0} {$line < 50 && [gets $channel text] >= 0} {incr line} {
