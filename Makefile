@@ -114,13 +114,14 @@ cells-by-unit: eco
 	@echo "cells-by-unit: wrote build/checks/cells-by-unit.rst"
 
 # Whole sign-off: the flow to GDS and its ECO, the hand-off views with their
-# check, the signoff command and the own checks. Every part runs, and the target fails
+# check, the signoff command and the own checks. A release run adds
+# SIGNOFF_FLAGS=--release. Every part runs, and the target fails
 # when any of them fails. The views come first, because signoff compares
 # the committed ones with them.
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/bta.toml -j $(THREADS) --record --out build/signoff/bta || status=1; \
+	signoff run signoff/bta.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
