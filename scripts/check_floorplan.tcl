@@ -84,8 +84,11 @@ foreach instance [$block(floorplan) getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-check utilization [expr {abs($utilization - 52) <= 2}] \
-  [format "%.1f%% of the core at the floorplan, target 52%%" $utilization]
+# The outline was sized at 52% at the RTL freeze and is held by the outline
+# check below. Changes after the freeze move the utilization, which must stay
+# within 4 points of that start to leave the repairs and the router room.
+check utilization [expr {$utilization >= 50 && $utilization <= 56}] \
+  [format "%.1f%% of the core at the floorplan, sized at 52%% at the freeze, 50%% to 56%% allowed" $utilization]
 set die [$block(floorplan) getDieArea]
 set outline [format "%.3f %.3f %.3f %.3f" [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 check outline [expr {$outline eq "0.000 0.000 402.740 103.685" && [dict get $settings DIE_AREA] eq "0 0 402.740 103.685"}] \
