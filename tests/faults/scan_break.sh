@@ -2,11 +2,11 @@
 # Deliberate test bug: one scan chain cut
 #
 # Fault for the own scan shift check. The scan input of the 1000th scan flop
-# in the ECO netlist is tied low, and the netlist keeps its old date, so
+# in the final netlist is tied low, and the netlist keeps its old date, so
 # that make does not rebuild it.
 
 set -euo pipefail
-netlist=build/eco/bta_eco.v
+netlist=build/flow/results/asap7/bta/base/6_final.v
 date=$(stat -c %Y "$netlist")
 
 awk '/\.SI\(/ && ++count == 1000 { sub(/\.SI\([^;]*\)\);/, ".SI(1'"'"'b0));"); print "scan_break: " $0 > "/dev/stderr" } { print }' \
