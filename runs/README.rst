@@ -241,3 +241,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,957 (313 added, 1,596 resized)
      - 
      - eco-1.rst
+   * - eco-2
+     - ECO stage on the final database of signoff-4, 8 threads
+     - ECO repair, stopped before the detailed route
+     - -18.4 before, -65.7 after the delay cells (repair estimate)
+     - -264.7 before
+     - -61.0 (shift, FF) before
+     - 
+     - not run
+     - 402 added, 200 resized
+     - 
+     - eco-2.rst
