@@ -73,6 +73,13 @@ stitched. The routed design of run signoff-3 holds 21,957 um2 (55.4% of the
 core), of which 17,995 um2 are standard cells without taps and fill.
 runs/cells-by-unit.rst gives these cells by unit.
 
+Changes after the freeze keep this outline, which the flow now sets with
+``DIE_AREA`` and ``CORE_AREA`` instead of sizing it. The carry-save slope
+fit and the quality rescale (run signoff-4) raise synthesis to 135,751
+cells and 20,172 um2 with the macros, and the cells and macros fill 54.3% of
+the core at the floorplan. ``make check-floorplan`` holds the die to the
+frozen figures and the utilization at the floorplan between 50% and 56%.
+
 Columns
 -------
 

@@ -264,9 +264,8 @@ and counts the instances of a module once. Constant functions (the CORDIC's
 ``angle`` table) are not counted. The bar is 90% of lines and 90% of
 branches. No exclusion is listed.
 
-With the slope fit split into its stage modules (the RTL of runs/place-5),
-the check measured 1323 of 1327 lines (99.7%)
-and 572 of 577 branches (99.1%). The points that no run reaches are these:
+On the RTL of run signoff-4 the check measured 1384 of 1388 lines (99.7%)
+and 579 of 585 branches (99.0%). The points that no run reaches are these:
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +280,8 @@ and 572 of 577 branches (99.1%). The points that no run reaches are these:
      - Every committed mask in the cases leaves a negative block 1 sum. Committing the mirrored notch (bins -42 to -40 in block 1) would reach it.
    * - negative saturation of ``Dc`` at -32768 (bta_fit_product.sv)
      - It needs a fitted slope below -128 samples, which no generated case has.
+   * - saturation of quality at 65535 (bta_quality.sv)
+     - A bin magnitude is at most 3,372, so quality is at most 53,952 and the saturating arm is unreachable from any input.
 
 Mutants
 -------
