@@ -252,3 +252,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 402 added, 200 resized
      - 
      - eco-2.rst
+   * - signoff-4
+     - make final at 3249dc3 from an empty build folder, views and signoff run --record at 51e2a7c, 8 threads
+     - sign-off
+     - -18.4
+     - -264.7
+     - -61.0 (shift, FF), 24 endpoints
+     - 0
+     - 0
+     - 143,404
+     - 18,086 (54.3% at the floorplan)
+     - signoff-4.rst
