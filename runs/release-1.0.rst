@@ -32,7 +32,15 @@ Release run
 
 ::
 
-    RELEASE_VERDICT
+    SIGNOFF FAIL bta (not signed off): 28 passed; failed: slack, clocks, faults;
+    not applicable: frozen, antenna, levels
+
+A release admits no pending row, so slack fails here where the record run
+showed it open. The record check compares the figures with runs/signoff.csv
+and passes (17 of 17). The failures are those of run signoff-4: setup -18.4
+ps at SS in func, shift hold -61.0 ps at FF, one port register 2.6 ps over
+the port skew limit, and the macro_clock fault, which cannot run while the
+own clock report fails on the clean design.
 
 Views
 -----

@@ -131,7 +131,8 @@ from .ci/run.
 ## Release 1.0
 
 Release 1.0 is commit 83916fb with the database of run signoff-4, and it is
-not signed off (runs/release-1.0). What is closed: function, coverage and
+not signed off: its release run gave `SIGNOFF FAIL bta (not signed off): 28
+passed; failed: slack, clocks, faults` (runs/release-1.0). What is closed: function, coverage and
 mutants, equivalence, crossings, routing, DRC, LVS, IR drop, electrical
 limits, the outline and the views' own check. What is open is listed below
 and in signoff/pending.
