@@ -39,6 +39,21 @@ export BTA_SDC_FILE = $(SDC_FILE)
 export BTA_MACRO_CLOCK_OFFSET = -35
 export BTA_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 
+# Where a macro clock tap may hang: never on a trunk net that clocks more
+# than this share of the pins below the root, and never with more than this
+# many um of wire from its tree net to the macro pin, which the tap drives
+# from beside the net. In run signoff-4 taps on the east half's first-level
+# nets slowed that half's registers by 30 to 55 ps.
+export BTA_MACRO_TAP_TRUNK = 0.3
+export BTA_MACRO_TAP_REACH = 120
+
+# Scan clock delay at the far roots: buffers beside the clk_mac and clk_cfg
+# root muxes on their scan inputs, until the mean scan arrival at their
+# registers comes within this many ps of the clk_dsp registers' (SS,
+# placement estimate)
+export BTA_SCAN_ROOT_BUFFER = BUFx2_ASAP7_75t_L
+export BTA_SCAN_ROOT_TOLERANCE = 10
+
 # Port register clock, as the slow-corner placement estimate after the tree
 # (ps). The routed tree arrived 17 to 33 ps earlier than that estimate
 # (run signoff-2), so 320 ps lands near 298 ps once routed, inside the

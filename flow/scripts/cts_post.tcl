@@ -23,9 +23,10 @@ set target [expr {$nominal + $::env(BTA_MACRO_CLOCK_OFFSET)}]
 puts [format "cts_post: nominal %.1f ps over %d clk_dsp registers, macro target %.1f ps" $nominal $count $target]
 
 # List the buffered nets below each root net that fed macro pins. Each entry
-# holds the net, the arrival at its driver and the positions of its sinks.
+# holds the net, the arrival at its driver, the positions of its sinks and
+# the number of register and macro pins below it.
 proc tree_nets {root} {
-  set found {}
+  set order {}
   set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -37,6 +38,8 @@ proc tree_nets {root} {
       set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     }
     set points {}
+    set children {}
+    set leaves 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -46,40 +49,91 @@ proc tree_nets {root} {
         lappend points [list $x $y]
       }
       set instance [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$instance getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|ICG)} [[$instance getMaster] getName]]} {
         foreach output [$instance getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
+            lappend children [$output getNet]
           }
         }
+      } else {
+        incr leaves
       }
     }
+    lappend order [list $net $arrival $points $children $leaves]
+  }
+
+  # Count the clock pins below each net, leaves first
+  set below [dict create]
+  foreach entry [lreverse $order] {
+    lassign $entry net arrival points children leaves
+    foreach child $children {
+      if {[dict exists $below $child]} {
+        incr leaves [dict get $below $child]
+      }
+    }
+    dict set below $net $leaves
+  }
+  set found {}
+  foreach entry $order {
+    lassign $entry net arrival points
     if {[llength $points]} {
-      lappend found [list $net $arrival $points]
+      lappend found [list $net $arrival $points [dict get $below $net]]
     }
   }
   return $found
 }
 
 # Pick the tree net whose arrival plus the tap's own delay lands nearest the
-# target, counting 0.3 ps for each micron of wire to the tap
+# target, counting 0.3 ps for each micron of wire from the net to the macro
+# pin. The tap then stands beside the net's nearest pin and drives that
+# wire itself. A trunk net,
+# one that clocks more than BTA_MACRO_TAP_TRUNK of the pins below the root,
+# is never taken, nor a net more than BTA_MACRO_TAP_REACH um from the tap.
+# In run signoff-4 seven taps hung on the two first-level nets of the east
+# half, with up to 115 um of wire each. Their load slowed that half's trunk
+# (slew 72.8 ps at the next buffer, against 23.6 ps in the west half), and
+# its 5,000 registers clocked 30 to 55 ps after the west half's. In trials on
+# that run's placement, leaving out the trunk nets brought the latest
+# register from 379 to 365 ps (placement estimate, SS), and standing the
+# taps by their nets brought it to 346 ps (runs/cts-4).
 proc pick_net {candidates x y delay target} {
   set best {}
+  set total 0
   foreach candidate $candidates {
-    lassign $candidate net arrival points
+    set total [expr {max($total, [lindex $candidate 3])}]
+  }
+  set reach [expr {$::env(BTA_MACRO_TAP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach candidate $candidates {
+    lassign $candidate net arrival points below
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       continue
     }
-    set distance 1e9
+    if {$below > $::env(BTA_MACRO_TAP_TRUNK) * $total} {
+      continue
+    }
+    set distance 1e12
     foreach point $points {
       lassign $point px py
-      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+      set length [expr {abs($px - $x) + abs($py - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        set nearest $point
+      }
+    }
+    if {$distance > $reach} {
+      continue
     }
     set distance [expr {$distance / double([[$net getBlock] getDbUnitsPerMicron])}]
     set cost [expr {abs($arrival + $delay - $target) + 0.3 * $distance}]
     if {$best eq {} || $cost < [lindex $best 1]} {
-      set best [list $net $cost $arrival $distance]
+      set best [list $net $cost $arrival $distance $below $nearest]
     }
+  }
+  if {$best eq {}} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::error FLW 929 [format "cts_post: no tree net within reach of the macro clock tap at %.1f %.1f um" \
+      [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
   }
   return $best
 }
@@ -133,6 +187,15 @@ while {[llength $pending] && $pass < 4} {
       $input disconnect
     }
     $input connect [lindex $choice 0]
+
+    # Stand the tap beside the tree net's nearest pin, so that the wire to
+    # the macro hangs on the tap's output and not on the tree net
+    lassign [lindex $choice 5] nx ny
+    if {$nx < $x} {
+      $buffer setLocation [expr {$nx + round(2.0 * $micron)}] $ny
+    } else {
+      $buffer setLocation [expr {$nx - round(2.0 * $micron) - [$tap_master getWidth]}] $ny
+    }
     dict set chosen $index $choice
   }
   estimate_parasitics -placement
@@ -140,11 +203,11 @@ while {[llength $pending] && $pass < 4} {
   set next {}
   foreach tap $taps {
     lassign $tap index instance_name pin_name root_name buffer x y delay
-    lassign [dict get $chosen $index] net cost tap_arrival distance
+    lassign [dict get $chosen $index] net cost tap_arrival distance below
     set arrival [get_property [get_pins $instance_name/$pin_name] arrival_max_rise]
     set offset [expr {$arrival - $nominal}]
-    puts [format "cts_post: pass %d, %s/%s on %s (%.1f ps, %.0f um), offset %.1f ps" \
-      $pass $instance_name $pin_name [$net getName] $tap_arrival $distance $offset]
+    puts [format "cts_post: pass %d, %s/%s on %s (%.1f ps, %.0f um, %d pins below), offset %.1f ps" \
+      $pass $instance_name $pin_name [$net getName] $tap_arrival $distance $below $offset]
     if {abs($arrival - $target) > 10.0} {
       lappend next [lreplace $tap 7 7 [expr {$arrival - $tap_arrival}]]
     }
@@ -155,6 +218,22 @@ foreach tap $taps {
   [lindex $tap 4] setDoNotTouch 1
 }
 puts "cts_post: [llength $pending] macro clock pins more than 10 ps from their target"
+
+# Report what the taps did to the registers' clock
+estimate_parasitics -placement
+set total 0.0
+set count 0
+set latest 0.0
+foreach pin [all_registers -clock [get_clocks clk_dsp] -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    set total [expr {$total + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+    incr count
+  }
+}
+puts [format "cts_post: clk_dsp registers after the taps: mean %.1f ps (nominal %.1f), latest %.1f ps" \
+  [expr {$total / max($count, 1)}] $nominal $latest]
 
 # Buffer the scan clock to the far root muxes. Each root mux ANDs scan_clk
 # with test_mode and feeds the mux at its clock's root. scan_clk enters in
@@ -252,7 +331,10 @@ if {$::scan_root_edits == 0} {
 # passes over inputs held by case analysis, and scan stitching later joined
 # four scan outputs to nets that also feed logic (run signoff-2). An output
 # port gets a buffer of its own, so that the other loads stay on the driver.
-# The functional clock ports feed their root muxes and are left alone.
+# The functional clock ports feed their root muxes and are left alone, and
+# so is scan_clk, which feeds the three AND gates of the root muxes: its
+# buffer put 19 ps on the shift-mode insertion of every domain (run
+# signoff-4), which reached 387.1 ps against 350.
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 set core [$block getCoreArea]
 set ::port_buffers {}
@@ -267,7 +349,7 @@ proc port_location {bterm core} {
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk_dsp clk_mac clk_cfg}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk_dsp clk_mac clk_cfg scan_clk}} {
     continue
   }
   set logic 0
@@ -282,9 +364,6 @@ foreach bterm [$block getBTerms] {
   set label [string map {[ _ ] {}} $name]
   lassign [port_location $bterm $core] x y
   set cell $port_buffer_cell
-  if {$name eq "scan_clk"} {
-    set cell [lindex $::env(CTS_BUF_LIST) 0]
-  }
   set instance [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buffer_$label]
   $instance setLocation $x $y
   $instance setPlacementStatus PLACED
@@ -310,7 +389,7 @@ foreach bterm [$block getBTerms] {
   puts "cts_post: [$instance getName] ([[$instance getMaster] getName]) at port $name"
 }
 if {[llength $::port_buffers] == 0} {
-  utl::error FLW 926 "cts_post: no port met logic, expected at least scan_clk"
+  utl::error FLW 926 "cts_post: no port met logic, expected at least the scan ports"
 }
 
 # Delay the clock of the north and south port registers. The neighbouring
@@ -497,6 +576,11 @@ unset_case_analysis [get_ports scan_en]
 # no hold check, and sign-off found 64 of them 33 ps short of hold at FF
 # (run signoff-2). Freeing test_mode also lets the design repair reach the
 # test_mode nets to the far root muxes.
+# Note each domain's register clock pins while test_mode is still held at 0
+set domain_pins [dict create]
+foreach clock {clk_dsp clk_mac clk_cfg} {
+  dict set domain_pins $clock [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
+}
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -507,6 +591,101 @@ set_propagated_clock [get_clocks scan_clk]
 # Only one clock passes each root mux at a time
 set_clock_groups -name scan_or_functional -logically_exclusive \
   -group [get_clocks scan_clk] -group [get_clocks {clk_dsp clk_mac clk_cfg}]
+estimate_parasitics -placement
+
+# Balance the scan clock at the far roots. In shift mode scan_clk reached
+# the clk_mac and clk_cfg registers 70 to 110 ps before the clk_dsp ones, so
+# that the crossings from the far domains into clk_dsp, such as the
+# descriptor FIFO's memory into its read data, missed hold by up to 61 ps
+# at FF, and the repair could not add delay there without breaking the
+# functional paths that end on the same pins (run signoff-4). Each far
+# root's scan input gets delay buffers beside its mux until the mean scan
+# arrival at its registers comes within BTA_SCAN_ROOT_TOLERANCE of the
+# clk_dsp registers'. Only the scan branch of the mux changes, so the
+# functional clocks keep their trees.
+proc mean_of {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 930 "cts_post: no scan clock arrival at a domain's registers"
+  }
+  return [expr {$total / $count}]
+}
+
+# Find the mux input that scan_clk reaches, through buffers and the AND gate
+proc scan_input_of {mux_prefix} {
+  set block [ord::get_db_block]
+  set scan_nets [list [[$block findBTerm scan_clk] getNet]]
+  foreach iterm [[lindex $scan_nets 0] getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend scan_nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach instance [$block getInsts] {
+    if {[string first $mux_prefix [$instance getName]] != 0 || ![regexp {^AO} [[$instance getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set step 0} {$step < 20} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set master [[$driver getInst] getMaster]
+        if {[regexp {^BUF} [$master getName]]} {
+          set net [[[$driver getInst] findITerm A] getNet]
+          continue
+        }
+        if {[regexp {^AND} [$master getName]]} {
+          foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] in $scan_nets} {
+              return $iterm
+            }
+          }
+        }
+        break
+      }
+    }
+  }
+  utl::error FLW 931 "cts_post: no scan clock input found on the root mux $mux_prefix"
+}
+
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set scan_reference [mean_of [dict get $domain_pins clk_dsp]]
+set scan_delay_cell $::env(BTA_SCAN_ROOT_BUFFER)
+set scan_delay_count 0
+foreach {clock mux_prefix} {clk_mac u_clk_mac_mux/ clk_cfg u_clk_cfg_mux/} {
+  set iterm [scan_input_of $mux_prefix]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [[$iterm getInst] getLocation] mx my
+  set before [mean_of [dict get $domain_pins $clock]]
+  set mean $before
+  set added 0
+  while {$scan_reference - $mean > $::env(BTA_SCAN_ROOT_TOLERANCE) && $added < 12} {
+    set made [insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins $pin_name] \
+      -location [list [expr {$mx / double($micron) - 2.0}] [expr {$my / double($micron)}]] \
+      -buffer_name scan_root_delay_${clock}_$added -net_name scan_root_delay_net_${clock}_$added]
+    incr added
+    incr scan_delay_count
+    estimate_parasitics -placement
+    set mean [mean_of [dict get $domain_pins $clock]]
+  }
+  puts [format "cts_post: %s scan arrival %.1f to %.1f ps with %d buffers, clk_dsp %.1f ps" \
+    $clock $before $mean $added $scan_reference]
+}
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 # Repair slew with the late stages' margin. The scan_en tree met the limit
