@@ -34,13 +34,15 @@ include flow/flow.mk
 include flow/route.mk
 include flow/eco.mk
 
-# The hand-off database is the final one. The ECO stage (make eco) runs on
-# its own: its first run on run signoff-4 lost setup (runs/eco-2), so its
-# output is not handed off.
-HANDOFF_ODB = $(FINAL_ODB)
-HANDOFF_GDS = $(FINAL_GDS)
-HANDOFF_NETLIST = $(FINAL_NETLIST)
-HANDOFF_SPEF = $(FLOW_RESULTS)/6_final.spef
+# The hand-off database is the ECO's. The ECO swaps the threshold voltage of
+# cells on the paths that still miss setup or hold after the final report,
+# which needs no new routing (flow/eco.mk).
+HANDOFF_ODB = $(ECO_ODB)
+HANDOFF_GDS = $(ECO_GDS)
+HANDOFF_NETLIST = $(ECO_NETLIST)
+HANDOFF_SPEF = $(ECO_SPEF)
+.PHONY: handoff
+handoff: eco
 include flow/views.mk
 
 # Sign-off groups that CI runs
@@ -60,7 +62,7 @@ test: check-model ci-signoff place early check-floorplan
 reset-x:
 	scripts/reset_x.sh
 
-cell-shares: final
+cell-shares: handoff
 	CELL_SHARES_ODB=$(HANDOFF_ODB) openroad -exit -no_init scripts/cell_shares.tcl
 
 # The hand-off database's extraction serves both corners, because the
@@ -73,18 +75,18 @@ SPEF_FAST = $(HANDOFF_SPEF)
 SIGNOFF_SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
 
-clock-report: final
+clock-report: handoff
 	CLOCK_ODB=$(HANDOFF_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) \
 	  CLOCK_SPEF_FAST=$(SPEF_FAST) openroad -exit -no_init scripts/clock_report.tcl
 
-scan-shift: final
+scan-shift: handoff
 	scripts/scan_shift.sh $(HANDOFF_NETLIST) $(FLOW_WORK)/scan_chains.tsv
 
 # Integration and skew schedule tables
 # Name the run and the commit that built its final database, as in
 # make integration-tables RUN=signoff-3 RUN_COMMIT=ea5ae40. Sign-off and the
 # clock report must have run on that database, as make signoff leaves them.
-port-report: final
+port-report: handoff
 	PORT_ODB=$(HANDOFF_ODB) PORT_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) PORT_SPEF_FAST=$(SIGNOFF_SPEF_FAST) \
 	  openroad -exit -no_init scripts/port_report.tcl
 
@@ -104,22 +106,22 @@ own-checks:
 # Pictures and tables of the final database
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-layout-picture: final
+layout-picture: handoff
 	PICTURE_ODB=$(HANDOFF_ODB) PICTURE_BOXES=build/checks/layout_units.txt openroad -exit -no_init scripts/layout_picture.tcl
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/checks/layout_units.txt doc/images/layout.png
 
-cells-by-unit: final
+cells-by-unit: handoff
 	UNIT_CELLS_INPUT=$(SYNTH_NETLIST) UNIT_CELLS_COUNTS=build/checks/units_synth.tsv openroad -exit -no_init scripts/unit_cells.tcl
 	UNIT_CELLS_INPUT=$(HANDOFF_ODB) UNIT_CELLS_COUNTS=build/checks/units_final.tsv openroad -exit -no_init scripts/unit_cells.tcl
 	tclsh scripts/unit_table.tcl -figures "cells registers area" synthesis build/checks/units_synth.tsv \
 	  final build/checks/units_final.tsv > build/checks/cells-by-unit.rst
 	@echo "cells-by-unit: wrote build/checks/cells-by-unit.rst"
 
-# Whole sign-off: the flow to GDS, the hand-off views with their check, the signoff command and the own checks. A release run adds
+# Whole sign-off: the flow to GDS, the ECO, the hand-off views with their check, the signoff command and the own checks. A release run adds
 # SIGNOFF_FLAGS=--release. Every part runs, and the target fails
 # when any of them fails. The views come first, because signoff compares
 # the committed ones with them.
-signoff: final
+signoff: handoff
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/bta.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta || status=1; \

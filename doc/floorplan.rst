@@ -381,9 +381,19 @@ The flow's constraints hold scan_clk at 0, so no step buffers the scan clock
 on its own. After the tree is built, flow/scripts/cts_post.tcl moves the
 clk_dsp AND2 beside its AO21, which the tree step has moved about 49 um into
 the core, and gives the AND2 outputs toward the clk_mac and clk_cfg roots a
-chain of BUFx12f buffers, one every 60 um or less. In shift mode the
-clk_dsp registers then clock about 30 ps after their func arrival, and the
-far domains arrive before them (runs/cts-2).
+chain of BUFx12f buffers, one every 60 um or less. The scan_clk pin itself
+gets no buffer: in run signoff-4 its port buffer put 19 ps on the shift-mode
+insertion of every domain.
+
+The far domains' trees are small (about 230 registers each against about
+10,000 on clk_dsp), so in shift mode their registers clocked 100 to 140 ps
+before the clk_dsp registers in run signoff-4, and the crossings from them
+into clk_dsp, such as the descriptor FIFO's memory into its read data, missed
+hold by up to 61 ps at FF. The same step therefore puts BUFx2 delay buffers
+on the scan input of the clk_mac and clk_cfg root muxes, beside the mux,
+until the mean scan arrival at each far domain's registers comes within
+10 ps of the clk_dsp registers' mean (placement estimate at SS). Only the
+scan branch of each mux changes; the functional clocks keep their trees.
 
 scan_en is held at 0 in the func constraints as well, and it reaches every
 scan flop and clock gate. flow/scripts/cts_pre.tcl frees it for a design

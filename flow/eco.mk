@@ -1,8 +1,12 @@
 # Timing ECO on the routed database
 #
 # The stage times the final database in each mode at each corner, repairs
-# setup and hold on it, routes the changes and writes its own database, GDS,
-# netlist and SPEF. It is redone when the final database is rewritten or the
+# setup and hold on it, routes the changes if any and writes its own
+# database, GDS, netlist and SPEF. ECO_REPAIR chooses the repair: vt swaps
+# cells for their twins of another threshold voltage, with the same
+# footprint and pins, so that the routed wires stand (flow/scripts/eco_vt.tcl);
+# resize sizes cells and inserts hold buffers, and routes them
+# (flow/scripts/eco_resize.tcl, runs/eco-2). It is redone when the final database is rewritten or the
 # content of its scripts and constraints changes.
 
 ECO_DIR = build/eco
@@ -21,12 +25,19 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
 export ECO_MAX_ITERATIONS = 200
 
+# Repair by threshold voltage alone, with at most this SLVT share of the
+# logic cells (the specification's limit is 28%)
+export ECO_REPAIR = vt
+export ECO_SLVT_LIMIT = 27
+export ECO_MAX_ROUNDS = 6
+
 # Cell for what the hold repair leaves (RSZ-0064), and the number of rounds
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_DELAY_STEPS = 3
 
-eco_INPUTS = flow/config.mk flow/finish.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-  flow/scripts/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
+eco_INPUTS = flow/config.mk flow/finish.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_vt.tcl \
+  flow/scripts/eco_resize.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl \
+  constraints/func.sdc constraints/shift.sdc
 
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) BTA_LATE_STAGES=1 \

@@ -39,13 +39,25 @@ export BTA_SDC_FILE = $(SDC_FILE)
 export BTA_MACRO_CLOCK_OFFSET = -35
 export BTA_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 
-# Where a macro clock tap may hang: never on a trunk net that clocks more
-# than this share of the pins below the root, and never with more than this
-# many um of wire from its tree net to the macro pin, which the tap drives
-# from beside the net. In run signoff-4 taps on the east half's first-level
-# nets slowed that half's registers by 30 to 55 ps.
-export BTA_MACRO_TAP_TRUNK = 0.3
+# Where a macro clock tap may hang: never on a net that clocks more than
+# this share of the pins below the root (the root's own nets), and never with
+# more than this many um of wire from its tree net to the macro pin, which
+# the tap drives from beside the net. In run signoff-4 seven taps stood
+# beside their macros and hung on the east half's first-level nets with up
+# to 115 um of wire each, which slowed that half's registers by 30 to 55 ps.
+# Standing beside its net, a tap adds one input pin to it. In trials on the
+# placement of signoff-4 a limit of 0.3 left lane 7's macro 62 ps late
+# against its plan, and 0.55 brought every macro within 27 ps of it for
+# 1.1 ps on the registers' mean arrival (runs/cts-4).
+export BTA_MACRO_TAP_TRUNK = 0.55
 export BTA_MACRO_TAP_REACH = 120
+
+# Each tap is tried on this many tree nets, ranked by their arrival plus
+# this delay (ps, the tap cell with a short wire, from the taps of run
+# signoff-4) and 0.6 ps per um of wire to the macro pin, and keeps the one
+# that measures nearest the target
+export BTA_MACRO_TAP_TRIALS = 8
+export BTA_MACRO_TAP_DELAY = 55
 
 # Scan clock delay at the far roots: buffers beside the clk_mac and clk_cfg
 # root muxes on their scan inputs, until the mean scan arrival at their

@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/bta/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bta/base/6_final.odb"
-gds = "build/flow/results/asap7/bta/base/6_final.gds"
+odb = "build/eco/bta_eco.odb"
+gds = "build/eco/bta_eco.gds"
 
 # Functional mode, the main one
 [[mode]]
@@ -146,7 +146,8 @@ needs = ["build/flow/results/asap7/bta/base/1_synth.odb", "build/flow/results/as
   "build/flow/results/asap7/bta/base/3_place.odb", "build/flow/results/asap7/bta/base/4_cts.odb",
   "build/flow/results/asap7/bta/base/5_1_grt.odb", "build/flow/results/asap7/bta/base/5_route.odb",
   "build/flow/results/asap7/bta/base/6_final.odb", "build/flow/results/asap7/bta/base/6_final.gds",
-  "build/flow/results/asap7/bta/base/6_final.v"]
+  "build/flow/results/asap7/bta/base/6_final.v", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/eco/bta_eco.v", "build/eco/bta_eco.spef"]
 
 [[fault]]
 name = "macro_clock"
@@ -157,7 +158,8 @@ needs = ["build/flow/results/asap7/bta/base/1_synth.odb", "build/flow/results/as
   "build/flow/results/asap7/bta/base/3_place.odb", "build/flow/results/asap7/bta/base/4_cts.odb",
   "build/flow/results/asap7/bta/base/5_1_grt.odb", "build/flow/results/asap7/bta/base/5_route.odb",
   "build/flow/results/asap7/bta/base/6_final.odb", "build/flow/results/asap7/bta/base/6_final.gds",
-  "build/flow/results/asap7/bta/base/6_final.v", "build/flow/results/asap7/bta/base/6_final.spef"]
+  "build/flow/results/asap7/bta/base/6_final.v", "build/flow/results/asap7/bta/base/6_final.spef",
+  "build/eco/bta_eco.odb", "build/eco/bta_eco.gds", "build/eco/bta_eco.v", "build/eco/bta_eco.spef"]
 
 [[fault]]
 name = "scan_break"
@@ -168,7 +170,8 @@ needs = ["build/flow/results/asap7/bta/base/1_synth.odb", "build/flow/results/as
   "build/flow/results/asap7/bta/base/3_place.odb", "build/flow/results/asap7/bta/base/4_cts.odb",
   "build/flow/results/asap7/bta/base/5_1_grt.odb", "build/flow/results/asap7/bta/base/5_route.odb",
   "build/flow/results/asap7/bta/base/6_final.odb", "build/flow/results/asap7/bta/base/6_final.gds",
-  "build/flow/results/asap7/bta/base/6_final.v"]
+  "build/flow/results/asap7/bta/base/6_final.v", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/eco/bta_eco.v", "build/eco/bta_eco.spef"]
 
 [[fault]]
 name = "shifted_arc"
@@ -179,6 +182,7 @@ needs = ["build/flow/results/asap7/bta/base/1_synth.odb", "build/flow/results/as
   "build/flow/results/asap7/bta/base/3_place.odb", "build/flow/results/asap7/bta/base/4_cts.odb",
   "build/flow/results/asap7/bta/base/5_1_grt.odb", "build/flow/results/asap7/bta/base/5_route.odb",
   "build/flow/results/asap7/bta/base/6_final.odb", "build/flow/results/asap7/bta/base/6_final.gds",
-  "build/flow/results/asap7/bta/base/6_final.v", "build/views/bta.gds", "build/views/bta.lef",
+  "build/flow/results/asap7/bta/base/6_final.v", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/views/bta.gds", "build/views/bta.lef",
   "build/views/bta.v", "build/views/bta_physical.v", "build/views/bta_ss.lib", "build/views/bta_ff.lib",
   "build/views/bta_ss.spef", "build/views/bta_ff.spef", "build/views/bta_func.sdc", "build/views/bta_shift.sdc"]

@@ -84,26 +84,28 @@ proc tree_nets {root} {
   return $found
 }
 
-# Pick the tree net whose arrival plus the tap's own delay lands nearest the
-# target, counting 0.3 ps for each micron of wire from the net to the macro
-# pin. The tap then stands beside the net's nearest pin and drives that
-# wire itself. A trunk net,
-# one that clocks more than BTA_MACRO_TAP_TRUNK of the pins below the root,
-# is never taken, nor a net more than BTA_MACRO_TAP_REACH um from the tap.
-# In run signoff-4 seven taps hung on the two first-level nets of the east
-# half, with up to 115 um of wire each. Their load slowed that half's trunk
-# (slew 72.8 ps at the next buffer, against 23.6 ps in the west half), and
-# its 5,000 registers clocked 30 to 55 ps after the west half's. In trials on
+# Rank the tree nets for a tap by how near their arrival, plus the tap's own
+# delay and 0.6 ps for each micron of wire from the net to the macro pin,
+# lands to the target, and return the best BTA_MACRO_TAP_TRIALS of them. The
+# tap stands beside the chosen net's nearest pin and drives that wire
+# itself. A trunk net, one that clocks more than BTA_MACRO_TAP_TRUNK of the
+# pins below the root, is never taken, nor a net more than
+# BTA_MACRO_TAP_REACH um from the macro pin. In run signoff-4 seven taps
+# stood beside their macros and hung on the east half's first-level nets,
+# with up to 115 um of wire each. Their load slowed that half's trunk (slew
+# 72.8 ps at the next buffer, against 23.6 ps in the west half), and its
+# 5,000 registers clocked 30 to 55 ps after the west half's. In trials on
 # that run's placement, leaving out the trunk nets brought the latest
 # register from 379 to 365 ps (placement estimate, SS), and standing the
 # taps by their nets brought it to 346 ps (runs/cts-4).
-proc pick_net {candidates x y delay target} {
-  set best {}
+proc rank_nets {candidates x y target} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set total 0
   foreach candidate $candidates {
     set total [expr {max($total, [lindex $candidate 3])}]
   }
-  set reach [expr {$::env(BTA_MACRO_TAP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set reach [expr {$::env(BTA_MACRO_TAP_REACH) * $micron}]
+  set ranked {}
   foreach candidate $candidates {
     lassign $candidate net arrival points below
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -124,18 +126,31 @@ proc pick_net {candidates x y delay target} {
     if {$distance > $reach} {
       continue
     }
-    set distance [expr {$distance / double([[$net getBlock] getDbUnitsPerMicron])}]
-    set cost [expr {abs($arrival + $delay - $target) + 0.3 * $distance}]
-    if {$best eq {} || $cost < [lindex $best 1]} {
-      set best [list $net $cost $arrival $distance $below $nearest]
-    }
+    set distance [expr {$distance / double($micron)}]
+    set cost [expr {abs($arrival + $::env(BTA_MACRO_TAP_DELAY) + 0.6 * $distance - $target)}]
+    lappend ranked [list $net $cost $arrival $distance $below $nearest]
   }
-  if {$best eq {}} {
-    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  if {![llength $ranked]} {
     utl::error FLW 929 [format "cts_post: no tree net within reach of the macro clock tap at %.1f %.1f um" \
       [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
   }
-  return $best
+  return [lrange [lsort -real -index 1 $ranked] 0 [expr {$::env(BTA_MACRO_TAP_TRIALS) - 1}]]
+}
+
+# Connect a tap to a ranked net and stand it beside the net's nearest pin
+proc connect_tap {buffer choice x} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [lindex $choice 0]
+  lassign [lindex $choice 5] nx ny
+  if {$nx < $x} {
+    $buffer setLocation [expr {$nx + round(2.0 * $micron)}] $ny
+  } else {
+    $buffer setLocation [expr {$nx - round(2.0 * $micron) - [[$buffer getMaster] getWidth]}] $ny
+  }
 }
 
 # Hang each macro clock pin on a buffer of its own beside the pin
@@ -168,51 +183,62 @@ foreach entry $::macro_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend taps [list $index $instance_name $pin_name $root_name $buffer $x $y 20.0]
+  lappend taps [list $index $instance_name $pin_name $root_name $buffer $x $y]
   incr index
 }
 
-# Connect the taps, then measure and move each one that misses by more than
-# 10 ps, with the delay that its own buffer and wires showed. The tree's
-# levels lie 10 to 35 ps apart, so a closer match is seldom on offer.
-set pass 0
-set pending $taps
-while {[llength $pending] && $pass < 4} {
-  incr pass
-  foreach tap $pending {
-    lassign $tap index instance_name pin_name root_name buffer x y delay
-    set choice [pick_net [dict get $trees $root_name] $x $y $delay $target]
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
+# Try each tap on each of its ranked nets, all taps at once, and keep for
+# each the net that measured nearest the target. The tree's levels lie 10
+# to 35 ps apart, so a closer match is seldom on offer.
+set ranks [dict create]
+set trials [dict create]
+foreach tap $taps {
+  lassign $tap index instance_name pin_name root_name buffer x y
+  dict set ranks $index [rank_nets [dict get $trees $root_name] $x $y $target]
+}
+for {set trial 0} {$trial < $::env(BTA_MACRO_TAP_TRIALS)} {incr trial} {
+  set tried {}
+  foreach tap $taps {
+    lassign $tap index instance_name pin_name root_name buffer x y
+    set choice [lindex [dict get $ranks $index] $trial]
+    if {$choice ne {}} {
+      connect_tap $buffer $choice $x
+      lappend tried $tap
     }
-    $input connect [lindex $choice 0]
-
-    # Stand the tap beside the tree net's nearest pin, so that the wire to
-    # the macro hangs on the tap's output and not on the tree net
-    lassign [lindex $choice 5] nx ny
-    if {$nx < $x} {
-      $buffer setLocation [expr {$nx + round(2.0 * $micron)}] $ny
-    } else {
-      $buffer setLocation [expr {$nx - round(2.0 * $micron) - [$tap_master getWidth]}] $ny
-    }
-    dict set chosen $index $choice
+  }
+  if {![llength $tried]} {
+    break
   }
   estimate_parasitics -placement
-
-  set next {}
-  foreach tap $taps {
-    lassign $tap index instance_name pin_name root_name buffer x y delay
-    lassign [dict get $chosen $index] net cost tap_arrival distance below
+  foreach tap $tried {
+    lassign $tap index instance_name pin_name
     set arrival [get_property [get_pins $instance_name/$pin_name] arrival_max_rise]
-    set offset [expr {$arrival - $nominal}]
-    puts [format "cts_post: pass %d, %s/%s on %s (%.1f ps, %.0f um, %d pins below), offset %.1f ps" \
-      $pass $instance_name $pin_name [$net getName] $tap_arrival $distance $below $offset]
-    if {abs($arrival - $target) > 10.0} {
-      lappend next [lreplace $tap 7 7 [expr {$arrival - $tap_arrival}]]
+    dict lappend trials $index [list $trial $arrival]
+  }
+}
+set pending {}
+foreach tap $taps {
+  lassign $tap index instance_name pin_name root_name buffer x y
+  set best {}
+  foreach entry [dict get $trials $index] {
+    lassign $entry trial arrival
+    if {$best eq {} || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best $entry
     }
   }
-  set pending $next
+  dict set chosen $index [lindex [dict get $ranks $index] [lindex $best 0]]
+  connect_tap $buffer [dict get $chosen $index] $x
+}
+estimate_parasitics -placement
+foreach tap $taps {
+  lassign $tap index instance_name pin_name root_name buffer x y
+  lassign [dict get $chosen $index] net cost tap_arrival distance below
+  set arrival [get_property [get_pins $instance_name/$pin_name] arrival_max_rise]
+  puts [format "cts_post: %s/%s on %s (%.1f ps, %.0f um, %d pins below), offset %.1f ps" \
+    $instance_name $pin_name [$net getName] $tap_arrival $distance $below [expr {$arrival - $nominal}]]
+  if {abs($arrival - $target) > 10.0} {
+    lappend pending $tap
+  }
 }
 foreach tap $taps {
   [lindex $tap 4] setDoNotTouch 1

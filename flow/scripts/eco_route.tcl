@@ -25,9 +25,6 @@ read_db [file join $eco_dir eco_repaired.odb]
 set block [ord::get_db_block]
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {![grt::have_routes]} {
-  stop "the repaired database has no global route"
-}
 
 proc destroy_wires {nets} {
   set count 0
@@ -67,6 +64,9 @@ set route_drc [file join $eco_dir route_drc.rpt]
 set route_args [list -output_drc $route_drc -verbose 1 -drc_report_iter_step 5]
 set attempts 0
 set route_needed [expr {[dict get $summary added] > 0 || [dict get $summary wires_lost] > 0}]
+if {$route_needed && ![grt::have_routes]} {
+  stop "the repaired database has no global route"
+}
 if {!$route_needed} {
   say "no cell added and no wire lost, so the routed wires stand and the router does not run"
   set file [open $route_drc w]
@@ -117,8 +117,10 @@ if {$violations > 0} {
   stop "the router left $violations violations, see $route_drc"
 }
 
-# Fill and tie every cell to the supplies
-filler_placement $::env(FILL_CELLS)
+# Fill, unless the repair kept the fillers, and tie every cell to the supplies
+if {![dict exists $summary fillers_kept]} {
+  filler_placement $::env(FILL_CELLS)
+}
 set held_cells {}
 foreach instance [$block getInsts] {
   if {[$instance isDoNotTouch]} {

@@ -6,7 +6,7 @@
 # that make does not rebuild it.
 
 set -euo pipefail
-netlist=build/flow/results/asap7/bta/base/6_final.v
+netlist=build/eco/bta_eco.v
 date=$(stat -c %Y "$netlist")
 
 awk '/\.SI\(/ && ++count == 1000 { sub(/\.SI\([^;]*\)\);/, ".SI(1'"'"'b0));"); print "scan_break: " $0 > "/dev/stderr" } { print }' \

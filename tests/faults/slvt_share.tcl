@@ -3,7 +3,7 @@
 # Fault for the own check of cell shares. The final database is rewritten
 # in place with its old date, so that make does not rebuild the GDS.
 
-set odb_file build/flow/results/asap7/bta/base/6_final.odb
+set odb_file build/eco/bta_eco.odb
 set date [file mtime $odb_file]
 read_db $odb_file
 set db [ord::get_db]

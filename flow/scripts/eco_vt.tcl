@@ -1,0 +1,338 @@
+# Timing ECO by threshold voltage
+#
+# Sourced by eco.tcl, with both corners timed in func mode from the extracted
+# parasitics. Cells on the paths that miss setup, or come within
+# ECO_SETUP_MARGIN of it, are swapped for a faster twin; cells on paths that
+# miss hold are swapped for a slower one. A twin has the same size, pins and
+# layout (the kit's L, R and SL cells differ only in their implants), so the
+# routed wires stand, the fillers stay, and nothing is placed or routed again.
+# The SLVT share of the logic cells stays at or below ECO_SLVT_LIMIT.
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set slvt_limit $::env(ECO_SLVT_LIMIT)
+set rounds $::env(ECO_MAX_ROUNDS)
+set corner_count [llength [sta::scenes]]
+
+# Flavors from slow to fast
+set flavors {R L SL}
+
+proc flavor_of {name} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavor]} {
+    return $flavor
+  }
+  return ""
+}
+
+# Find the twin of a master in another flavor: same name stem, size and pins,
+# and a Liberty cell at every corner
+set twins [dict create]
+proc twin_of {master flavor} {
+  global twins corner_count
+  set key "[$master getName] $flavor"
+  if {[dict exists $twins $key]} {
+    return [dict get $twins $key]
+  }
+  set name [regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] _ASAP7_75t_$flavor]
+  set found ""
+  set other [[ord::get_db] findMaster $name]
+  if {$name ne [$master getName] && $other ne "NULL"
+      && [$other getWidth] == [$master getWidth] && [$other getHeight] == [$master getHeight]
+      && [lsort [lmap term [$master getMTerms] {$term getName}]] eq [lsort [lmap term [$other getMTerms] {$term getName}]]
+      && [llength [get_lib_cells -quiet */$name]] >= $corner_count} {
+    set found $other
+  }
+  dict set twins $key $found
+  return $found
+}
+
+# The clock network: nets that STA traces as clocks and nets that the tree
+# step marked. A cell that drives one of them is never swapped.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getId] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getId] 1
+  }
+}
+proc swappable {inst} {
+  global clock_nets
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [$master getType] ne "CORE" || [flavor_of [$master getName]] eq ""} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $clock_nets [$net getId]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Count the SLVT cells among the logic cells, as the cell share check does
+proc slvt_count {} {
+  global block
+  set logic 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    incr logic
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  list $slvt $logic
+}
+
+# Worst slack through the pins of a cell (its timing instance), in ps
+proc cell_slack {cell kind} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin $kind]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The cells of a path's data part, from its end back to the launching
+# register, each as its database and its timing instance
+proc data_cells {path_end} {
+  set cells {}
+  set names [dict create]
+  set first 1
+  foreach pin [[$path_end path] pins] {
+    set cell [$pin instance]
+    if {$cell eq "" || $cell eq "NULL"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq ""} {
+      continue
+    }
+    if {![dict exists $names [$inst getName]]} {
+      dict set names [$inst getName] 1
+      lappend cells [list $inst $cell]
+    }
+    # The launching register's clock pin ends the data part
+    if {!$first && [sta::pin_direction $pin] eq "input" && [[$inst getMaster] isSequential]} {
+      break
+    }
+    set first 0
+  }
+  return $cells
+}
+
+proc timing_figures {} {
+  list [expr {[sta::worst_slack -corner slow -max] * 1e12}] \
+    [expr {[sta::total_negative_slack -corner slow -max] * 1e12}] \
+    [expr {[sta::worst_slack -corner fast -min] * 1e12}] \
+    [expr {[sta::worst_slack -corner slow -min] * 1e12}]
+}
+proc describe {figures} {
+  lassign $figures wns tns hold_fast hold_slow
+  format "setup WNS %.1f ps, TNS %.3f ns (slow), hold WNS %.1f ps (fast), %.1f ps (slow)" \
+    $wns [expr {$tns / 1000.0}] $hold_fast $hold_slow
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+set start [timing_figures]
+lassign [slvt_count] slvt logic
+set slvt_goal [expr {int(floor($slvt_limit * $logic / 100.0))}]
+say [format "vt: %d of %d logic cells SLVT (%.2f%%), at most %d (%s%%)" $slvt $logic \
+  [expr {100.0 * $slvt / $logic}] $slvt_goal $slvt_limit]
+say "vt: before, [describe $start]"
+
+# Setup: swap the cells of every path within the margin to the fastest twin
+# that the SLVT limit allows, then undo each swap that takes a path through
+# the cell below the hold margin, or below its own hold slack if that was
+# already lower
+set setup_swaps 0
+set hold_undone 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set before [timing_figures]
+  set paths {}
+  foreach path [sta::find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {
+    if {[$path slack] * 1e12 < $setup_margin} {
+      lappend paths $path
+    }
+  }
+  if {![llength $paths]} {
+    say "vt: setup round $round, no path within $setup_margin ps"
+    break
+  }
+  set batch {}
+  set seen [dict create]
+  foreach path $paths {
+    foreach pair [data_cells $path] {
+      lassign $pair inst cell
+      if {[dict exists $seen [$inst getName]] || ![swappable $inst]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      set flavor [flavor_of [$master getName]]
+      set target ""
+      if {$flavor ne "SL" && $slvt < $slvt_goal} {
+        set target [twin_of $master SL]
+      }
+      if {$target eq "" && $flavor eq "R"} {
+        set target [twin_of $master L]
+      }
+      if {$target eq ""} {
+        continue
+      }
+      lappend batch [list $inst $master $target [cell_slack $cell slack_min] $cell]
+      if {[string match *_SL [$target getName]]} {
+        incr slvt
+      }
+    }
+  }
+  if {![llength $batch]} {
+    say "vt: setup round $round, [llength $paths] paths within $setup_margin ps and no cell left to swap"
+    break
+  }
+  foreach entry $batch {
+    [lindex $entry 0] swapMaster [lindex $entry 2]
+  }
+  set kept 0
+  foreach entry $batch {
+    lassign $entry inst master target hold_before cell
+    if {[cell_slack $cell slack_min] < min($hold_margin, $hold_before)} {
+      $inst swapMaster $master
+      incr hold_undone
+      if {[string match *_SL [$target getName]]} {
+        incr slvt -1
+      }
+    } else {
+      incr kept
+    }
+  }
+  incr setup_swaps $kept
+  set now [timing_figures]
+  say "vt: setup round $round, [llength $paths] paths, $kept of [llength $batch] swaps kept, [describe $now]"
+  if {$kept == 0 || [lindex $now 0] <= [lindex $before 0] && [lindex $now 1] <= [lindex $before 1]} {
+    break
+  }
+}
+
+# Hold: swap the cells of every path that misses hold to the next slower
+# twin where setup through the cell keeps 20 ps over its margin, and undo
+# each swap that leaves less than the margin
+set hold_swaps 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set before [timing_figures]
+  set paths {}
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    if {[$path slack] < 0} {
+      lappend paths $path
+    }
+  }
+  if {![llength $paths]} {
+    say "vt: hold round $round, no path misses hold"
+    break
+  }
+  set batch {}
+  set seen [dict create]
+  foreach path $paths {
+    foreach pair [data_cells $path] {
+      lassign $pair inst cell
+      if {[dict exists $seen [$inst getName]] || ![swappable $inst]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      set index [lsearch -exact $flavors [flavor_of [$master getName]]]
+      if {$index <= 0 || [cell_slack $cell slack_max] < $setup_margin + 20.0} {
+        continue
+      }
+      set target [twin_of $master [lindex $flavors [expr {$index - 1}]]]
+      if {$target ne ""} {
+        lappend batch [list $inst $master $target $cell]
+      }
+    }
+  }
+  if {![llength $batch]} {
+    say "vt: hold round $round, [llength $paths] paths miss hold and no cell has a slower twin with setup to spare"
+    break
+  }
+  foreach entry $batch {
+    [lindex $entry 0] swapMaster [lindex $entry 2]
+  }
+  set kept 0
+  foreach entry $batch {
+    lassign $entry inst master target cell
+    if {[cell_slack $cell slack_max] < $setup_margin} {
+      $inst swapMaster $master
+    } else {
+      incr kept
+      if {[string match *_SL [$master getName]]} {
+        incr slvt -1
+      }
+    }
+  }
+  incr hold_swaps $kept
+  set now [timing_figures]
+  say "vt: hold round $round, [llength $paths] paths, $kept of [llength $batch] swaps kept, [describe $now]"
+  if {$kept == 0 || min([lindex $now 2], [lindex $now 3]) <= min([lindex $before 2], [lindex $before 3])} {
+    break
+  }
+}
+
+# Keep the result only if it is no worse than the start
+set end [timing_figures]
+lassign $start wns tns hold_fast hold_slow
+lassign $end end_wns end_tns end_hold_fast end_hold_slow
+if {$end_wns < $wns - 0.5 || min($end_hold_fast, $end_hold_slow) < min($hold_fast, $hold_slow) - 0.5} {
+  say "vt: the design got worse ([describe $end]), so every swap is undone"
+  foreach inst [$block getInsts] {
+    set name [dict get $masters_before [$inst getName]]
+    if {[[$inst getMaster] getName] ne $name} {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+    }
+  }
+  set end [timing_figures]
+}
+lassign [slvt_count] slvt logic
+say [format "vt: after, %s, SLVT %.2f%%" [describe $end] [expr {100.0 * $slvt / $logic}]]
+
+# Record the swaps and write the database for the route session, which has
+# nothing to route
+set resized {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [dict get $masters_before [$inst getName]]} {
+    lappend resized $inst
+  }
+}
+set file [open [file join $eco_dir changes.tsv] w]
+puts $file [join {change instance from to} \t]
+foreach inst $resized {
+  puts $file [join [list swapped [$inst getName] [dict get $masters_before [$inst getName]] [[$inst getMaster] getName]] \t]
+}
+close $file
+set file [open [file join $eco_dir summary.tsv] w]
+foreach {key value} [list repair vt added 0 resized [llength $resized] removed 0 delay_cells 0 touched_nets 0 \
+    nets_with_wires $wired wires_lost 0 fillers_kept 1 setup_swaps $setup_swaps hold_undone $hold_undone \
+    hold_swaps $hold_swaps slvt_share [format %.2f [expr {100.0 * $slvt / $logic}]]] {
+  puts $file [join [list $key $value] \t]
+}
+close $file
+write_db [file join $eco_dir eco_repaired.odb]
+say "vt: [llength $resized] cells swapped, repair done"
