@@ -95,9 +95,9 @@ proc tree_nets {root} {
 # with up to 115 um of wire each. Their load slowed that half's trunk (slew
 # 72.8 ps at the next buffer, against 23.6 ps in the west half), and its
 # 5,000 registers clocked 30 to 55 ps after the west half's. In trials on
-# that run's placement, leaving out the trunk nets brought the latest
-# register from 379 to 365 ps (placement estimate, SS), and standing the
-# taps by their nets brought it to 346 ps (runs/cts-4).
+# that run's placement, with the taps beside their macros and off the trunk,
+# the registers' latest arrival just after the taps was 364.7 ps (placement
+# estimate, SS), and with the taps beside their nets 346.4 ps (runs/cts-4).
 proc rank_nets {candidates x y target} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set total 0
