@@ -494,18 +494,24 @@ changed date alone redoes nothing.
 ``make eco`` closes what remains of timing on the routed database. It times
 the final database in func and shift mode at the slow and fast corners, one
 session each with the flow's SPEF read into that corner. One session with
-both corners and the func constraints then repairs setup by sizing (5 ps
-margin) and hold with buffers (10 ps margin), each within 200 iterations, and
-puts a delay cell before each endpoint still below zero in func, and before
-each shift miss whose estimated slack is still below the margin. Only new and resized cells are legalized, the others stay locked.
-A second session routes the changed nets, fills and writes
+both corners and the func constraints then repairs by threshold voltage
+(``ECO_REPAIR = vt``, flow/scripts/eco_vt.tcl): each cell on a path that
+misses setup or comes within 5 ps of it is swapped for its SLVT twin (its
+LVT twin where the SLVT share would pass 27% of the logic cells; the
+specification allows 28%), a swap is undone where it takes a path through
+the cell below the 10 ps hold margin or lowers the cell's own setup slack,
+and the rounds repeat while setup gains, at most six times. Cells on paths
+that miss hold get their next slower twin where setup through them keeps
+25 ps. A twin has the same size, pins and layout, so the routed wires and
+fillers stand and the router does not run. The route session then writes
 build/eco/bta_eco.odb, its DEF, netlist and SPEF, and the GDS is streamed
 from the DEF as the flow does. The stage times the result as before and
-writes build/eco/report.txt with the figures before and after, the cells
-added and resized and the router's violation count. It fails when the router
-leaves a violation or any session stops. Sign-off and the own checks read
-its output, and ``make signoff`` runs it. Note that the route can take 41 GB,
-so it must not run beside another route.
+writes build/eco/report.txt with the figures before and after, and
+build/eco/changes.tsv with every swap. It fails when any session stops.
+Sign-off and the own checks read its output, and ``make signoff`` runs it.
+The older repair by sizing and hold buffers with a route of the changes
+stays as ``ECO_REPAIR = resize`` (flow/scripts/eco_resize.tcl); its one run
+lost setup to delay cells on shared D pins (runs/eco-2).
 
 ``make check-floorplan`` holds the placed design to this plan. It checks the
 utilization at the floorplan, the aspect ratio, all 15 macros (placed, fixed,

@@ -109,6 +109,10 @@ proc data_cells {path_end} {
   set names [dict create]
   set first 1
   foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} {
+      set first 0
+      continue
+    }
     set cell [$pin instance]
     if {$cell eq "" || $cell eq "NULL"} {
       continue
@@ -130,11 +134,10 @@ proc data_cells {path_end} {
   return $cells
 }
 
+# Worst and total slack, in ps, as STA reports them in the constraints' unit
 proc timing_figures {} {
-  list [expr {[sta::worst_slack -corner slow -max] * 1e12}] \
-    [expr {[sta::total_negative_slack -corner slow -max] * 1e12}] \
-    [expr {[sta::worst_slack -corner fast -min] * 1e12}] \
-    [expr {[sta::worst_slack -corner slow -min] * 1e12}]
+  list [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]
 }
 proc describe {figures} {
   lassign $figures wns tns hold_fast hold_slow
@@ -167,11 +170,13 @@ set setup_swaps 0
 set hold_undone 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [timing_figures]
+  # Read every path's cells before any further timing query, which frees
+  # the paths
   set paths {}
   foreach path [sta::find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $setup_margin] {
     if {[$path slack] * 1e12 < $setup_margin} {
-      lappend paths $path
+      lappend paths [data_cells $path]
     }
   }
   if {![llength $paths]} {
@@ -181,7 +186,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set batch {}
   set seen [dict create]
   foreach path $paths {
-    foreach pair [data_cells $path] {
+    foreach pair $path {
       lassign $pair inst cell
       if {[dict exists $seen [$inst getName]] || ![swappable $inst]} {
         continue
@@ -199,7 +204,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {$target eq ""} {
         continue
       }
-      lappend batch [list $inst $master $target [cell_slack $cell slack_min] $cell]
+      lappend batch [list $inst $master $target [cell_slack $cell slack_min] $cell [cell_slack $cell slack_max]]
       if {[string match *_SL [$target getName]]} {
         incr slvt
       }
@@ -212,23 +217,47 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach entry $batch {
     [lindex $entry 0] swapMaster [lindex $entry 2]
   }
-  set kept 0
+  # Undo a swap that takes a path through the cell below the hold margin,
+  # or that leaves the cell's own setup slack lower than before (a twin
+  # whose tables do not match its flavor)
+  set kept {}
+  set undone {}
   foreach entry $batch {
-    lassign $entry inst master target hold_before cell
+    lassign $entry inst master target hold_before cell setup_before
     if {[cell_slack $cell slack_min] < min($hold_margin, $hold_before)} {
-      $inst swapMaster $master
+      lappend undone $entry
       incr hold_undone
+    } elseif {[cell_slack $cell slack_max] < $setup_before - 0.5} {
+      lappend undone $entry
+      say "vt: $target on [$inst getName] slowed it, undone"
+    } else {
+      lappend kept $entry
+    }
+  }
+  foreach entry $undone {
+    lassign $entry inst master target
+    $inst swapMaster $master
+    if {[string match *_SL [$target getName]]} {
+      incr slvt -1
+    }
+  }
+  set now [timing_figures]
+
+  # Undo the whole round if it lost setup
+  if {[lindex $now 0] < [lindex $before 0] - 0.5} {
+    foreach entry $kept {
+      lassign $entry inst master target
+      $inst swapMaster $master
       if {[string match *_SL [$target getName]]} {
         incr slvt -1
       }
-    } else {
-      incr kept
     }
+    say "vt: setup round $round lost setup ([describe $now]), undone"
+    break
   }
-  incr setup_swaps $kept
-  set now [timing_figures]
-  say "vt: setup round $round, [llength $paths] paths, $kept of [llength $batch] swaps kept, [describe $now]"
-  if {$kept == 0 || [lindex $now 0] <= [lindex $before 0] && [lindex $now 1] <= [lindex $before 1]} {
+  incr setup_swaps [llength $kept]
+  say "vt: setup round $round, [llength $paths] paths, [llength $kept] of [llength $batch] swaps kept, [describe $now]"
+  if {![llength $kept] || [lindex $now 0] <= [lindex $before 0] && [lindex $now 1] <= [lindex $before 1]} {
     break
   }
 }
@@ -242,7 +271,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set paths {}
   foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     if {[$path slack] < 0} {
-      lappend paths $path
+      lappend paths [data_cells $path]
     }
   }
   if {![llength $paths]} {
@@ -252,7 +281,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set batch {}
   set seen [dict create]
   foreach path $paths {
-    foreach pair [data_cells $path] {
+    foreach pair $path {
       lassign $pair inst cell
       if {[dict exists $seen [$inst getName]] || ![swappable $inst]} {
         continue
@@ -276,22 +305,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach entry $batch {
     [lindex $entry 0] swapMaster [lindex $entry 2]
   }
-  set kept 0
+  set kept {}
   foreach entry $batch {
     lassign $entry inst master target cell
     if {[cell_slack $cell slack_max] < $setup_margin} {
       $inst swapMaster $master
     } else {
-      incr kept
-      if {[string match *_SL [$master getName]]} {
-        incr slvt -1
-      }
+      lappend kept $entry
     }
   }
-  incr hold_swaps $kept
   set now [timing_figures]
-  say "vt: hold round $round, [llength $paths] paths, $kept of [llength $batch] swaps kept, [describe $now]"
-  if {$kept == 0 || min([lindex $now 2], [lindex $now 3]) <= min([lindex $before 2], [lindex $before 3])} {
+
+  # Undo the whole round if it lost setup or hold
+  if {[lindex $now 0] < min([lindex $before 0], $setup_margin) - 0.5
+      || min([lindex $now 2], [lindex $now 3]) < min([lindex $before 2], [lindex $before 3]) - 0.5} {
+    foreach entry $kept {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    say "vt: hold round $round lost slack ([describe $now]), undone"
+    break
+  }
+  foreach entry $kept {
+    if {[string match *_SL [[lindex $entry 1] getName]]} {
+      incr slvt -1
+    }
+  }
+  incr hold_swaps [llength $kept]
+  say "vt: hold round $round, [llength $paths] paths, [llength $kept] of [llength $batch] swaps kept, [describe $now]"
+  if {![llength $kept] || min([lindex $now 2], [lindex $now 3]) <= min([lindex $before 2], [lindex $before 3])} {
     break
   }
 }

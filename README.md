@@ -117,9 +117,9 @@ from .ci/run.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan settings check |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
-| `make eco` | timing ECO on the final database: times both modes at both corners, repairs setup by sizing and hold with buffers, routes the changes, and writes build/eco (database, GDS, netlist, SPEF and report.txt); it runs only on request, and its output is not handed off (runs/eco-2) |
+| `make eco` | timing ECO on the final database: times both modes at both corners, swaps cells on paths that miss setup for faster threshold twins and on hold misses for slower ones (same layout, no new routing), and writes build/eco (database, GDS, netlist, SPEF, report.txt and changes.tsv); its output is the hand-off database |
 | `make reset-x` | four-state reset simulation in Icarus |
-| `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the final database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
+| `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the hand-off database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
 | `make views` | hand-off views in build/views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes) and their check against the netlist |
 | `make update-views` | copies the LEF and both models into views/ |
 | `make layout-picture` | the layout picture by unit in doc/images |
