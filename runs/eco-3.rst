@@ -18,7 +18,7 @@ undoes any swap that takes a path through the cell below the 10 ps hold
 margin or slows the cell's own setup slack.
 
 The trial ran ``make eco`` (4 threads) on a copy of the final database and
-SPEF of run signoff-4, with the scripts of this commit's predecessor. Its
+SPEF of run signoff-4, with the scripts of the commit that adds this record. Its
 report (build/eco/report.txt), each line timed in a session of its own with
 one corner and one mode loaded:
 
