@@ -378,12 +378,15 @@ of scan_clk and test_mode, and placement puts the three AND2 cells by the
 scan_clk pin.
 
 The flow's constraints hold scan_clk at 0, so no step buffers the scan clock
-on its own. After the tree is built, flow/scripts/cts_post.tcl moves the
-clk_dsp AND2 beside its AO21, which the tree step has moved about 49 um into
-the core, and gives the AND2 outputs toward the clk_mac and clk_cfg roots a
-chain of BUFx12f buffers, one every 60 um or less. The scan_clk pin itself
-gets no buffer: in run signoff-4 its port buffer put 19 ps on the shift-mode
-insertion of every domain.
+on its own. After the tree is built, flow/scripts/cts_post.tcl gives the
+scan_clk pin a BUFx12f, moves each AND2 whose AO21 lies within 120 um of
+the pin beside that AO21 (the clk_dsp one, which the tree step moves about
+50 um into the core), and gives the AND2 outputs toward the far clk_mac and
+clk_cfg roots a chain of BUFx12f buffers, one every 60 um or less. In run
+signoff-4 the reach was 60 um and the clk_dsp AO21 stood 61 um from the pin,
+so its AND2 stayed by the pin and scan_clk reached the clk_dsp root 42.6 ps
+after the functional clock at SS, against 13.8 ps in signoff-3
+(runs/cts-4).
 
 The far domains' trees are small (about 230 registers each against about
 10,000 on clk_dsp), so in shift mode their registers clocked 100 to 140 ps

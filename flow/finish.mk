@@ -59,6 +59,10 @@ export BTA_MACRO_TAP_REACH = 120
 export BTA_MACRO_TAP_TRIALS = 8
 export BTA_MACRO_TAP_DELAY = 55
 
+# The AND gate of a root mux moves beside its mux when the mux lies within
+# this many um of the scan_clk pin (runs/cts-4)
+export BTA_SCAN_GATE_REACH = 120
+
 # Scan clock delay at the far roots: buffers beside the clk_mac and clk_cfg
 # root muxes on their scan inputs, until the mean scan arrival at their
 # registers comes within this many ps of the clk_dsp registers' (SS,

@@ -61,9 +61,9 @@ pins loaded the east half's first-level trunk, which clocks about 5,000
 registers.
 
 The shift-mode figures follow from the roots. In shift, scan_clk reaches
-the clk_dsp root through the pin's port buffer (19 ps), the AND2 beside the
-root (31 ps) and the AO21 (38 ps): 42.6 ps more than the functional clock at
-the root output at SS. The clk_mac and clk_cfg trees hold about 230
+the clk_dsp root through the pin's port buffer (19 ps), the AND2, which
+stayed by the pin (31 ps), and the AO21 (38 ps): 42.6 ps more than the
+functional clock at the root output at SS. The clk_mac and clk_cfg trees hold about 230
 registers each, so in shift their registers clocked at 222 to 230 ps while
 the clk_dsp registers clocked at 300 to 387 ps. At FF the descriptor FIFO's
 memory flops clocked at 128 ps and its read data flops at 269 ps, and the
@@ -80,7 +80,13 @@ Changes
   pin and drives the wire to the macro itself. Nets that clock more than
   55% of the pins below the root (the root's own nets) and nets more than
   120 um from the macro pin are not taken.
-- scan_clk gets no port buffer, as the functional clock pins get none.
+- The AND2 of a root mux moves beside its AO21 when the AO21 lies within
+  120 um of the scan_clk pin (60 um before). In signoff-4 the clk_dsp AO21
+  stood at (202.4, 51.6) um, 61 um from the pin at (211.6, 103.6) um, so its
+  AND2 stayed by the pin. The scan path to the clk_dsp root then ran through
+  the port buffer (19 ps), the AND2 (31 ps, output slew 42 ps over the wire)
+  and the AO21 (37.5 ps), 42.6 ps after the functional clock at the root
+  output at SS; in signoff-3, where the AND2 had moved, 13.8 ps.
 - The scan inputs of the clk_mac and clk_cfg root muxes get BUFx2 delay
   buffers beside the mux until the mean scan arrival at each far domain's
   registers lies within 10 ps of the clk_dsp registers' mean (SS, placement
@@ -117,7 +123,7 @@ the clk_dsp registers' mean before the taps, 300.8 ps in every trial.
      - 5
      - -49.4 to +25.3
    * - C
-     - as B, 120 um, scan_clk without port buffer
+     - as B, 120 um, scan_clk without its port buffer
      - 305.2
      - 346.4
      - 7
@@ -144,6 +150,13 @@ eight trials per tap.
 Trial A also balanced the scan roots: the mean scan arrival of the clk_mac
 registers went from 254.1 to 349.5 ps and that of the clk_cfg registers from
 253.4 to 350.1 ps, with five BUFx2 each, against 352.0 ps for clk_dsp.
+
+Trial C left scan_clk without its port buffer. In the first start of the
+next whole run, with E's taps and the same change, the mean scan arrival at
+the clk_dsp registers read 359.4 ps (placement estimate, SS), 54.5 ps after
+their functional mean, against 43.4 ps in trial A with the buffer. The
+buffer stays, and that start was stopped in the tree stage for the AND2
+rule above.
 
 The repair after the tree was not carried to its end in these trials, and
 none of them was routed. The routed figures are those of the next whole run.

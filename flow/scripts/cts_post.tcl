@@ -268,12 +268,17 @@ puts [format "cts_post: clk_dsp registers after the taps: mean %.1f ps (nominal 
 # scan_clk at 0, so no step buffers those wires, and in shift mode their
 # delay came on top of the tree (runs/signoff-1). The tree step moves each
 # root mux toward its tree, so this runs once the tree is built. An AND gate
-# whose mux lies within 60 um of the scan_clk pin moves beside the mux, so
-# that scan_clk crosses the distance on the port's net as the functional
-# clock does. Any other gate stays by the pin, and its wire to the mux gets
-# a chain of tree buffers, one every 60 um or less.
+# whose mux lies within BTA_SCAN_GATE_REACH um of the scan_clk pin moves
+# beside the mux, so that scan_clk crosses the distance on the port's net as
+# the functional clock does. Any other gate stays by the pin, and its wire to
+# the mux gets a chain of tree buffers, one every 60 um or less. In run
+# signoff-4 the clk_dsp mux stood 61 um from the pin, just past the 60 um
+# that the rule then used, and its AND gate stayed by the pin: scan_clk
+# reached the clk_dsp root 42.6 ps after the functional clock at SS, against
+# 13.8 ps in signoff-3, where the gate moved.
 set micron [$block getDbUnitsPerMicron]
 set scan_segment [expr {60.0 * $micron}]
+set scan_gate_reach [expr {$::env(BTA_SCAN_GATE_REACH) * $micron}]
 set scan_buffer [lindex $::env(CTS_BUF_LIST) 0]
 set ::scan_root_edits 0
 
@@ -336,7 +341,7 @@ foreach gate $gates {
       }
     }
     lassign [[lindex $loads 0] getAvgXY] ok mx my
-    if {[llength $loads] == 1 && abs($mx - $port_x) + abs($my - $port_y) <= $scan_segment} {
+    if {[llength $loads] == 1 && abs($mx - $port_x) + abs($my - $port_y) <= $scan_gate_reach} {
       set mux [[lindex $loads 0] getInst]
       lassign [$mux getLocation] mx my
       $gate setLocation [expr {$mx - [[$gate getMaster] getWidth]}] $my
@@ -357,10 +362,10 @@ if {$::scan_root_edits == 0} {
 # passes over inputs held by case analysis, and scan stitching later joined
 # four scan outputs to nets that also feed logic (run signoff-2). An output
 # port gets a buffer of its own, so that the other loads stay on the driver.
-# The functional clock ports feed their root muxes and are left alone, and
-# so is scan_clk, which feeds the three AND gates of the root muxes: its
-# buffer put 19 ps on the shift-mode insertion of every domain (run
-# signoff-4), which reached 387.1 ps against 350.
+# The functional clock ports feed their root muxes and are left alone.
+# scan_clk gets a tree buffer: in a trial without it on the placement of
+# signoff-4, the scan arrival at the clk_dsp registers came 11 ps later
+# (runs/cts-4).
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 set core [$block getCoreArea]
 set ::port_buffers {}
@@ -375,7 +380,7 @@ proc port_location {bterm core} {
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk_dsp clk_mac clk_cfg scan_clk}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk_dsp clk_mac clk_cfg}} {
     continue
   }
   set logic 0
@@ -390,6 +395,9 @@ foreach bterm [$block getBTerms] {
   set label [string map {[ _ ] {}} $name]
   lassign [port_location $bterm $core] x y
   set cell $port_buffer_cell
+  if {$name eq "scan_clk"} {
+    set cell [lindex $::env(CTS_BUF_LIST) 0]
+  }
   set instance [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buffer_$label]
   $instance setLocation $x $y
   $instance setPlacementStatus PLACED
@@ -415,7 +423,7 @@ foreach bterm [$block getBTerms] {
   puts "cts_post: [$instance getName] ([[$instance getMaster] getName]) at port $name"
 }
 if {[llength $::port_buffers] == 0} {
-  utl::error FLW 926 "cts_post: no port met logic, expected at least the scan ports"
+  utl::error FLW 926 "cts_post: no port met logic, expected at least scan_clk"
 }
 
 # Delay the clock of the north and south port registers. The neighbouring
