@@ -158,5 +158,12 @@ their functional mean, against 43.4 ps in trial A with the buffer. The
 buffer stays, and that start was stopped in the tree stage for the AND2
 rule above.
 
+Trial F ran the flow's final settings (E's taps with eight trials, the
+scan_clk port buffer, the AND2 reach of 120 um): the clk_dsp AND2 moved
+beside its AO21, and the mean scan arrival at the clk_dsp registers read
+327.0 ps, 22 ps after their functional mean. The clk_mac scan mean went
+from 258.2 to 335.1 ps with four BUFx2 and the clk_cfg one from 258.7 to
+318.3 ps with three.
+
 The repair after the tree was not carried to its end in these trials, and
 none of them was routed. The routed figures are those of the next whole run.
