@@ -45,8 +45,17 @@ The func slacks of the ECO's own session equalled those of the separate
 timing sessions. In signoff-4 the sign-off timing of the same database gave
 the same -18.4 ps, so the flow's extraction serves the ECO's judgement.
 
-The ECO repairs hold in func only. The shift-mode misses of signoff-4 come
-from the clock roots (runs/cts-4) and stay; the ECO's report shows them.
+The trial repaired hold in func only, where nothing missed. The shift-mode
+misses of signoff-4 come mostly from the clock roots (runs/cts-4) and stayed.
+The hold step now also takes each shift-mode miss whose data path starts or
+ends at a port: that path is the func hold path to the same pin, so the
+session tracks the miss by the shift slack plus the func slack gained. In a
+second session on the same database (the repair alone, not timed again in
+separate sessions), the setup rounds repeated the figures above, and the
+hold step then slowed 237 cells on 123 such paths by one threshold step,
+after which 79 still missed by its estimate and had no cell left with setup
+to spare. Crossings that only shift mode times, such as the descriptor
+FIFO's memory into its read data, are left to the clock roots.
 
 In a first version the setup round reverted each hold-breaking swap while it
 still read the other swaps' slacks, and one round then read -727.7 ps, which

@@ -103,13 +103,17 @@ proc cell_slack {cell kind} {
 }
 
 # The cells of a path's data part, from its end back to the launching
-# register, each as its database and its timing instance
+# register, each as its database and its timing instance. ::data_port tells
+# whether that part starts or ends at a port.
 proc data_cells {path_end} {
   set cells {}
   set names [dict create]
   set first 1
+  set ::data_port 0
   foreach pin [[$path_end path] pins] {
     if {[$pin is_top_level_port]} {
+      # A port on the data part: the path's end or its start
+      set ::data_port 1
       set first 0
       continue
     }
@@ -274,6 +278,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend paths [data_cells $path]
     }
   }
+
+  # Shift-mode misses that start or end at a port: their data path is the
+  # func hold path to the same pin, and their slack is the shift slack plus
+  # what the func slack has gained. Others, such as crossings that only
+  # shift times, are left to the clock roots.
+  dict for {pin slack} $shift_misses {
+    if {$slack + [hold_slack $pin] - [dict get $func_hold_before $pin] >= 0} {
+      continue
+    }
+    foreach path [sta::find_timing_paths -path_delay min -to [endpoint $pin] -group_path_count 1 -endpoint_path_count 1] {
+      set cells [data_cells $path]
+      if {$::data_port} {
+        lappend paths $cells
+      }
+    }
+  }
   if {![llength $paths]} {
     say "vt: hold round $round, no path misses hold"
     break
@@ -333,7 +353,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   incr hold_swaps [llength $kept]
   say "vt: hold round $round, [llength $paths] paths, [llength $kept] of [llength $batch] swaps kept, [describe $now]"
-  if {![llength $kept] || min([lindex $now 2], [lindex $now 3]) <= min([lindex $before 2], [lindex $before 3])} {
+  if {![llength $kept]} {
     break
   }
 }
