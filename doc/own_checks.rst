@@ -325,15 +325,15 @@ that file's date, so that make rebuilds nothing.
        (tests/faults/reset_x_gray_pointer.patch)
      - CHECK reset_x FAIL
    * - slvt_share
-     - every fifth LVT or RVT cell of the final database swapped to its SLVT
+     - every fifth LVT or RVT cell of the hand-off database swapped to its SLVT
        twin (tests/faults/slvt_share.tcl)
      - CHECK slvt_cell_share FAIL
    * - macro_clock
-     - the clock pin of one SRAM disconnected in the final database
+     - the clock pin of one SRAM disconnected in the hand-off database
        (tests/faults/macro_clock.tcl)
      - without a clock
    * - scan_break
-     - the scan input of the 1000th scan flop of the final netlist tied low
+     - the scan input of the 1000th scan flop of the hand-off netlist tied low
        (tests/faults/scan_break.sh)
      - CHECK scan_shift FAIL
    * - shifted_arc

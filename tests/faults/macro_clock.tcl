@@ -1,6 +1,6 @@
 # Deliberate test bug: one SRAM left without its clock
 #
-# Fault for the own clock report. The final database is rewritten in place
+# Fault for the own clock report. The hand-off database (the ECO's) is rewritten in place
 # with its old date, so that make does not rebuild the GDS.
 
 set odb_file build/eco/bta_eco.odb

@@ -2,7 +2,7 @@
 # Deliberate test bug: one scan chain cut
 #
 # Fault for the own scan shift check. The scan input of the 1000th scan flop
-# in the final netlist is tied low, and the netlist keeps its old date, so
+# in the hand-off netlist (the ECO's) is tied low, and the netlist keeps its old date, so
 # that make does not rebuild it.
 
 set -euo pipefail

@@ -1,6 +1,6 @@
 # Deliberate test bug: SLVT twins for a fifth of the LVT and RVT cells
 #
-# Fault for the own check of cell shares. The final database is rewritten
+# Fault for the own check of cell shares. The hand-off database (the ECO's) is rewritten
 # in place with its old date, so that make does not rebuild the GDS.
 
 set odb_file build/eco/bta_eco.odb
