@@ -35,7 +35,7 @@ export ECO_MAX_ROUNDS = 6
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_DELAY_STEPS = 3
 
-eco_INPUTS = flow/config.mk flow/finish.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_vt.tcl \
+eco_INPUTS = flow/config.mk flow/finish.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_clock_taps.tcl flow/scripts/eco_vt.tcl \
   flow/scripts/eco_resize.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl \
   constraints/func.sdc constraints/shift.sdc
 

@@ -92,6 +92,9 @@ dict for {pin slack} $shift_misses {
   say [format "shift hold miss at %s, %.1f ps, func %.1f ps" $pin $slack [dict get $func_hold_before $pin]]
 }
 
+# Move macro clock taps off gated clocks
+source [file join [file dirname [info script]] eco_clock_taps.tcl]
+
 # Repair by threshold voltage (vt) or by sizing and hold buffers (resize)
 set repair_script [file join [file dirname [info script]] eco_$::env(ECO_REPAIR).tcl]
 if {![file readable $repair_script]} {
