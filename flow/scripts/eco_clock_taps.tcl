@@ -56,9 +56,12 @@ if {[llength $moves]} {
   set nets [dict create]
   foreach move $moves {
     lassign $move tap old new gate
+    # The taps are dont-touch, which bars a new connection
     set input [$tap findITerm A]
+    $tap setDoNotTouch 0
     $input disconnect
     $input connect $new
+    $tap setDoNotTouch 1
     dict set nets [$old getName] $old
     dict set nets [$new getName] $new
     say "clock taps: [$tap getName] moved from the gated [$old getName] to [$new getName], the clock input of $gate"
