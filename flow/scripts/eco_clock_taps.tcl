@@ -7,7 +7,8 @@
 # buffers and inverters, to a clock gate's output moves to that gate's clock
 # input net. The wires of both nets are destroyed within an incremental
 # global route, so that the route session routes them again.
-# ::clock_tap_wires counts the wires destroyed.
+# ::clock_tap_wires counts the wires destroyed, and the fillers come out
+# for that route (::clock_tap_fillers_removed).
 
 set ::clock_tap_wires 0
 set moves {}
@@ -48,7 +49,13 @@ foreach tap [$block getInsts] {
   }
 }
 
+set ::clock_tap_fillers_removed 0
 if {[llength $moves]} {
+  # Take the fillers out for the route, as the flow's router runs before
+  # fill: with them in place, the ECO's route of signoff-5 stopped at 101
+  # metal spacing faults on M1 and M2
+  remove_fillers
+  set ::clock_tap_fillers_removed 1
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

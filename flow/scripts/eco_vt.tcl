@@ -391,7 +391,7 @@ foreach inst $resized {
 close $file
 set file [open [file join $eco_dir summary.tsv] w]
 foreach {key value} [list repair vt added 0 resized [llength $resized] removed 0 delay_cells 0 touched_nets 0 \
-    nets_with_wires $wired wires_lost $::clock_tap_wires fillers_kept 1 setup_swaps $setup_swaps hold_undone $hold_undone \
+    nets_with_wires $wired wires_lost $::clock_tap_wires {*}[expr {$::clock_tap_fillers_removed ? {} : {fillers_kept 1}}] setup_swaps $setup_swaps hold_undone $hold_undone \
     hold_swaps $hold_swaps slvt_share [format %.2f [expr {100.0 * $slvt / $logic}]]] {
   puts $file [join [list $key $value] \t]
 }
