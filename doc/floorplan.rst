@@ -497,7 +497,11 @@ changed date alone redoes nothing.
 ``make eco`` closes what remains of timing on the routed database. It times
 the final database in func and shift mode at the slow and fast corners, one
 session each with the flow's SPEF read into that corner. One session with
-both corners and the func constraints then repairs by threshold voltage
+both corners and the func constraints first checks the macro clock taps:
+a tap whose input traces through buffers to a clock gate's output moves to
+that gate's clock input net, and both nets lose their wires for the route
+session (flow/scripts/eco_clock_taps.tcl; run signoff-5 had one such tap).
+The session then repairs by threshold voltage
 (``ECO_REPAIR = vt``, flow/scripts/eco_vt.tcl): each cell on a path that
 misses setup or comes within 5 ps of it is swapped for its SLVT twin (its
 LVT twin where the SLVT share would pass 27% of the logic cells; the
@@ -506,11 +510,14 @@ the cell below the 10 ps hold margin or lowers the cell's own setup slack,
 and the rounds repeat while setup gains, at most six times. Cells on paths
 that miss hold get their next slower twin where setup through them keeps
 25 ps. A twin has the same size, pins and layout, so the routed wires and
-fillers stand and the router does not run. The route session then writes
+fillers stand. The route session then writes
 build/eco/bta_eco.odb, its DEF, netlist and SPEF, and the GDS is streamed
 from the DEF as the flow does. The stage times the result as before and
 writes build/eco/report.txt with the figures before and after, and
-build/eco/changes.tsv with every swap. It fails when any session stops.
+build/eco/changes.tsv with every swap. When a tap moved, the route session
+routes its two nets with the detailed router, which passes over the whole
+design and needs up to 41 GB. It fails when any session stops or the router
+leaves a violation.
 Sign-off and the own checks read its output, and ``make signoff`` runs it.
 The older repair by sizing and hold buffers with a route of the changes
 stays as ``ECO_REPAIR = resize`` (flow/scripts/eco_resize.tcl); its one run

@@ -24,10 +24,13 @@ puts [format "cts_post: nominal %.1f ps over %d clk_dsp registers, macro target 
 
 # List the buffered nets below each root net that fed macro pins. Each entry
 # holds the net, the arrival at its driver, the positions of its sinks and
-# the number of register and macro pins below it.
+# the number of register and macro pins below it. Nets below a clock gate
+# are counted but not listed: in run signoff-5 a training macro's tap hung on
+# the gated clock of the beat sums, and equivalence failed on its clock pin.
 proc tree_nets {root} {
   set order {}
   set queue [list $root]
+  set gated [dict create]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -49,11 +52,17 @@ proc tree_nets {root} {
         lappend points [list $x $y]
       }
       set instance [$iterm getInst]
-      if {[regexp {^(BUF|INV|ICG)} [[$instance getMaster] getName]]} {
+      set master [[$instance getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
         foreach output [$instance getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
             lappend children [$output getNet]
+            # Below a clock gate the clock is gated: count its pins, but
+            # never hang a macro there
+            if {[regexp {^ICG} $master] || [dict exists $gated [$net getName]]} {
+              dict set gated [[$output getNet] getName] 1
+            }
           }
         }
       } else {
@@ -77,7 +86,7 @@ proc tree_nets {root} {
   set found {}
   foreach entry $order {
     lassign $entry net arrival points
-    if {[llength $points]} {
+    if {[llength $points] && ![dict exists $gated [$net getName]]} {
       lappend found [list $net $arrival $points [dict get $below $net]]
     }
   }
