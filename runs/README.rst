@@ -263,3 +263,36 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 143,404
      - 18,086 (54.3% at the floorplan)
      - signoff-4.rst
+   * - cts-4 A to F
+     - tree stage alone on the placement of signoff-4, trials of the macro taps and the scan roots, 4 to 8 threads
+     - clock tree, before its repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cts-4.rst
+   * - eco-3
+     - make eco by threshold voltage on a copy of the final database of signoff-4, 4 threads
+     - ECO, no route needed
+     - -18.4 before, -2.6 after
+     - -264.7 before, -6.0 after
+     - -61.0 (shift, FF), unchanged
+     - 
+     - not run
+     - 622 swapped
+     - 
+     - eco-3.rst
+   * - signoff-5
+     - make signoff at 0b87c94 from an empty build folder, ECO and sign-off again at 488e734, 8 threads
+     - sign-off
+     - +3.1 after the ECO (-19.0 before it)
+     - 0 after the ECO
+     - +1.9 (shift, FF)
+     - 0
+     - 0
+     - 143,081
+     - SIGNOFF_AREA
+     - signoff-5.rst

@@ -13,63 +13,66 @@ own Tcl.
 ![Final layout of run signoff-4, standard cells coloured by unit, macros outlined, wires left out](doc/images/layout.png)
 
 The picture is the final database of run signoff-4 (`make layout-picture`,
-scripts/layout_picture.tcl and scripts/layout_picture.py). Each standard cell
-takes the colour of its unit, as the legend shows: each lane in its own light
-tone with its CORDIC darker, the fit stages, the centre and port units, and
-the port buffers. The clock tree and the repair and hold buffers lie in light
-grey under the units, and wires, tap and fill cells are left out. The white
-outlines are the macros: the eight cos/sin tables against the south edge, the
-two payload buffers beside the tables of lanes 2 and 5, and the five training
-macros in a row in the north half. The fit takes the centre column and most
-of the columns of lanes 3 and 4, so the logic of lanes 1 to 6 lies about one
-column outward from its own, away from its table, while lanes 0 and 7 keep
-their columns (doc/floorplan.rst). runs/cells-by-unit.rst counts the cells of
-each unit.
+scripts/layout_picture.tcl and scripts/layout_picture.py); run signoff-5
+keeps its placement, since synthesis and placement repeated exactly. Each
+standard cell takes the colour of its unit, as the legend shows: each lane
+in its own light tone with its CORDIC darker, the fit stages, the centre and
+port units, and the port buffers. The clock tree and the repair and hold
+buffers lie in light grey under the units, and wires, tap and fill cells are
+left out. The white outlines are the macros: the eight cos/sin tables against
+the south edge, the two payload buffers beside the tables of lanes 2 and 5,
+and the five training macros in a row in the north half. The fit takes the
+centre column and most of the columns of lanes 3 and 4, so the logic of
+lanes 1 to 6 lies about one column outward from its own, away from its table,
+while lanes 0 and 7 keep their columns (doc/floorplan.rst).
+runs/cells-by-unit.rst counts the cells of each unit.
 
-**Status: release 1.0, not signed off.** The RTL is frozen from commit
-831fc20, and every later RTL change names the report line or review finding
-that asked for it (runs/README.rst). Run signoff-4 (runs/signoff-4) built the
-routed database, the GDS and the hand-off views, and ran `signoff run` and
-every own check. 27 sign-off checks pass, drc, lvs, routing, gatesim, rtl,
-crossings, coverage, mutants and ir among them. Open are slack (setup -18.4
-ps at SS in func, hold -61.0 ps in shift at FF), clocks (one north port
-register 2.6 ps over the port skew limit) and one fault of the own checks,
-and the own clock report fails on insertion, skew, the port window and the
-schedule. signoff/pending gives each figure. The release run
-(runs/release-1.0) is therefore not signed off.
+**Status: not signed off; release 1.0 (run signoff-4) is the last release.**
+The RTL is frozen from commit 831fc20, and every later RTL change names the
+report line or review finding that asked for it (runs/README.rst). Run
+signoff-5 (runs/signoff-5) repaired the clock tree (runs/cts-4) and added the
+timing ECO by threshold voltage (runs/eco-3) to `make signoff`. On its ECO
+database sign-off's slack and clocks checks pass (setup +3.1 ps at SS, hold
++3.4 ps at FF in both modes), but equiv and rtl fail on one SRAM clock pin:
+the tree step hung the clock tap of a training macro on a gated clock. The
+tree step and the ECO are fixed for the next run (see Open items), and the
+own clock report still misses insertion by 0.7 ps and the port window by
+3.1 ps. signoff/pending gives each figure.
 
 ## Targets and results
 
-Figures come from run signoff-4 (flow stages at commit 3249dc3, sign-off at
-commit 51e2a7c) unless another run is named. SS is 0.63 V and 100 C.
+Figures come from run signoff-5 (flow at commit 0b87c94, ECO at 70028cd,
+sign-off stopped after 22 checks) where that run measured them, and from run
+signoff-4 (flow at 3249dc3, sign-off at 51e2a7c) otherwise; the run column
+names it. SS is 0.63 V and 100 C.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained rate | 32 cycles a block | 32.0 | bench `workload`, signoff goals | met |
-| last preamble beat to first payload beat | 32 cycles | 31 | bench `workload`, signoff goals | met |
-| line and branch coverage | 90% each | 99.7% lines, 99.0% branches | signoff coverage | met |
-| mutants caught | 85% of all, 70% of control | 100% (30 of 30) and 100% (20 of 20) | signoff mutants | met |
-| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 135,736 at synthesis, 143,404 placed and routed | signoff size | over the estimate, within the ceiling; see runs/coef_width.rst and runs/cells-by-unit.rst |
-| setup at SS, placed, func | no worse than -44 ps at placement | -5.9 ps after the setup repair at placement (-77.3 ps before it) | signoff-4 | met |
-| setup at SS, func, routed | 0 ps | -18.4 ps, 44 endpoints, TNS -0.26 ns | signoff slack | open |
-| hold, func and shift, every corner | 0 ps | func met; shift -61.0 ps at FF (24 endpoints, descriptor FIFO read data), output hold in shift -15.0 ps at FF | signoff slack | open |
-| port skew | 5% of the period | 47.0 ps on one of 288 clk_dsp port registers, against 44.4 ps | signoff clocks | open |
-| routing, DRC, LVS, GDS | clean | 0 router and 0 DRC violations, LVS clean | signoff routing, drc, lvs | met |
-| gate-level simulation | the bench on both netlists | pass, 24 of 24 items | signoff gatesim | met |
-| netlist against RTL | match | pass, 219 of 219 outputs and 10,887 of 10,963 register next states proved | signoff rtl | met |
-| insertion delay | 350 ps | 344.5 ps func, 387.1 ps shift (routed, SS) | own clock report | open in shift |
-| north and south port registers | 280 to 350 ps | north 277.5 to 341.1 ps, south 279.8 to 322.9 ps (func, SS) | own clock report | open, 2.5 ps under |
-| skew among unscheduled flops | 80 ps | 99.6 ps | own clock report | open |
-| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 29.3 ps from plan, 64.3 ps from nominal | own clock report | open |
-| hold buffers and delay cells | under 10% of cell area | 1.48% | own cell shares | met |
-| SLVT share | at most 28% of cells | 25.00% after Vt recovery | own cell shares | met |
-| slew, capacitance, port buffers | 320 ps slew, a buffer at every port | pass | signoff electrical | met |
-| static IR drop | 3% per rail | 2.48% (17.4 mV) (estimate: stated macro power, typical SRAM views) | signoff ir | met |
-| power | none set | 106.0 mW in the workload (estimate, typical SRAM views) | signoff power | reported |
-| outline | die 41,750 to 41,760 um2 (frozen) | 402.740 x 103.685 um, 41,758 um2; 54.3% at the floorplan | signoff goals, check-floorplan | met |
-| scan | 16 chains, one domain each | 16 chains, 10,363 stages, shift simulation passes on the final netlist; first and last links within 34 um of their ports (runs/scan-order) | own scan shift | met |
-| hand-off views | models within 5 ps of the netlist | 3.18 ps largest difference | own views check | met |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff routing | met |
+| sustained rate | 32 cycles a block | 32.0 | signoff-5 bench (`workload`), signoff goals of signoff-4 | met |
+| last preamble beat to first payload beat | 32 cycles | 31 | signoff-5 bench | met |
+| line and branch coverage | 90% each | 99.7% lines, 99.0% branches | signoff-4 coverage; signoff-5 coverage passed | met |
+| mutants caught | 85% of all, 70% of control | 100% (30 of 30) and 100% (20 of 20) | signoff-4 mutants | met |
+| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 135,751 at synthesis, 143,081 placed and routed | signoff-5 size | over the estimate, within the ceiling; see runs/coef_width.rst and runs/cells-by-unit.rst |
+| setup at SS, placed, func | no worse than -44 ps at placement | -5.9 ps after the setup repair at placement (-77.3 ps before it) | signoff-5 | met |
+| setup at SS, func, routed | 0 ps | +3.1 ps after the ECO (-19.0 ps before it, 49 endpoints) | signoff-5 slack | met |
+| hold, func and shift, every corner | 0 ps | +3.4 ps (func FF), +3.4 ps (shift FF), +7.7 ps (shift SS) | signoff-5 slack | met |
+| port skew | 5% of the period | within the limit on all 288 clk_dsp port registers | signoff-5 clocks | met |
+| netlist against RTL and synthesis | match | 1 of 821 macro inputs differs: u_training_store g_macro[2] clock, on a gated clock | signoff-5 equiv, rtl | open |
+| routing, DRC, LVS, GDS | clean | LVS clean (signoff-5); 0 router and 0 DRC violations (signoff-4; signoff-5's flow route ended with 0) | signoff-5 lvs, signoff-4 drc and routing | met in signoff-4, drc not run in signoff-5 |
+| gate-level simulation | the bench on both netlists | pass, 24 of 24 items | signoff-4 gatesim | met in signoff-4 |
+| insertion delay | 350 ps | 350.7 ps in shift (routed, SS) | signoff-5 own clock report | open, 0.7 ps over |
+| north and south port registers | 280 to 350 ps | north 280.6 to 317.6 ps, south 276.9 to 300.6 ps (func, SS) | signoff-5 own clock report | open, 3.1 ps under |
+| skew among unscheduled flops | 80 ps | 75.5 ps | signoff-5 own clock report | met |
+| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 24.5 ps from plan, 59.5 ps from nominal | signoff-5 own clock report | met |
+| hold buffers and delay cells | under 10% of cell area | 1.48% | signoff-4 own cell shares | met in signoff-4 |
+| SLVT share | at most 28% of cells | 25.47% after the ECO (25.00% after the Vt recovery of the final report) | signoff-5 ECO | met |
+| slew, capacitance, port buffers | 320 ps slew, a buffer at every port | pass | signoff-5 electrical | met |
+| static IR drop | 3% per rail | 2.48% (17.4 mV) (estimate: stated macro power, typical SRAM views) | signoff-4 ir | met in signoff-4 |
+| power | none set | 106.0 mW in the workload (estimate, typical SRAM views) | signoff-4 power | reported |
+| outline | die 41,750 to 41,760 um2 (frozen) | 402.740 x 103.685 um, 41,758 um2; 54.3% at the floorplan | signoff-4 goals; the same outline in signoff-5 | met |
+| scan | 16 chains, one domain each | 16 chains, 10,363 stages, shift simulation passes on the final netlist of signoff-4 | signoff-4 own scan shift | met in signoff-4 |
+| hand-off views | models within 5 ps of the netlist | 3.21 ps largest difference (views of signoff-5's first ECO database) | signoff-5 own views check | met |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-5 | met |
 
 ## Tools
 
@@ -117,7 +120,7 @@ from .ci/run.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan settings check |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
-| `make eco` | timing ECO on the final database: times both modes at both corners, swaps cells on paths that miss setup for faster threshold twins and on hold misses for slower ones (same layout, no new routing), and writes build/eco (database, GDS, netlist, SPEF, report.txt and changes.tsv); its output is the hand-off database |
+| `make eco` | timing ECO on the final database: times both modes at both corners, moves any macro clock tap that hangs behind a clock gate (and routes its nets), swaps cells on paths that miss setup for faster threshold twins and on hold misses for slower ones (same layout), and writes build/eco (database, GDS, netlist, SPEF, report.txt and changes.tsv); its output is the hand-off database |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the hand-off database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
 | `make views` | hand-off views in build/views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes) and their check against the netlist |
@@ -126,43 +129,40 @@ from .ci/run.
 | `make cells-by-unit` | cells, registers and area by unit on the synthesized netlist and the final database, as an rst table in build/checks |
 | `make port-report` | pins, supply straps, port budgets and slack on the final database (scripts/port_report.tcl) |
 | `make integration-tables RUN=... RUN_COMMIT=...` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a finished run |
-| `make signoff` | the flow to GDS, the views, `signoff run` with `--record`, and every own check; fails where any of them fails |
+| `make signoff` | the flow to GDS, the ECO, the views, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
 ## Release 1.0
 
 Release 1.0 is commit 83916fb with the database of run signoff-4, and it is
 not signed off: its release run gave `SIGNOFF FAIL bta (not signed off): 28
-passed; failed: slack, clocks, faults` (runs/release-1.0). What is closed: function, coverage and
-mutants, equivalence, crossings, routing, DRC, LVS, IR drop, electrical
-limits, the outline and the views' own check. What is open is listed below
-and in signoff/pending.
+passed; failed: slack, clocks, faults` (runs/release-1.0). It stays the last
+release: run signoff-5 closed slack and clocks but its database fails equiv
+on one SRAM clock pin, so no new release was made from it.
 
-The views are built by `make views` into build/views from the final
-database: the GDS, the LEF abstract, Liberty timing models at SS and FF, the
-netlists with and without the physical cells, SPEF at SS and FF, and the SDC
-of both modes. The LEF and both models are also committed in views/
-(`make update-views`), and sign-off compares them with the ones just built.
-doc/integration.rst tells the chip team how to place, clock, feed and test
-the block.
+The views are built by `make views` into build/views from the hand-off
+database, the ECO's output: the GDS, the LEF abstract, Liberty timing models
+at SS and FF, the netlists with and without the physical cells, SPEF at SS
+and FF, and the SDC of both modes. The LEF and both models committed in
+views/ (`make update-views`) are those of release 1.0 (run signoff-4), and
+sign-off compares them with the ones just built. doc/integration.rst tells
+the chip team how to place, clock, feed and test the block; its measured
+tables are those of run signoff-4.
 
 ## Open items
 
-* Setup at SS in func misses by 18.4 ps on 44 endpoints, mostly the CORDIC
-  pair stages. The slope-fit sums were restructured (runs/fit-sums) and no
-  longer fail. A shorter CORDIC stage needs more latency than the one spare
-  cycle.
-* Hold in shift mode misses by 61.0 ps at FF on the descriptor FIFO's read
-  data. In shift mode the FIFO memory is clocked from the clk_mac root about
-  150 ps before the read data register on the clk_dsp root, and the same D
-  pins end a functional path with little setup slack, so the hold repairs of
-  the flow stopped there (RSZ-0064). The ECO stage (`make eco`) repaired
-  setup to -7.6 ps on its own estimate, but its delay cells for these misses
-  sat on the shared D pins and cost 58 ps of setup, so its route was stopped
-  and its output is not handed off (runs/eco-2).
-* The clk_dsp tree of this run is 99.6 ps wide at SS: the result FIFO memory
-  and burst control registers at the east end reach 344.5 ps in func and
-  387.1 ps in shift. Insertion, skew, the schedule and the low end of the port
-  register window fail the own clock report, and one north port register is
-  2.6 ps over signoff's port skew limit. The cause was not traced.
-* The macro_clock fault of the own clock report cannot be judged while that
-  report fails on the clean design.
+* Equivalence: in run signoff-5 the tree step hung the clock tap of
+  ``u_training_store/g_macro[2]`` on the beat sums' gated clock, and equiv
+  and rtl fail on that SRAM's clock pin. The tree step now never offers a
+  net below a clock gate to a tap (commit 4531470), and the ECO moves any tap
+  that it finds behind a clock gate to the gate's clock input
+  (flow/scripts/eco_clock_taps.tcl). The ECO's move was routed at the end of
+  this session (runs/signoff-5, last section); a whole run from the tree
+  stage with the fixed tree step has not been made.
+* Own clock report: insertion 350.7 ps in shift at SS on the result FIFO
+  memory (0.7 ps over 350 ps), and the south port registers of lane 0 at
+  276.9 ps (3.1 ps under the 280 ps window). The macro_clock fault of that
+  report cannot be judged while the clean design fails it.
+* The models in views/ and the integration tables are those of run
+  signoff-4; run signoff-5's corrected database got no views.
+* The drc, gatesim, power, ir, mutants, faults and record checks did not run
+  on run signoff-5's databases; their figures above are signoff-4's.
