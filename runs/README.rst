@@ -286,13 +286,13 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 
      - eco-3.rst
    * - signoff-5
-     - make signoff at 0b87c94 from an empty build folder, ECO and sign-off again at 488e734, 8 threads
-     - sign-off
+     - make signoff at 0b87c94 from an empty build folder; ECO again at 488e734 and ad02380, 8 threads
+     - first sign-off stopped after 22 checks; the ECO with the tap move did not finish its route
      - +3.1 after the ECO (-19.0 before it)
      - 0 after the ECO
      - +1.9 (shift, FF)
      - 0
      - 0
      - 143,081
-     - SIGNOFF_AREA
+     - not measured
      - signoff-5.rst

@@ -195,3 +195,23 @@ no clock cell but the moved tap), with the flow's SPEF at both corners:
 
 The other own checks (reset_x, cell shares, scan shift, views) did not run on
 this run's databases.
+
+The ECO with the tap move
+-------------------------
+
+``make eco`` ran again at commit ad02380, with the fillers taken out before
+the route. The clock tap check moved ``macro_clock_tap_14`` from
+``u_slope_fit/u_beat/clk_beat`` to ``clknet_leaf_4_clk``, the clock input of
+the beat sums' gate, and destroyed the wires of those two nets; the
+threshold swaps gave setup +3.1 ps and hold +3.4 ps (FF) by the session's
+estimate, as before. The detailed router then ended its first iteration with
+103 violations again, as in the attempt with the fillers in place (metal
+spacing, 23 on M1 and 78 on M2 in that attempt), while the flow's own route
+of the same design ended with none. The route was stopped at that point in
+this session. Its arguments equal the flow's but for the iteration limit
+(``-droute_end_iter 64`` in the flow), so the cause lies elsewhere, for
+example in what the database written after the final report keeps of the
+router's patch wires; it was not traced. The hand-off database of this run
+therefore does not exist in a corrected form: the committed flow builds the
+tree without gated taps from commit 4531470 on, and the next whole run
+starts from the tree stage.

@@ -155,9 +155,10 @@ tables are those of run signoff-4.
   and rtl fail on that SRAM's clock pin. The tree step now never offers a
   net below a clock gate to a tap (commit 4531470), and the ECO moves any tap
   that it finds behind a clock gate to the gate's clock input
-  (flow/scripts/eco_clock_taps.tcl). The ECO's move was routed at the end of
-  this session (runs/signoff-5, last section); a whole run from the tree
-  stage with the fixed tree step has not been made.
+  (flow/scripts/eco_clock_taps.tcl). The ECO's route of that move ended its
+  first iteration with 103 metal spacing faults on M1 and M2, twice, and was
+  stopped (runs/signoff-5, last section); a whole run from the tree stage
+  with the fixed tree step has not been made.
 * Own clock report: insertion 350.7 ps in shift at SS on the result FIFO
   memory (0.7 ps over 350 ps), and the south port registers of lane 0 at
   276.9 ps (3.1 ps under the 280 ps window). The macro_clock fault of that
