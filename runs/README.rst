@@ -294,5 +294,5 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 0
      - 0
      - 143,081
-     - not measured
+     - 18,066
      - signoff-5.rst

@@ -193,8 +193,13 @@ no clock cell but the moved tap), with the flow's SPEF at both corners:
      - pass
      - pass, 186.8 ps at most
 
-The other own checks (reset_x, cell shares, scan shift, views) did not run on
-this run's databases.
+On the same final database, ``scripts/cell_shares.tcl`` gave 1.33% of the
+cell area in hold cells (3,307 cells, 241.1 of 18,066.1 um2) and an SLVT
+share of 25.00% (35,770 of 143,081 cells), and ``scripts/scan_shift.sh`` on
+its netlist shifted all 16 chains (10,363 stages, 100 s). The views' own
+check passed on the first ECO database (largest difference 3.21 ps, ifft_data
+output delay at FF). reset_x did not run in this run; its RTL is that of
+signoff-4.
 
 The ECO with the tap move
 -------------------------

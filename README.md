@@ -64,13 +64,13 @@ names it. SS is 0.63 V and 100 C.
 | north and south port registers | 280 to 350 ps | north 280.6 to 317.6 ps, south 276.9 to 300.6 ps (func, SS) | signoff-5 own clock report | open, 3.1 ps under |
 | skew among unscheduled flops | 80 ps | 75.5 ps | signoff-5 own clock report | met |
 | scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 24.5 ps from plan, 59.5 ps from nominal | signoff-5 own clock report | met |
-| hold buffers and delay cells | under 10% of cell area | 1.48% | signoff-4 own cell shares | met in signoff-4 |
+| hold buffers and delay cells | under 10% of cell area | 1.33% (3,307 cells, 241.1 of 18,066.1 um2) | signoff-5 own cell shares, final database before the ECO | met |
 | SLVT share | at most 28% of cells | 25.47% after the ECO (25.00% after the Vt recovery of the final report) | signoff-5 ECO | met |
 | slew, capacitance, port buffers | 320 ps slew, a buffer at every port | pass | signoff-5 electrical | met |
 | static IR drop | 3% per rail | 2.48% (17.4 mV) (estimate: stated macro power, typical SRAM views) | signoff-4 ir | met in signoff-4 |
 | power | none set | 106.0 mW in the workload (estimate, typical SRAM views) | signoff-4 power | reported |
 | outline | die 41,750 to 41,760 um2 (frozen) | 402.740 x 103.685 um, 41,758 um2; 54.3% at the floorplan | signoff-4 goals; the same outline in signoff-5 | met |
-| scan | 16 chains, one domain each | 16 chains, 10,363 stages, shift simulation passes on the final netlist of signoff-4 | signoff-4 own scan shift | met in signoff-4 |
+| scan | 16 chains, one domain each | 16 chains, 10,363 stages, shift simulation passes | signoff-5 own scan shift, final netlist before the ECO | met |
 | hand-off views | models within 5 ps of the netlist | 3.21 ps largest difference (views of signoff-5's first ECO database) | signoff-5 own views check | met |
 | signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-5 | met |
 
