@@ -171,13 +171,14 @@ none of them was routed. The routed figures are those of the next whole run.
 Gated nets
 ----------
 
-From trial C on, the search for tap nets also passed through the clock
+From trial A on, the search for tap nets also passed through the clock
 gates (to count the pins below each net), and so offered nets below a gate
-as taps. In trials C to F and in run signoff-5, the tap of
-``u_training_store/g_macro[2]`` took such a net (``clknet_0`` of the commit
-stage's gated clock in C, ``u_slope_fit/u_beat/clk_beat`` from D on), which
-would clock that SRAM only while the gate is open; sign-off's equivalence
-check of signoff-5 failed on its clock pin. From commit 4531470 the search
+as taps. Training macros took such nets: ``g_macro[1]`` and ``g_macro[2]``
+in trials A and B (the commit stage's and the beat sums' or the squares'
+gated clocks), ``g_macro[2]`` in C (the squares' half clock) and, from D on
+and in run signoff-5, ``g_macro[2]`` on ``u_slope_fit/u_beat/clk_beat``. A
+macro there is clocked only while its gate is open; sign-off's equivalence
+check of signoff-5 failed on that clock pin. From commit 4531470 the search
 counts the pins below a gate but never offers its nets. The offsets of
-trials D to F and of signoff-5 therefore include one tap that a tree built
-now cannot take; the other 16 taps took ungated nets.
+the trials and of signoff-5 therefore include one or two taps that a tree
+built now cannot take.
