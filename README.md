@@ -103,7 +103,7 @@ from .ci/run.
 | flow/ | ORFS settings by stage and the flow's Tcl hooks |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| views/ | the LEF abstract and timing models that `make views` wrote from the last routed database |
+| views/ | the LEF abstract and timing models that `make views` wrote from the hand-off database of run signoff-4 |
 | doc/ | specification, interface, floorplan, clocks and resets, integration notes, skew schedule, verification, design review; doc/generated holds the tables that scripts/integration_tables.py writes |
 | runs/ | the table of runs and a record of each run that decided something |
 
