@@ -70,13 +70,24 @@ export BTA_SCAN_GATE_REACH = 120
 export BTA_SCAN_ROOT_BUFFER = BUFx2_ASAP7_75t_L
 export BTA_SCAN_ROOT_TOLERANCE = 10
 
+# Tree branch nets whose worst load slew passes this (ps, SS, placement
+# estimate) get a clone of their driver for the farther group of their
+# loads, in up to this many passes. In run signoff-5 the branch nets of the
+# latest leaves had 107 to 199 ps there, the others mostly under 90 ps
+# (runs/cts-5).
+export BTA_CLOCK_SPLIT_SLEW = 90
+export BTA_CLOCK_SPLIT_PASSES = 3
+
 # Port register clock, as the slow-corner placement estimate after the tree
-# (ps). The routed tree arrived 17 to 33 ps earlier than that estimate
-# (run signoff-2), so 320 ps lands near 298 ps once routed, inside the
-# window of 280 to 350 ps and within 80 ps of the earliest clk_dsp register.
+# (ps). In run signoff-5 the routed tree clocked the registers 25 ps earlier
+# than this estimate (median), and up to 37 ps, so that with a target of
+# 320 ps lane 0's south port registers landed at 276.9 ps, under the window
+# of 280 to 350 ps. 328 ps lands them near 300 ps, and keeps the latest
+# port registers under 350 ps in shift mode, whose scan clock reaches the
+# clk_dsp root about 28 ps after the functional clock (runs/cts-5).
 # The cells are tried in turn on each delayed leaf, and those whose slew at
 # the registers passes BTA_PORT_CLOCK_SLEW (ps, SS) are kept.
-export BTA_PORT_CLOCK_TARGET = 320
+export BTA_PORT_CLOCK_TARGET = 328
 export BTA_PORT_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L \
   BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export BTA_PORT_CLOCK_SLEW = 55

@@ -5,6 +5,173 @@ set micron [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Split the tree's overloaded branch nets. The tree builder gave a few
+# branch nets on the east side 13 to 21 leaf buffers spread over 40 um, and
+# the slew at their far loads reached 150 to 190 ps in the placement estimate
+# after the tree (run signoff-5; most branch nets stayed under 90 ps). Once routed,
+# those leaves were the tree's latest: their registers clocked up to
+# 322.6 ps at SS in func and 350.7 ps in shift, 46 ps after the median
+# register, and set both the insertion delay and the skew. A branch net whose
+# loads are all buffers or dummy loads and whose worst load slew passes
+# BTA_CLOCK_SPLIT_SLEW (ps, SS) gets a clone of its driver on the same input
+# net, and the clone takes the group of loads farther from the driver. The
+# clone stands halfway between the driver and that group's centre, so the
+# two nets share the loads and the span at the same level. A net still over
+# the limit is split again, in up to BTA_CLOCK_SPLIT_PASSES passes
+# (runs/cts-5).
+proc split_groups {points} {
+  # Two-means on the load positions, seeded by the two loads farthest apart
+  set seed_a 0
+  set seed_b 0
+  set span -1
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $i] xi yi
+      lassign [lindex $points $j] xj yj
+      set length [expr {abs($xi - $xj) + abs($yi - $yj)}]
+      if {$length > $span} {
+        set span $length
+        set seed_a $i
+        set seed_b $j
+      }
+    }
+  }
+  set centres [list [lindex $points $seed_a] [lindex $points $seed_b]]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [list {} {}]
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set distances {}
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend distances [expr {abs($x - $cx) + abs($y - $cy)}]
+      }
+      set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] $index]
+      incr index
+    }
+    set moved {}
+    foreach group $groups {
+      if {![llength $group]} {
+        return {}
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach index $group {
+        lassign [lindex $points $index] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      lappend moved [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  return [list $groups $centres]
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+set split_slew $::env(BTA_CLOCK_SPLIT_SLEW)
+set split_count 0
+for {set pass 1} {$pass <= $::env(BTA_CLOCK_SPLIT_PASSES)} {incr pass} {
+  set split_nets {}
+  foreach instance [$block getInsts] {
+    if {![string match clkbuf_* [$instance getName]] || ![regexp {^BUF} [[$instance getMaster] getName]]} {
+      continue
+    }
+    set net [[$instance findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set branch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        # Buffers of the next level, and the inverters that the tree
+        # builder hangs on a net as dummy loads
+        if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+          set branch 0
+        }
+        lappend loads $iterm
+      }
+    }
+    if {!$branch || [llength $loads] < 4} {
+      continue
+    }
+    set slew [worst_load_slew $net]
+    if {$slew > $split_slew} {
+      lappend split_nets [list $instance $net $loads $slew]
+    }
+  }
+  if {![llength $split_nets]} {
+    break
+  }
+  set split_done {}
+  foreach entry $split_nets {
+    lassign $entry driver net loads slew
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y]
+    }
+    set result [split_groups $points]
+    if {$result eq {}} {
+      utl::error FLW 934 "cts_post: the loads of [$net getName] form no two groups"
+    }
+    lassign $result groups centres
+    lassign [$driver getLocation] dx dy
+    # The group whose centre lies farther from the driver moves to the clone
+    set far 0
+    set farthest -1
+    foreach centre $centres side {0 1} {
+      lassign $centre cx cy
+      set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$length > $farthest} {
+        set farthest $length
+        set far $side
+      }
+    }
+    lassign [lindex $centres $far] cx cy
+    set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+    $clone setLocation [expr {round(($dx + $cx) / 2.0)}] [expr {round(($dy + $cy) / 2.0)}]
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block clknet_split_$split_count]
+    $clone_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $clone_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach index [lindex $groups $far] {
+      set iterm [lindex $loads $index]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lappend split_done [list $net $clone_net $slew [llength $loads] [llength [lindex $groups $far]]]
+    incr split_count
+  }
+  estimate_parasitics -placement
+  foreach entry $split_done {
+    lassign $entry net clone_net slew count moved
+    puts [format "cts_post: pass %d, split %s, %d loads, %d to %s, worst load slew %.1f ps to %.1f and %.1f ps" \
+      $pass [$net getName] $count $moved [$clone_net getName] $slew [worst_load_slew $net] [worst_load_slew $clone_net]]
+  }
+}
+puts "cts_post: $split_count tree nets split at a load slew over $split_slew ps"
+
 # Find nominal, the mean slow-corner arrival at the clk_dsp registers
 set total 0.0
 set count 0
