@@ -59,6 +59,12 @@ export BTA_MACRO_TAP_REACH = 120
 export BTA_MACRO_TAP_TRIALS = 8
 export BTA_MACRO_TAP_DELAY = 55
 
+# The trials count this gain (ps per um of tap wire) off each tap's
+# estimated arrival. On the taps of run signoff-5 the routed offset from
+# nominal came out 0.28 ps/um earlier than the tree step's estimate
+# (least squares over 16 macro pins, residual 5.4 ps; runs/cts-5).
+export BTA_MACRO_TAP_WIRE_GAIN = 0.28
+
 # The AND gate of a root mux moves beside its mux when the mux lies within
 # this many um of the scan_clk pin (runs/cts-4)
 export BTA_SCAN_GATE_REACH = 120

@@ -365,7 +365,11 @@ foreach entry $::macro_clock_pins {
 
 # Try each tap on each of its ranked nets, all taps at once, and keep for
 # each the net that measured nearest the target. The tree's levels lie 10
-# to 35 ps apart, so a closer match is seldom on offer.
+# to 35 ps apart, so a closer match is seldom on offer. A tap's wire routed
+# faster than the placement estimate, by about BTA_MACRO_TAP_WIRE_GAIN ps
+# for each um from the net to the macro pin (run signoff-5: 19 to 36 ps on
+# the taps of 97 to 115 um, which put one training macro 24.5 ps from its
+# plan), so each trial counts that gain off its measured arrival.
 set ranks [dict create]
 set trials [dict create]
 foreach tap $taps {
@@ -389,7 +393,8 @@ for {set trial 0} {$trial < $::env(BTA_MACRO_TAP_TRIALS)} {incr trial} {
   foreach tap $tried {
     lassign $tap index instance_name pin_name
     set arrival [get_property [get_pins $instance_name/$pin_name] arrival_max_rise]
-    dict lappend trials $index [list $trial $arrival]
+    set distance [lindex [dict get $ranks $index] $trial 3]
+    dict lappend trials $index [list $trial [expr {$arrival - $::env(BTA_MACRO_TAP_WIRE_GAIN) * $distance}]]
   }
 }
 set pending {}
@@ -410,9 +415,10 @@ foreach tap $taps {
   lassign $tap index instance_name pin_name root_name buffer x y
   lassign [dict get $chosen $index] net cost tap_arrival distance below
   set arrival [get_property [get_pins $instance_name/$pin_name] arrival_max_rise]
-  puts [format "cts_post: %s/%s on %s (%.1f ps, %.0f um, %d pins below), offset %.1f ps" \
-    $instance_name $pin_name [$net getName] $tap_arrival $distance $below [expr {$arrival - $nominal}]]
-  if {abs($arrival - $target) > 10.0} {
+  set expected [expr {$arrival - $::env(BTA_MACRO_TAP_WIRE_GAIN) * $distance}]
+  puts [format "cts_post: %s/%s on %s (%.1f ps, %.0f um, %d pins below), offset %.1f ps, %.1f ps with the wire gain" \
+    $instance_name $pin_name [$net getName] $tap_arrival $distance $below [expr {$arrival - $nominal}] [expr {$expected - $nominal}]]
+  if {abs($expected - $target) > 10.0} {
     lappend pending $tap
   }
 }
