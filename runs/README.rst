@@ -296,3 +296,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 143,081
      - 18,066
      - signoff-5.rst
+   * - cts-5 A to E
+     - tree stage alone on the placement of signoff-5: branch net splits, port target 328 ps, tap wire gain; 7 or 8 threads
+     - clock tree with its repair
+     - -21.2 (signoff-5's tree) to -9.6 (E)
+     - -989 to -137
+     - -45.2 to -31.0 (flow view)
+     - 
+     - 
+     - 
+     - 
+     - cts-5.rst
