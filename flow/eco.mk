@@ -32,10 +32,25 @@ export ECO_SLVT_LIMIT = 27
 export ECO_MAX_ROUNDS = 6
 
 # Cell for what the hold repair leaves (RSZ-0064), and the number of rounds
+# Macro clock taps: the skew schedule's plan (ps from nominal) and the
+# distance from it past which a tap takes another threshold voltage
+# (flow/scripts/eco_clock_vt.tcl); the own clock report allows 25 ps
+export ECO_MACRO_PLAN = -35
+export ECO_TAP_TOLERANCE = 15
+
+# Useful skew after the swaps: at most this many clock buffers take a slower
+# twin, no register below them clocks after ECO_CLOCK_LATEST ps at SS in
+# func (shift adds about 28 ps, and insertion is limited to 350 ps), and
+# hold through those registers keeps ECO_SKEW_HOLD_MARGIN ps
+# (flow/scripts/eco_vt.tcl)
+export ECO_SKEW_STEPS = 4
+export ECO_CLOCK_LATEST = 315
+export ECO_SKEW_HOLD_MARGIN = 5
+
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_DELAY_STEPS = 3
 
-eco_INPUTS = flow/config.mk flow/finish.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_clock_taps.tcl flow/scripts/eco_vt.tcl \
+eco_INPUTS = flow/config.mk flow/finish.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_clock_taps.tcl flow/scripts/eco_clock_vt.tcl flow/scripts/eco_vt.tcl \
   flow/scripts/eco_resize.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl \
   constraints/func.sdc constraints/shift.sdc
 
