@@ -501,7 +501,10 @@ both corners and the func constraints first checks the macro clock taps:
 a tap whose input traces through buffers to a clock gate's output moves to
 that gate's clock input net, and both nets lose their wires for the route
 session (flow/scripts/eco_clock_taps.tcl; run signoff-5 had one such tap).
-The session then repairs by threshold voltage
+Each macro clock tap whose pin lies more than 15 ps from its schedule plan
+at SS then takes the threshold twin nearest the plan
+(flow/scripts/eco_clock_vt.tcl, doc/skew_schedule.rst). The session then
+repairs by threshold voltage
 (``ECO_REPAIR = vt``, flow/scripts/eco_vt.tcl): each cell on a path that
 misses setup or comes within 5 ps of it is swapped for its SLVT twin (its
 LVT twin where the SLVT share would pass 27% of the logic cells; the
@@ -509,7 +512,16 @@ specification allows 28%), a swap is undone where it takes a path through
 the cell below the 10 ps hold margin or lowers the cell's own setup slack,
 and the rounds repeat while setup gains, at most six times. Cells on paths
 that miss hold get their next slower twin where setup through them keeps
-25 ps. A twin has the same size, pins and layout, so the routed wires and
+25 ps. A path that still misses setup once its cells are SLVT gets useful
+skew: the leaf buffer that clocks its capturing register, or the buffer
+above that leaf, takes its next slower twin, with a full timing update
+after each step. A step is kept where setup gains, hold through every
+register below the buffer keeps 5 ps (the ECO times as sign-off does), and
+no register below clocks after 315 ps at SS; a step that moves the worst
+path elsewhere keeps the swaps that the rounds then make on the new path if
+they gain, and is undone with them otherwise. In run signoff-6 the leaf and
+branch buffers above lane 4's CORDIC pair registers went to LVT, and setup
+went from -6.3 to +4.3 ps (runs/signoff-6). A twin has the same size, pins and layout, so the routed wires and
 fillers stand. The route session then writes
 build/eco/bta_eco.odb, its DEF, netlist and SPEF, and the GDS is streamed
 from the DEF as the flow does. The stage times the result as before and

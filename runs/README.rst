@@ -307,3 +307,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 
      - 
      - cts-5.rst
+   * - signoff-6
+     - make final at 08737be from an empty build folder; ECO at d57267c; views at 52c6c76; make signoff at 52c6c76, 8 threads
+     - sign-off
+     - +4.3 after the ECO (-13.7 before it)
+     - 0 after the ECO
+     - +0.7 (shift, FF, sign-off's timing)
+     - 0
+     - 0
+     - 142,817 logic cells
+     - 18,044
+     - signoff-6.rst
