@@ -10,11 +10,12 @@ burst. The block is written in SystemVerilog for ASAP7 at 1.125 GHz, with 15
 SRAM macros, placed flat with OpenROAD-flow-scripts driven by the project's
 own Tcl.
 
-![Final layout of run signoff-4, standard cells coloured by unit, macros outlined, wires left out](doc/images/layout.png)
+![Hand-off layout of run signoff-6, standard cells coloured by unit, macros outlined, wires left out](doc/images/layout.png)
 
-The picture is the final database of run signoff-4 (`make layout-picture`,
-scripts/layout_picture.tcl and scripts/layout_picture.py); run signoff-5
-keeps its placement, since synthesis and placement repeated exactly. Each
+The picture is the hand-off database of run signoff-6, the ECO's output
+(`make layout-picture`, scripts/layout_picture.tcl and
+scripts/layout_picture.py); synthesis and placement repeated those of runs
+signoff-4 and signoff-5 exactly. Each
 standard cell takes the colour of its unit, as the legend shows: each lane
 in its own light tone with its CORDIC darker, the fit stages, the centre and
 port units, and the port buffers. The clock tree and the repair and hold
@@ -27,52 +28,51 @@ lanes 1 to 6 lies about one column outward from its own, away from its table,
 while lanes 0 and 7 keep their columns (doc/floorplan.rst).
 runs/cells-by-unit.rst counts the cells of each unit.
 
-**Status: not signed off; release 1.0 (run signoff-4) is the last release.**
-The RTL is frozen from commit 831fc20, and every later RTL change names the
-report line or review finding that asked for it (runs/README.rst). Run
-signoff-5 (runs/signoff-5) repaired the clock tree (runs/cts-4) and added the
-timing ECO by threshold voltage (runs/eco-3) to `make signoff`. On its ECO
-database sign-off's slack and clocks checks pass (setup +3.1 ps at SS, hold
-+3.4 ps at FF in both modes), but equiv and rtl fail on one SRAM clock pin:
-the tree step hung the clock tap of a training macro on a gated clock. The
-tree step and the ECO are fixed for the next run (see Open items), and the
-own clock report still misses insertion by 0.7 ps and the port window by
-3.1 ps. signoff/pending gives each figure.
+**Status: signed off. Run signoff-6 gave `SIGNOFF PASS bta: 30 passed;
+not applicable: frozen, antenna, levels, record`, and every own check
+passes on its hand-off database.** The RTL is frozen from commit 831fc20,
+and every later RTL change names the report line or review finding that
+asked for it (runs/README.rst). Run signoff-6 (runs/signoff-6) split the
+clock tree's overloaded branch nets, aimed the port registers and the macro
+clock taps at their routed arrival (runs/cts-5), and added clock steps to
+the timing ECO: macro clock taps to their plan and useful skew, both by
+threshold voltage (runs/signoff-6). signoff/pending is empty. Release 1.1
+(below) hands off its database.
 
 ## Targets and results
 
-Figures come from run signoff-5 (flow at commit 0b87c94, ECO at 70028cd,
-sign-off stopped after 22 checks) where that run measured them, and from run
-signoff-4 (flow at 3249dc3, sign-off at 51e2a7c) otherwise; the run column
-names it. SS is 0.63 V and 100 C.
+Figures come from run signoff-6: flow stages by `make final` from an empty
+build folder at commit 08737be, the ECO at d57267c, and `make signoff` at
+52c6c76 (runs/signoff-6), except where the run column names another run. SS
+is 0.63 V and 100 C.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained rate | 32 cycles a block | 32.0 | signoff-5 bench (`workload`), signoff goals of signoff-4 | met |
-| last preamble beat to first payload beat | 32 cycles | 31 | signoff-5 bench | met |
-| line and branch coverage | 90% each | 99.7% lines, 99.0% branches | signoff-4 coverage; signoff-5 coverage passed | met |
-| mutants caught | 85% of all, 70% of control | 100% (30 of 30) and 100% (20 of 20) | signoff-4 mutants | met |
-| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 135,751 at synthesis, 143,081 placed and routed | signoff-5 size | over the estimate, within the ceiling; see runs/coef_width.rst and runs/cells-by-unit.rst |
-| setup at SS, placed, func | no worse than -44 ps at placement | -5.9 ps after the setup repair at placement (-77.3 ps before it) | signoff-5 | met |
-| setup at SS, func, routed | 0 ps | +3.1 ps after the ECO (-19.0 ps before it, 49 endpoints) | signoff-5 slack | met |
-| hold, func and shift, every corner | 0 ps | +3.4 ps (func FF), +3.4 ps (shift FF), +7.7 ps (shift SS) | signoff-5 slack | met |
-| port skew | 5% of the period | within the limit on all 288 clk_dsp port registers | signoff-5 clocks | met |
-| netlist against RTL and synthesis | match | 1 of 821 macro inputs differs: u_training_store g_macro[2] clock, on a gated clock | signoff-5 equiv, rtl | open |
-| routing, DRC, LVS, GDS | clean | LVS clean (signoff-5); 0 router and 0 DRC violations (signoff-4; signoff-5's flow route ended with 0) | signoff-5 lvs, signoff-4 drc and routing | met in signoff-4, drc not run in signoff-5 |
-| gate-level simulation | the bench on both netlists | pass, 24 of 24 items | signoff-4 gatesim | met in signoff-4 |
-| insertion delay | 350 ps | 350.7 ps in shift (routed, SS) | signoff-5 own clock report | open, 0.7 ps over |
-| north and south port registers | 280 to 350 ps | north 280.6 to 317.6 ps, south 276.9 to 300.6 ps (func, SS) | signoff-5 own clock report | open, 3.1 ps under |
-| skew among unscheduled flops | 80 ps | 75.5 ps | signoff-5 own clock report | met |
-| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 24.5 ps from plan, 59.5 ps from nominal | signoff-5 own clock report | met |
-| hold buffers and delay cells | under 10% of cell area | 1.33% (3,307 cells, 241.1 of 18,066.1 um2) | signoff-5 own cell shares, final database before the ECO | met |
-| SLVT share | at most 28% of cells | 25.47% after the ECO (25.00% after the Vt recovery of the final report) | signoff-5 ECO | met |
-| slew, capacitance, port buffers | 320 ps slew, a buffer at every port | pass | signoff-5 electrical | met |
-| static IR drop | 3% per rail | 2.48% (17.4 mV) (estimate: stated macro power, typical SRAM views) | signoff-4 ir | met in signoff-4 |
-| power | none set | 106.0 mW in the workload (estimate, typical SRAM views) | signoff-4 power | reported |
-| outline | die 41,750 to 41,760 um2 (frozen) | 402.740 x 103.685 um, 41,758 um2; 54.3% at the floorplan | signoff-4 goals; the same outline in signoff-5 | met |
-| scan | 16 chains, one domain each | 16 chains, 10,363 stages, shift simulation passes | signoff-5 own scan shift, final netlist before the ECO | met |
-| hand-off views | models within 5 ps of the netlist | 3.21 ps largest difference (views of signoff-5's first ECO database) | signoff-5 own views check | met |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-5 | met |
+| sustained rate | 32 cycles a block | 32.0 | signoff-6 bench (`workload`) and goals | met |
+| last preamble beat to first payload beat | 32 cycles | 31 | signoff-6 bench | met |
+| line and branch coverage | 90% each | coverage check passed; 99.7% lines and 99.0% branches measured on the same RTL in signoff-4 | signoff-6 coverage, signoff-4 figures | met |
+| mutants caught | 85% of all, 70% of control | 100% (30 of 30) and 100% (20 of 20) | signoff-6 mutants | met |
+| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 135,736 at synthesis, 142,817 logic cells placed and routed | signoff-6 size and record, own cell shares | over the estimate, within the ceiling; see runs/coef_width.rst and runs/cells-by-unit.rst |
+| setup at SS, placed, func | no worse than -44 ps at placement | -5.9 ps after the setup repair at placement (-77.3 ps before it) | signoff-6 | met |
+| setup at SS, func, routed | 0 ps | +4.3 ps after the ECO (-13.7 ps before it, 51 endpoints) | signoff-6 slack | met |
+| hold, func and shift, every corner | 0 ps | +3.5 ps (func FF), +0.7 ps (shift FF), +16.6 ps (shift SS) | signoff-6 slack | met |
+| port skew | 5% of the period | within the limit on all clk_dsp port registers | signoff-6 clocks | met |
+| netlist against RTL and synthesis | match | equiv and rtl pass (scan_en and test_mode at 0; 73 of 32,983 compare points on 20,000 random cycles) | signoff-6 equiv, rtl | met |
+| routing, DRC, LVS, GDS | clean | 0 router violations, DRC pass (91 of 451 windows), LVS clean | signoff-6 routing, drc, lvs | met |
+| gate-level simulation | the bench on both netlists | pass, 24 of 24 items | signoff-6 gatesim | met |
+| insertion delay | 350 ps | 340.6 ps in shift (routed, SS) | signoff-6 own clock report | met |
+| north and south port registers | 280 to 350 ps | north 287.9 to 312.5 ps, south 289.8 to 311.7 ps (func, SS) | signoff-6 own clock report | met |
+| skew among unscheduled flops | 80 ps | 65.0 ps | signoff-6 own clock report | met |
+| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 14.4 ps from plan, 49.4 ps from nominal | signoff-6 own clock report | met |
+| hold buffers and delay cells | under 10% of cell area | 1.22% (3,018 cells, 220.0 of 18,044.1 um2) | signoff-6 own cell shares | met |
+| SLVT share | at most 28% of cells | 25.47% (36,373 of 142,817) | signoff-6 own cell shares | met |
+| slew, capacitance, port buffers | 320 ps slew, a buffer at every port | pass | signoff-6 electrical | met |
+| static IR drop | 3% per rail | 2.44% VDD (17.1 mV), 2.48% VSS (17.4 mV) (estimate: stated macro power, typical SRAM views) | signoff-6 ir | met |
+| power | none set | 105.9 mW in the workload (estimate, typical SRAM views) | signoff-6 power | reported |
+| outline | die 41,750 to 41,760 um2 (frozen) | 402.740 x 103.685 um, 41,758 um2; 54.3% at the floorplan | signoff-6 goals | met |
+| scan | 16 chains, one domain each | 16 chains, 10,363 stages, shift simulation passes | signoff-6 own scan shift | met |
+| hand-off views | models within 5 ps of the netlist | 3.21 ps largest difference | signoff-6 own views check | met |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-6 | met |
 
 ## Tools
 
@@ -103,7 +103,7 @@ from .ci/run.
 | flow/ | ORFS settings by stage and the flow's Tcl hooks |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| views/ | the LEF abstract and timing models that `make views` wrote from the hand-off database of run signoff-4 |
+| views/ | the LEF abstract and timing models that `make views` wrote from the hand-off database of run signoff-6 |
 | doc/ | specification, interface, floorplan, clocks and resets, integration notes, skew schedule, verification, design review; doc/generated holds the tables that scripts/integration_tables.py writes |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -120,7 +120,7 @@ from .ci/run.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan settings check |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
-| `make eco` | timing ECO on the final database: times both modes at both corners, moves any macro clock tap that hangs behind a clock gate (and routes its nets), swaps cells on paths that miss setup for faster threshold twins and on hold misses for slower ones (same layout), and writes build/eco (database, GDS, netlist, SPEF, report.txt and changes.tsv); its output is the hand-off database |
+| `make eco` | timing ECO on the final database: times both modes at both corners, moves any macro clock tap that hangs behind a clock gate (and routes its nets), gives a macro clock tap far from its plan the threshold twin nearest the plan, swaps cells on paths that miss setup for faster threshold twins and on hold misses for slower ones (same layout), slows the capturing clock buffer of a path that still fails by one threshold step (useful skew), and writes build/eco (database, GDS, netlist, SPEF, report.txt and changes.tsv); its output is the hand-off database |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the hand-off database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
 | `make views` | hand-off views in build/views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes) and their check against the netlist |
@@ -131,39 +131,49 @@ from .ci/run.
 | `make integration-tables RUN=... RUN_COMMIT=...` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a finished run |
 | `make signoff` | the flow to GDS, the ECO, the views, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 83916fb with the database of run signoff-4, and it is
-not signed off: its release run gave `SIGNOFF FAIL bta (not signed off): 28
-passed; failed: slack, clocks, faults` (runs/release-1.0). It stays the last
-release: run signoff-5 closed slack and clocks but its database fails equiv
-on one SRAM clock pin, so no new release was made from it.
+Release 1.1 hands off the ECO database of run signoff-6 and is signed off:
+`make signoff` at 52c6c76 gave `SIGNOFF PASS`, and the release run
+(`signoff run signoff/bta.toml --release`) is recorded in
+runs/release-1.1.rst with its verdict. The flow stages came from `make
+final` in an empty build folder at 08737be, and the content stamps kept
+them through the later commits, which change only the ECO, the views, the
+pending list and the records; the build folder was not emptied at the
+release commit itself.
+
+Closed in this release against release 1.0: setup (-18.4 to +4.3 ps at
+SS), shift hold (-61.0 to +0.7 ps at FF), port skew, the own clock report
+(insertion, port window, skew and schedule) and the macro_clock fault,
+which can now run against a clean clock report. Nothing is open in
+signoff/pending.
 
 The views are built by `make views` into build/views from the hand-off
 database, the ECO's output: the GDS, the LEF abstract, Liberty timing models
 at SS and FF, the netlists with and without the physical cells, SPEF at SS
 and FF, and the SDC of both modes. The LEF and both models committed in
-views/ (`make update-views`) are those of release 1.0 (run signoff-4), and
-sign-off compares them with the ones just built. doc/integration.rst tells
-the chip team how to place, clock, feed and test the block; its measured
-tables are those of run signoff-4.
+views/ (`make update-views`) are those of run signoff-6, and sign-off
+compares them with the ones just built (rebuilt: 3 of 3). doc/integration.rst
+tells the chip team how to place, clock, feed and test the block; its
+measured tables are those of run signoff-6.
 
-## Open items
+Release 1.0 (commit 83916fb, database of run signoff-4) was not signed off
+(runs/release-1.0).
 
-* Equivalence: in run signoff-5 the tree step hung the clock tap of
-  ``u_training_store/g_macro[2]`` on the beat sums' gated clock, and equiv
-  and rtl fail on that SRAM's clock pin. The tree step now never offers a
-  net below a clock gate to a tap (commit 4531470), and the ECO moves any tap
-  that it finds behind a clock gate to the gate's clock input
-  (flow/scripts/eco_clock_taps.tcl). The ECO's route of that move ended its
-  first iteration with 103 metal spacing faults on M1 and M2, twice, and was
-  stopped (runs/signoff-5, last section); a whole run from the tree stage
-  with the fixed tree step has not been made.
-* Own clock report: insertion 350.7 ps in shift at SS on the result FIFO
-  memory (0.7 ps over 350 ps), and the south port registers of lane 0 at
-  276.9 ps (3.1 ps under the 280 ps window). The macro_clock fault of that
-  report cannot be judged while the clean design fails it.
-* The models in views/ and the integration tables are those of run
-  signoff-4; run signoff-5's corrected database got no views.
-* The drc, gatesim, power, ir, mutants, faults and record checks did not run
-  on run signoff-5's databases; their figures above are signoff-4's.
+## Open items and known limits
+
+* The SRAM timing views are typical only, so every path through a macro,
+  the power and the IR drop are estimates (sign-off's notes).
+* Equivalence and the RTL check compare with scan_en and test_mode at 0,
+  and 73 of 32,983 compare points of the RTL check rest on 20,000 random
+  cycles, not on a proof.
+* DRC ran on 91 of the die's 451 windows, as sign-off draws them.
+* Hold at FF in shift mode has 0.7 ps of margin in sign-off's timing (a
+  north port input, fft_data[78]); the ECO's own timing read 5.9 ps there.
+* The tree step split the gated net ``u_slope_fit/u_commit/clk_work`` three
+  times without lowering its slew, whose worst load is one far wire
+  (runs/cts-5); the three clones cost nothing logically.
+* Placement leans on its setup repair (-77.3 ps before it, -5.9 ps after),
+  and the routed database needs the ECO (-13.7 ps before it). The last path
+  that the threshold swaps could not close was a CORDIC pair stage of lane
+  4, closed by useful skew on its capturing clock (runs/signoff-6).
