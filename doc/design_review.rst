@@ -75,12 +75,12 @@ run record (runs/) that covers the finding.
      - medium
      - A macro clock offset of -50 ps with its 25 ps tolerance left the 60 ps window, and an offset built from buffers shrinks at the fast corner.
      - Plan -35 ps, macro clock pins tapped early from the register tree, hold cells budgeted on macro inputs.
-     - own schedule script on the routed database at SS and FF, run signoff-3 (worst pin 18.5 ps from plan, 53.5 ps from nominal at SS); the skew schedule page lists every pin
+     - own schedule script on the routed database at SS and FF: run signoff-3 (worst pin 18.5 ps from plan, 53.5 ps from nominal at SS), missed in run signoff-4 (29.3 ps), met in runs signoff-5 (24.5 ps) and signoff-6 (14.4 ps from plan, 49.4 ps from nominal, with the tap wire gain of the tree step and the ECO's tap trim, runs/cts-5); the skew schedule page lists every pin
    * - R13
      - medium
      - scan_clk on the west edge added about 100 ps of shift-mode insertion.
      - scan_clk and test_mode enter at the north edge centre beside clk_dsp.
-     - pin placement check in CI; own insertion script in shift mode on the routed database, run signoff-3 (333.0 ps at SS, with the scan clock buffered to the far root muxes, runs/cts-2); the port register window is met in func (291.0 to 319.2 ps at SS, with the port register leaves delayed)
+     - pin placement check in CI; own insertion script in shift mode on the routed database: run signoff-3 (333.0 ps at SS, with the scan clock buffered to the far root muxes, runs/cts-2), missed in runs signoff-4 (387.1 ps) and signoff-5 (350.7 ps), met in run signoff-6 (340.6 ps, with the overloaded branch nets split, runs/cts-5); the port register window is met in func in run signoff-6 (287.9 to 312.5 ps at SS, with the port register leaves delayed to a target of 328 ps)
    * - R14
      - medium
      - With COEF_WIDTH 8 an idle beat with I = 127 left as 126.
