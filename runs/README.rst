@@ -318,3 +318,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 142,817 logic cells
      - 18,044
      - signoff-6.rst
+   * - release-1.1
+     - signoff run --release at a1e3924 on the build folder of signoff-6, 7 threads
+     - sign-off, SIGNOFF PASS (31 passed)
+     - +4.3
+     - 0
+     - +0.7 (shift, FF)
+     - 0
+     - 0
+     - 142,817 logic cells
+     - 18,044
+     - release-1.1.rst

@@ -135,8 +135,9 @@ from .ci/run.
 
 Release 1.1 hands off the ECO database of run signoff-6 and is signed off:
 `make signoff` at 52c6c76 gave `SIGNOFF PASS`, and the release run
-(`signoff run signoff/bta.toml --release`) is recorded in
-runs/release-1.1.rst with its verdict. The flow stages came from `make
+(`signoff run signoff/bta.toml --release` at a1e3924) gave `SIGNOFF PASS
+bta: 31 passed; not applicable: frozen, antenna, levels`
+(runs/release-1.1.rst). The flow stages came from `make
 final` in an empty build folder at 08737be, and the content stamps kept
 them through the later commits, which change only the ECO, the views, the
 pending list and the records; the build folder was not emptied at the
