@@ -163,6 +163,10 @@ Release 1.0 (commit 83916fb, database of run signoff-4) was not signed off
 
 ## Open items and known limits
 
+* No uninterrupted `make signoff` from an empty build folder has been made
+  at one commit since the ECO's clock steps: run signoff-6 built its flow
+  stages from an empty folder at 08737be and ran the ECO again at d57267c
+  on that database (runs/signoff-6).
 * The SRAM timing views are typical only, so every path through a macro,
   the power and the IR drop are estimates (sign-off's notes).
 * Equivalence and the RTL check compare with scan_en and test_mode at 0,
