@@ -329,3 +329,25 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 142,817 logic cells
      - 18,044
      - release-1.1.rst
+   * - signoff-7
+     - make signoff at 5e48f5a in a clean checkout from an empty build folder, 8 threads; same files as signoff-6
+     - sign-off, SIGNOFF PASS (30 passed)
+     - +4.3 after the ECO (-13.7 before it)
+     - 0 after the ECO
+     - +0.7 (shift, FF, sign-off's timing)
+     - 0
+     - 0
+     - 142,817 logic cells
+     - 18,044
+     - signoff-7.rst
+   * - release-1.2
+     - make views and signoff run --release at 5e48f5a on the build folder of signoff-7, 8 threads
+     - sign-off, SIGNOFF PASS (31 passed)
+     - +4.3
+     - 0
+     - +0.7 (shift, FF)
+     - 0
+     - 0
+     - 142,817 logic cells
+     - 18,044
+     - release-1.2.rst

@@ -28,22 +28,29 @@ lanes 1 to 6 lies about one column outward from its own, away from its table,
 while lanes 0 and 7 keep their columns (doc/floorplan.rst).
 runs/cells-by-unit.rst counts the cells of each unit.
 
-**Status: signed off. Run signoff-6 gave `SIGNOFF PASS bta: 30 passed;
-not applicable: frozen, antenna, levels, record`, and every own check
-passes on its hand-off database.** The RTL is frozen from commit 831fc20,
-and every later RTL change names the report line or review finding that
-asked for it (runs/README.rst). Run signoff-6 (runs/signoff-6) split the
+**Status: signed off. One `make signoff` from an empty build folder in a
+clean checkout of commit 5e48f5a (run signoff-7) gave `SIGNOFF PASS bta: 30
+passed; not applicable: frozen, antenna, levels, record`, every own check
+passes on its hand-off database, and the release run at that commit gave
+`SIGNOFF PASS`.** Run signoff-7 rebuilt the hand-off database of run
+signoff-6 bit for bit (runs/signoff-7). The RTL is frozen from commit
+831fc20, and every later RTL change names the report line or review finding
+that asked for it (runs/README.rst). Run signoff-6 (runs/signoff-6) split the
 clock tree's overloaded branch nets, aimed the port registers and the macro
 clock taps at their routed arrival (runs/cts-5), and added clock steps to
 the timing ECO: macro clock taps to their plan and useful skew, both by
-threshold voltage (runs/signoff-6). signoff/pending is empty. Release 1.1
+threshold voltage (runs/signoff-6). signoff/pending is empty. Release 1.2
 (below) hands off its database.
 
 ## Targets and results
 
 Figures come from run signoff-6: flow stages by `make final` from an empty
 build folder at commit 08737be, the ECO at d57267c, and `make signoff` at
-52c6c76 (runs/signoff-6), except where the run column names another run. SS
+52c6c76 (runs/signoff-6), except where the run column names another run. Run
+signoff-7, one `make signoff` from an empty build folder at 5e48f5a, built
+the same hand-off database (same SHA-1) and gave the same sign-off record
+and own check figures (runs/signoff-7), so each signoff-6 figure below holds
+for it too. SS
 is 0.63 V and 100 C.
 
 | target | limit | measured | run | state |
@@ -131,42 +138,45 @@ from .ci/run.
 | `make integration-tables RUN=... RUN_COMMIT=...` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a finished run |
 | `make signoff` | the flow to GDS, the ECO, the views, `signoff run` with `--record`, and every own check; fails where any of them fails |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 hands off the ECO database of run signoff-6 and is signed off:
-`make signoff` at 52c6c76 gave `SIGNOFF PASS`, and the release run
-(`signoff run signoff/bta.toml --release` at a1e3924) gave `SIGNOFF PASS
-bta: 31 passed; not applicable: frozen, antenna, levels`
-(runs/release-1.1.rst). The flow stages came from `make
-final` in an empty build folder at 08737be, and the content stamps kept
-them through the later commits, which change only the ECO, the views, the
-pending list and the records; the build folder was not emptied at the
-release commit itself.
+Release 1.2 hands off the hand-off database of run signoff-7 and is signed
+off. From a clean checkout of commit 5e48f5a with an empty build folder,
+`make signoff THREADS=8` ran the whole flow, the ECO, the views, sign-off
+and the own checks in one pass (241 min) and gave `SIGNOFF PASS bta: 30
+passed; not applicable: frozen, antenna, levels, record`; then `make views`
+and `signoff run signoff/bta.toml --release` at the same commit gave
+`SIGNOFF PASS bta: 31 passed; not applicable: frozen, antenna, levels` (runs/release-1.2.rst). The commits after 5e48f5a change only
+README.md and runs/.
 
-Closed in this release against release 1.0: setup (-18.4 to +4.3 ps at
-SS), shift hold (-61.0 to +0.7 ps at FF), port skew, the own clock report
-(insertion, port window, skew and schedule) and the macro_clock fault,
-which can now run against a clean clock report. Nothing is open in
-signoff/pending.
+The database is the one of release 1.1 (run signoff-6, runs/release-1.1.rst),
+rebuilt bit for bit, so release 1.2 closes no further check. It meets the
+condition that the whole sign-off runs from an empty build folder at the
+release commit itself, which release 1.1 did not (its flow stages came from
+08737be and its ECO from d57267c). Closed in release 1.1 against release
+1.0: setup (-18.4 to +4.3 ps at SS), shift hold (-61.0 to +0.7 ps at FF),
+port skew, the own clock report (insertion, port window, skew and schedule)
+and the macro_clock fault, which can now run against a clean clock report.
+Nothing is open in signoff/pending.
 
 The views are built by `make views` into build/views from the hand-off
 database, the ECO's output: the GDS, the LEF abstract, Liberty timing models
 at SS and FF, the netlists with and without the physical cells, SPEF at SS
 and FF, and the SDC of both modes. The LEF and both models committed in
-views/ (`make update-views`) are those of run signoff-6, and sign-off
-compares them with the ones just built (rebuilt: 3 of 3). doc/integration.rst
-tells the chip team how to place, clock, feed and test the block; its
-measured tables are those of run signoff-6.
+views/ (`make update-views`) were written in run signoff-6; run signoff-7
+rebuilt them byte for byte, and sign-off compares them with the ones just
+built (rebuilt: 3 of 3). doc/integration.rst tells the chip team how to
+place, clock, feed and test the block; its measured tables are those of run
+signoff-6, and its view list gives the checksums of signoff-6's views (those
+of signoff-7 match except the time stamps in the GDS and the SPEF date
+lines, runs/signoff-7).
 
-Release 1.0 (commit 83916fb, database of run signoff-4) was not signed off
-(runs/release-1.0).
+Release 1.1 (commit a1e3924, database of run signoff-6) was signed off
+(runs/release-1.1). Release 1.0 (commit 83916fb, database of run signoff-4)
+was not signed off (runs/release-1.0).
 
 ## Open items and known limits
 
-* No uninterrupted `make signoff` from an empty build folder has been made
-  at one commit since the ECO's clock steps: run signoff-6 built its flow
-  stages from an empty folder at 08737be and ran the ECO again at d57267c
-  on that database (runs/signoff-6).
 * The SRAM timing views are typical only, so every path through a macro,
   the power and the IR drop are estimates (sign-off's notes).
 * Equivalence and the RTL check compare with scan_en and test_mode at 0,
