@@ -44,42 +44,41 @@ threshold voltage (runs/signoff-6). signoff/pending is empty. Release 1.2
 
 ## Targets and results
 
-Figures come from run signoff-6: flow stages by `make final` from an empty
-build folder at commit 08737be, the ECO at d57267c, and `make signoff` at
-52c6c76 (runs/signoff-6), except where the run column names another run. Run
-signoff-7, one `make signoff` from an empty build folder at 5e48f5a, built
-the same hand-off database (same SHA-1) and gave the same sign-off record
-and own check figures (runs/signoff-7), so each signoff-6 figure below holds
-for it too. SS
-is 0.63 V and 100 C.
+Figures come from run signoff-7: one `make signoff` from an empty build
+folder in a clean checkout of commit 5e48f5a (runs/signoff-7), except where
+the run column names another run. Run signoff-6 (flow stages at 08737be, the
+ECO at d57267c, `make signoff` at 52c6c76, runs/signoff-6) built the same
+hand-off database (same SHA-1), and its sign-off report holds the same 96
+figures and check items, apart from run times and folder names. SS is
+0.63 V and 100 C.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained rate | 32 cycles a block | 32.0 | signoff-6 bench (`workload`) and goals | met |
-| last preamble beat to first payload beat | 32 cycles | 31 | signoff-6 bench | met |
-| line and branch coverage | 90% each | coverage check passed; 99.7% lines and 99.0% branches measured on the same RTL in signoff-4 | signoff-6 coverage, signoff-4 figures | met |
-| mutants caught | 85% of all, 70% of control | 100% (30 of 30) and 100% (20 of 20) | signoff-6 mutants | met |
-| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 135,736 at synthesis, 142,817 logic cells placed and routed | signoff-6 size and record, own cell shares | over the estimate, within the ceiling; see runs/coef_width.rst and runs/cells-by-unit.rst |
-| setup at SS, placed, func | no worse than -44 ps at placement | -5.9 ps after the setup repair at placement (-77.3 ps before it) | signoff-6 | met |
-| setup at SS, func, routed | 0 ps | +4.3 ps after the ECO (-13.7 ps before it, 51 endpoints) | signoff-6 slack | met |
-| hold, func and shift, every corner | 0 ps | +3.5 ps (func FF), +0.7 ps (shift FF), +16.6 ps (shift SS) | signoff-6 slack | met |
-| port skew | 5% of the period | within the limit on all clk_dsp port registers | signoff-6 clocks | met |
-| netlist against RTL and synthesis | match | equiv and rtl pass (scan_en and test_mode at 0; 73 of 32,983 compare points on 20,000 random cycles) | signoff-6 equiv, rtl | met |
-| routing, DRC, LVS, GDS | clean | 0 router violations, DRC pass (91 of 451 windows), LVS clean | signoff-6 routing, drc, lvs | met |
-| gate-level simulation | the bench on both netlists | pass, 24 of 24 items | signoff-6 gatesim | met |
-| insertion delay | 350 ps | 340.6 ps in shift (routed, SS) | signoff-6 own clock report | met |
-| north and south port registers | 280 to 350 ps | north 287.9 to 312.5 ps, south 289.8 to 311.7 ps (func, SS) | signoff-6 own clock report | met |
-| skew among unscheduled flops | 80 ps | 65.0 ps | signoff-6 own clock report | met |
-| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 14.4 ps from plan, 49.4 ps from nominal | signoff-6 own clock report | met |
-| hold buffers and delay cells | under 10% of cell area | 1.22% (3,018 cells, 220.0 of 18,044.1 um2) | signoff-6 own cell shares | met |
-| SLVT share | at most 28% of cells | 25.47% (36,373 of 142,817) | signoff-6 own cell shares | met |
-| slew, capacitance, port buffers | 320 ps slew, a buffer at every port | pass | signoff-6 electrical | met |
-| static IR drop | 3% per rail | 2.44% VDD (17.1 mV), 2.48% VSS (17.4 mV) (estimate: stated macro power, typical SRAM views) | signoff-6 ir | met |
-| power | none set | 105.9 mW in the workload (estimate, typical SRAM views) | signoff-6 power | reported |
-| outline | die 41,750 to 41,760 um2 (frozen) | 402.740 x 103.685 um, 41,758 um2; 54.3% at the floorplan | signoff-6 goals | met |
-| scan | 16 chains, one domain each | 16 chains, 10,363 stages, shift simulation passes | signoff-6 own scan shift | met |
-| hand-off views | models within 5 ps of the netlist | 3.21 ps largest difference | signoff-6 own views check | met |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-6 | met |
+| sustained rate | 32 cycles a block | 32.0 | signoff-7 bench (`workload`) and goals | met |
+| last preamble beat to first payload beat | 32 cycles | 31 | signoff-7 bench | met |
+| line and branch coverage | 90% each | 99.7% lines (1,384 of 1,388), 99.0% branches (579 of 585) | signoff-7 coverage | met |
+| mutants caught | 85% of all, 70% of control | 100% (30 of 30) and 100% (20 of 20) | signoff-7 mutants | met |
+| standard cells | about 50,000 (estimate); signoff ceiling 150,000 | 135,736 at synthesis, 142,817 logic cells placed and routed | signoff-7 size and record, own cell shares | over the estimate, within the ceiling; see runs/coef_width.rst and runs/cells-by-unit.rst |
+| setup at SS, placed, func | no worse than -44 ps at placement | -5.9 ps after the setup repair at placement (-77.3 ps before it) | signoff-7 | met |
+| setup at SS, func, routed | 0 ps | +4.3 ps after the ECO (-13.7 ps before it, 51 endpoints) | signoff-7 slack | met |
+| hold, func and shift, every corner | 0 ps | +3.5 ps (func FF), +0.7 ps (shift FF), +16.6 ps (shift SS) | signoff-7 slack | met |
+| port skew | 5% of the period | within the limit on all clk_dsp port registers | signoff-7 clocks | met |
+| netlist against RTL and synthesis | match | equiv and rtl pass (scan_en and test_mode at 0; 73 of 32,983 compare points on 20,000 random cycles) | signoff-7 equiv, rtl | met |
+| routing, DRC, LVS, GDS | clean | 0 router violations, DRC pass (91 of 451 windows), LVS clean | signoff-7 routing, drc, lvs | met |
+| gate-level simulation | the bench on both netlists | pass, 24 of 24 items | signoff-7 gatesim | met |
+| insertion delay | 350 ps | 340.6 ps in shift (routed, SS) | signoff-7 own clock report | met |
+| north and south port registers | 280 to 350 ps | north 287.9 to 312.5 ps, south 289.8 to 311.7 ps (func, SS) | signoff-7 own clock report | met |
+| skew among unscheduled flops | 80 ps | 65.0 ps | signoff-7 own clock report | met |
+| scheduled offsets (macro clock pins -35 ps) | within 25 ps of plan, 60 ps of nominal | worst 14.4 ps from plan, 49.4 ps from nominal | signoff-7 own clock report | met |
+| hold buffers and delay cells | under 10% of cell area | 1.22% (3,018 cells, 220.0 of 18,044.1 um2) | signoff-7 own cell shares | met |
+| SLVT share | at most 28% of cells | 25.47% (36,373 of 142,817) | signoff-7 own cell shares | met |
+| slew, capacitance, port buffers | 320 ps slew, a buffer at every port | pass | signoff-7 electrical | met |
+| static IR drop | 3% per rail | 2.44% VDD (17.1 mV), 2.48% VSS (17.4 mV) (estimate: stated macro power, typical SRAM views) | signoff-7 ir | met |
+| power | none set | 105.9 mW in the workload (estimate, typical SRAM views) | signoff-7 power | reported |
+| outline | die 41,750 to 41,760 um2 (frozen) | 402.740 x 103.685 um, 41,758 um2; 54.3% at the floorplan | signoff-7 goals | met |
+| scan | 16 chains, one domain each | 16 chains, 10,363 stages, shift simulation passes | signoff-7 own scan shift | met |
+| hand-off views | models within 5 ps of the netlist | 3.21 ps largest difference | signoff-7 own views check | met |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | signoff-7 | met |
 
 ## Tools
 
