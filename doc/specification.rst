@@ -160,21 +160,33 @@ the new payload. The buffer then holds less than one block.
 Slope table
 ~~~~~~~~~~~
 
-Each burst that ingress takes gets a 3-bit burst number, counting up. Every
-buffered block carries the number of its burst. The slope table has eight
-entries, one for each number, each holding a valid bit, the applied delay and a
-rotate bit (apply and a valid commit). A taken burst clears its own entry at its
-first beat, and sets it when its fit ends. A payload beat's slope is known only
-when the entry of its burst number is valid. Idle beats need no slope. A burst
-that ends without payload leaves an entry that no beat reads, and an aborted
-burst never sets its entry (it has no payload beats, since abortion happens
-inside the preamble).
+Each burst that ingress takes gets a 3-bit burst number. Every buffered block
+carries the number of its burst. The slope table has eight entries, one for
+each number, each holding a valid bit, the applied delay and a rotate bit
+(apply and a valid commit). A taken burst clears its own entry at its first
+beat, and sets it when its fit ends. A payload beat's slope is known only when
+the entry of its burst number is valid. Idle beats need no slope. A burst that
+ends without payload leaves an entry that no beat reads, and an aborted burst
+never sets its entry (it has no payload beats, since abortion happens inside
+the preamble).
 
-Note that the burst number wraps after eight bursts. At the full input rate
-the rotator's backlog of about 20 beats waits through every preamble that
-follows, so eight preamble-only bursts back to back after a burst with
-payload would let the eighth reuse the entry of beats that still wait. This
-case is outside the bench's runs and is a known limit.
+A taken burst gets the next number, counting up from the last burst's number,
+that no occupied buffer slot carries. A slot is occupied from the first
+written beat of its block until the last beat of that block is issued. At most
+four slots hold numbers, so one of the seven numbers after the last is always
+free. The burst being measured and a fit that has not yet written its slope
+both carry the last number, which the count reaches last, so they need no test
+of their own. Numbers therefore do not follow each other, and nothing depends
+on their order, since results leave in burst order through their queue.
+
+At the full input rate the rotator's backlog of about 20 beats waits through
+every preamble that follows, so payload can wait in the buffer across many
+preamble-only bursts. The slot test keeps its entry until its last beat has
+left, however many bursts pass in the meantime.
+
+Release 1.2 counted the numbers up without the slot test. Its limit with eight
+or more preamble-only bursts after a burst with payload is described in the
+integration notes (section Known limits of the function).
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -120,6 +120,29 @@ design review that each run answers.
      - every reset at its minimum length, alone and all together, with its falling edge swept over each ``clk_dsp`` cycle of a descriptor transfer (9 positions), of a result transfer (18 positions) and, every second cycle, of a table access (about 35 positions), from a traffic phase set by the seed. Each swept table access follows a read of another word, so that a stale answer differs from every allowed one
      - R4, R5
 
+Release 1.3, the functional ECO on release 1.2's database, adds two cases
+to two of these runs in eco/design.json, so its bench also keeps twelve runs.
+Its bench is tb/ with eco/tb.patch applied, which lets a case set its own
+rate of valid-low gaps and holds a case at the full input rate to the
+workload's backlog rule (``+backlog_check=0`` turns the rule off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the added case covers
+     - review finding
+   * - ``+test=case +case=quality,number_reuse_abort +seed=3``
+     - a burst with two payload blocks, seven preamble-only bursts and an eighth aborted after its first preamble block, five idle blocks, and a burst with payload, at the full input rate and without a commit
+     - E1
+   * - ``+test=case +case=late_descriptor,number_reuse +seed=6``
+     - a burst with payload followed by 8, 9 and 16 preamble-only bursts back to back at the full input rate, each group with apply high and low on the first burst and the opposite apply bit on the eighth and sixteenth follower, then the aborted variant twice, with every south beat checked against the model
+     - E1
+
+``make bench-eco1-release`` runs these two runs on the release 1.2 RTL, with
+and without the backlog rule, and fails unless every one of them fails
+(runs/eco1-bench.rst).
+
 Every run also checks these assertions at the ports:
 
 * ``ifft_sob`` is high only with ``ifft_valid``.

@@ -208,6 +208,19 @@ def rounding_edge_preamble(case, tau, tuning, margin, attempts=40):
     raise AssertionError("%s: no preamble at %.4f samples ends within %d of a step" % (case.name, tau, margin))
 
 
+def exact_preamble(case, tau, attempts=60):
+    """Return two preamble blocks at delay tau that measure exactly tau."""
+    training = case.preamble.training_bins(case.masks)
+    constants = model.commit_constants(*case.masks)
+    target = round(tau * 256)
+    for _ in range(attempts):
+        received = [delayed(case.preamble.bins[k], tau, case.rng.uniform(0, 2 * math.pi)) for k in range(2)]
+        blocks = [[quantize(value) for value in received[k]] for k in range(2)]
+        if model.measure(blocks, training, constants)["Dc"] == target:
+            return received
+    raise AssertionError("%s: no preamble at %.4f samples measures exactly" % (case.name, tau))
+
+
 # Case builder
 
 class Case:
@@ -223,6 +236,7 @@ class Case:
         self.bursts = []
         self.training = {}
         self.paused_at = 0
+        self.gap_permille = None
 
     # Configuration
 
@@ -237,6 +251,14 @@ class Case:
         for address, word in enumerate(model.expected_table()):
             self.write(model.REG_TABLE_ALL + address, word)
 
+    def load_table_words(self, delays):
+        """Write only the table words that payload at these applied delays reads."""
+        table = model.expected_table()
+        addresses = {model.rotator_phase(model.frequency(beat, lane), da) & 0xFF
+                     for da in delays for beat in range(model.BEATS) for lane in range(model.LANES)}
+        for address in sorted(addresses):
+            self.write(model.REG_TABLE_ALL + address, table[address])
+
     def load_training(self, masks):
         words = self.preamble.training(masks)
         for address, data in sorted(words.items()):
@@ -245,8 +267,11 @@ class Case:
         self.training = words
         self.masks = masks
 
-    def start(self, masks, delay_limit=None):
-        self.load_table()
+    def start(self, masks, delay_limit=None, table_delays=None):
+        if table_delays is None:
+            self.load_table()
+        else:
+            self.load_table_words(table_delays)
         self.load_training(masks)
         if delay_limit is not None:
             self.write(model.REG_DELAY_LIMIT, delay_limit)
@@ -405,6 +430,8 @@ class Case:
         }
         files["meta"] = ["%08x" % len(files[key])
                          for key in ("north", "desc", "config", "south", "results", "expect")]
+        if self.gap_permille is not None:
+            files["meta"].append("%08x" % self.gap_permille)
 
         path = os.path.join(out_dir, self.name)
         os.makedirs(path, exist_ok=True)
@@ -699,6 +726,77 @@ def case_late_descriptor(out_dir, coef_width):
     return bta
 
 
+# Delays of the bursts with payload in the number reuse case. They are odd
+# multiples of 8 samples, so their rotation reads only eight table words and
+# the case loads only those.
+REUSE_DELAYS = (40.0, -56.0, 104.0, -24.0, 72.0, -88.0, -120.0, 8.0, 120.0)
+
+
+def reuse_group(case, tau, apply, payload, followers, opposite, aborted=None):
+    """Send a burst with payload and preamble-only bursts right behind it.
+
+    The followers counted in opposite take the other apply bit, and follower
+    aborted stops after its first preamble block.
+    """
+    received = exact_preamble(case, tau) if case.training else None
+    first = case.burst(tau, payload=payload, apply=apply, received=received)
+    for index in range(1, followers + 1):
+        follower_apply = 1 - apply if index in opposite else apply
+        follower_tau = round(case.rng.uniform(-120, 120), 3)
+        if index == aborted:
+            case.burst(follower_tau, apply=follower_apply, stop_after=1)
+        else:
+            case.burst(follower_tau, payload=0, apply=follower_apply)
+    return first
+
+
+def case_number_reuse(out_dir, coef_width):
+    case = Case("number_reuse", 909, coef_width)
+    case.gap_permille = 0
+    case.start(dc_mask(), table_delays=[round(tau * 256) for tau in REUSE_DELAYS])
+    delays = list(REUSE_DELAYS)
+
+    # Eight, nine and sixteen followers, after apply high and after apply low
+    firsts = []
+    for index, (followers, opposite) in enumerate(((8, (8,)), (9, (8,)), (16, (8, 16)))):
+        for apply in (1, 0):
+            firsts.append(reuse_group(case, delays.pop(0), apply, 1 + index % 2, followers, opposite))
+            case.idle(1)
+
+    # The eighth follower stops inside its preamble, and more idle blocks follow than the buffer holds
+    for apply in (1, 0):
+        firsts.append(reuse_group(case, delays.pop(0), apply, 2, 8, (8,), aborted=8))
+        case.idle(5)
+    tau = delays.pop(0)
+    firsts.append(case.burst(tau, payload=1, received=exact_preamble(case, tau)))
+    case.idle(1)
+    case.plan_descriptors()
+    bta = case.finish(out_dir)
+
+    for plan in firsts:
+        burst = plan["model"]
+        assert burst.da == round(plan["tau"] * 256) and not burst.clamped, (plan["tau"], burst.da)
+        assert burst.rotate == bool(plan["apply"])
+    return bta
+
+
+def case_number_reuse_abort(out_dir, coef_width):
+    case = Case("number_reuse_abort", 910, coef_width)
+    case.gap_permille = 0
+
+    # Without a commit, so that the case needs no training, and every payload leaves unrotated
+    case.write(model.REG_CTRL, 1)
+    reuse_group(case, 0.0, 1, 2, 8, (8,), aborted=8)
+    case.idle(5)
+    case.burst(0.0, payload=1)
+    case.idle(1)
+    case.plan_descriptors()
+    bta = case.finish(out_dir)
+
+    assert all(result[4] & model.STATUS_NO_COMMIT for result in bta.results[1:])
+    return bta
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -708,6 +806,8 @@ CASES = {
     "commit_refused": case_commit_refused,
     "extremes": case_extremes,
     "late_descriptor": case_late_descriptor,
+    "number_reuse": case_number_reuse,
+    "number_reuse_abort": case_number_reuse_abort,
 }
 
 

@@ -13,6 +13,7 @@ import time
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/bench")
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--only", action="append", default=[])
     parser.add_argument("--run", action="append", default=[], help="plusargs of a run in place of design.json's")
@@ -21,11 +22,11 @@ def main():
     parser.add_argument("--quick-build", action="store_true", help="compile without optimization")
     args = parser.parse_args()
 
-    with open("design.json") as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
     bench = design.get("bench")
     if not bench:
-        print("run_bench: design.json has no bench section")
+        print(f"run_bench: {args.design} has no bench section")
         return 1
 
     # Build the bench once
