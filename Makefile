@@ -5,8 +5,9 @@ PYTHON ?= python3
 THREADS ?= 4
 
 # Whole-run targets
-.PHONY: reset-x cell-shares clock-report scan-shift own-checks layout-picture cells-by-unit port-report integration-tables
-.PHONY: all cases check-model lint bench bench-widths test ci-signoff early check-floorplan signoff clean
+.PHONY: own-checks-bta reset-x cell-shares clock-report scan-shift own-checks layout-picture cells-by-unit port-report integration-tables
+.PHONY: port-report-eco1 integration-tables-eco1
+.PHONY: all cases check-model lint bench bench-widths test ci-signoff ci-signoff-eco1 early check-floorplan signoff clean
 
 all: place
 
@@ -33,6 +34,7 @@ bench-widths:
 include flow/flow.mk
 include flow/route.mk
 include flow/eco.mk
+include flow/eco1.mk
 
 # The hand-off database is the ECO's. The ECO swaps the threshold voltage of
 # cells on the paths that still miss setup or hold after the final report,
@@ -45,9 +47,12 @@ HANDOFF_SPEF = $(ECO_SPEF)
 handoff: eco
 include flow/views.mk
 
-# Sign-off groups that CI runs
+# Sign-off groups that CI runs, on release 1.2's RTL and on the patched RTL of functional ECO 1
 ci-signoff:
 	signoff run signoff/bta.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-signoff-eco1: eco1-sources
+	signoff run signoff/bta_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1
 
 early: place
 	signoff run signoff/bta.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -56,7 +61,7 @@ check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # What CI runs
-test: check-model ci-signoff place early check-floorplan
+test: check-model ci-signoff ci-signoff-eco1 place early check-floorplan
 
 # Own checks that signoff does not make
 reset-x:
@@ -94,7 +99,19 @@ integration-tables: port-report
 	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
 	  --odb $(HANDOFF_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff $(SIGNOFF_OUT) \
 	  --clock-report build/checks/clock_report --port-report build/checks/port_report \
-	  --views build/views --out doc/generated
+	  --views build/views --out doc/generated/release-1.2
+
+# The same tables for functional ECO 1's database (release 1.3)
+port-report-eco1: eco1
+	PORT_ODB=$(ECO1_ODB) PORT_SPEF_SLOW=build/signoff/bta_eco1/parasitics/SS.spef \
+	  PORT_SPEF_FAST=build/signoff/bta_eco1/parasitics/FF.spef PORT_OUT=$(ECO1_DIR)/checks/port_report \
+	  openroad -exit -no_init scripts/port_report.tcl
+
+integration-tables-eco1: port-report-eco1
+	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
+	  --odb $(ECO1_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff build/signoff/bta_eco1 \
+	  --clock-report $(ECO1_DIR)/checks/clock_report --port-report $(ECO1_DIR)/checks/port_report \
+	  --views $(ECO1_VIEWS) --out doc/generated
 
 own-checks:
 	@status=0; \
@@ -102,6 +119,9 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# The same checks as prerequisites, for a make that goes on past a failure
+own-checks-bta: reset-x cell-shares clock-report scan-shift
 
 # Pictures and tables of the final database
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -117,16 +137,30 @@ cells-by-unit: handoff
 	  final build/checks/units_final.tsv > build/checks/cells-by-unit.rst
 	@echo "cells-by-unit: wrote build/checks/cells-by-unit.rst"
 
-# Whole sign-off: the flow to GDS, the ECO, the hand-off views with their check, the signoff command and the own checks. A release run adds
-# SIGNOFF_FLAGS=--release. Every part runs, and the target fails
-# when any of them fails. The views come first, because signoff compares
-# the committed ones with them.
+# Whole sign-off of both configurations: release 1.2 (signoff/bta.toml) on
+# the timing ECO's hand-off database, and functional ECO 1
+# (signoff/bta_eco1.toml) on its own database, which starts from that one.
+# Each side builds its views, runs the signoff command and runs every own
+# check on its database. One make runs the parts two at a time and goes on
+# past a failure, so every part runs and the target fails when any of them
+# fails. The detailed route and the signoff runs take turns, since a route
+# can take 41 GB and each signoff run records its figures in
+# runs/signoff.csv. A release run adds SIGNOFF_FLAGS=--release. The views
+# come first, because signoff compares the committed ones with them.
+HEAVY_TURN = flock $(CURDIR)/build/heavy.turn
+
+.PHONY: signoff-run-bta signoff-run-eco1
+
 signoff: handoff
-	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/bta.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory -k -j 2 check-views signoff-run-bta own-checks-bta \
+	  check-views-eco1 signoff-run-eco1 own-checks-eco1
+
+signoff-run-bta: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	$(HEAVY_TURN) signoff run signoff/bta.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta
+
+signoff-run-eco1: $(addprefix $(ECO1_VIEWS)/,$(COMMITTED_VIEWS)) $(ECO1_GDS)
+	$(HEAVY_TURN) signoff run signoff/bta_eco1.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta_eco1
 
 clean:
 	rm -rf build/*

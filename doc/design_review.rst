@@ -121,3 +121,45 @@ run record (runs/) that covers the finding.
      - The result FIFO's write pointer and the descriptor FIFO's read pointer cross from clk_dsp to clk_mac bounded only at the clk_mac period (3,215 ps). Bits of a Gray pointer that arrive more than one clk_dsp period apart can show two steps at the receiver.
      - The first stages of both pointer synchronizers are bounded at 888.889 ps, the FIFO words stay at the clk_mac period. The other multi-bit crossings into clk_dsp were already bounded at 888.889 ps, and those into clk_cfg carry only toggles, level flags and held data.
      - signoff timing in func at SS and FF (the path delay group), with the bound's reason in constraints/func.sdc
+
+Functional ECO 1
+----------------
+
+The plan's section on functional ECO 1 (slope table numbers) was read against
+the requirements, the specification and the RTL of ingress, payload buffer and
+burst control. Each finding below names the run or record that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - A burst with payload followed by eight preamble-only bursts passes on release 1.2 as first planned, because a started block keeps its lane phase and never takes the reused entry's delay. The real failures are a wrong rotate bit, and a tail that waits for good when the reusing burst is aborted, after which the buffer overruns.
+     - The reusing bursts take the opposite apply bit to the first burst's, and a variant aborts the eighth inside its preamble with idle blocks after it. The case joins an existing bench run.
+     - runs/eco1-bench.rst (the case failing on the release 1.2 RTL and passing on the patched RTL); fault ``eco1_slot_test`` in signoff/bta_eco1.toml (the slot test disabled must fail the bench)
+   * - E2
+     - high
+     - Rerunning the timing ECO's rule after the patch would re-time the unpatched final database and empty the timing ECO's folder, which holds the ECO's own start. No step would extract the patched database.
+     - The ECO has its own rule (``make eco1``) and folder (build/eco1). After the incremental route it extracts parasitics, times both modes at both corners and runs the timing ECO's scripts on its own database, parasitics and folder.
+     - runs/eco1.rst (start database checksum before and after, timing of each mode and corner before and after the timing steps)
+   * - E3
+     - medium
+     - The committed views and the ``[[rebuilt]]`` entries serve one database, so committing release 1.3's views would fail release 1.2's configuration.
+     - The ECO's views are written to build/eco1/views and kept in eco/views, with their own ``[[rebuilt]]`` entries in signoff/bta_eco1.toml. views/ and signoff/bta.toml stay release 1.2's.
+     - both configurations' rebuilt check in one ``make signoff`` (runs/eco1.rst)
+   * - E4
+     - high
+     - New flops would need a clock tree leaf and a scan link that no step provides, and a flop copied by name would hang on the root net about 300 ps early.
+     - The new number is the next-state logic of the existing burst number register, formed from existing registers, so the patch adds no flop. Every own check runs on both hand-off databases.
+     - ``[frozen]`` clock_tree in signoff/bta_eco1.toml; own clock report, scan shift and cell shares on the ECO database (runs/eco1.rst)
+   * - E5
+     - medium
+     - The released rows are filled, so with every other cell locked the new cells find no free site, removed fillers count as removed start cells, and refill adds new cells to the counts.
+     - Only the fill cells on the sites that the new cells take are removed, and they are listed under ``except`` with their reason. The goals on cells added and removed are counted without fill.
+     - ``[frozen]`` placement with the generated except list (signoff/bta_eco1.frozen.toml); runs/eco1.rst (counts with and without fill)

@@ -47,6 +47,13 @@ export ECO_SKEW_STEPS = 4
 export ECO_CLOCK_LATEST = 315
 export ECO_SKEW_HOLD_MARGIN = 5
 
+# Port budgets timed as the flow read them (flow) or as sign-off reads them
+# (signoff, flow/scripts/eco.tcl), and the hold slack (ps) that the repair
+# aims at. Release 1.2's database was built with flow and 0, and functional
+# ECO 1 sets its own (flow/eco1.mk).
+export ECO_PORT_TIMING = flow
+export ECO_HOLD_TARGET = 0
+
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_DELAY_STEPS = 3
 
@@ -61,6 +68,17 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco
 
 eco: $(ECO_ODB) $(ECO_GDS)
+
+# Route an ECO database (ORFS command, folder, log), in a new session after
+# each DRT-1231 that flow/scripts/eco_route.tcl records
+define eco_route_run
+	for session in 1 2 3 4; do \
+	  ECO_DIR=$(2) ECO_THREADS=$(ECO_THREADS) $(HEAVY_TURN) $(1) NUM_CORES=$(ECO_THREADS) run \
+	    RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route && break; \
+	  if [ $$session -eq 4 ] || ! grep -q "recorded in $(2)/route_blocked.txt" $(3); then exit 1; fi; \
+	  echo "eco: the route stopped on DRT-1231, so a new session routes again"; \
+	done
+endef
 
 # Time a database in both modes at both corners, one session each (database,
 # SPEF, folder)
@@ -90,8 +108,7 @@ $(ECO_ODB) $(ECO_NETLIST) $(ECO_SPEF) &: $(FINAL_ODB) $(FLOW_STAMPS)/eco.sha
 	  ECO_DIR=$(ECO_DIR) ECO_BEFORE=$(ECO_DIR)/before ECO_THREADS=$(ECO_THREADS) \
 	  $(ORFS_ECO) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
 	@echo "eco: free memory before the route, which can take 41 GB"; free -g
-	ECO_DIR=$(ECO_DIR) ECO_THREADS=$(ECO_THREADS) \
-	  $(ORFS_ECO) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	$(call eco_route_run,$(ORFS_ECO),$(ECO_DIR),$(FLOW_WORK)/logs/asap7/bta/base/eco_route.log) \
 	  || { rm -f $(ECO_ODB); exit 1; }
 	$(call eco_timing,$(ECO_ODB),$(ECO_SPEF),after) || { rm -f $(ECO_ODB); exit 1; }
 	@{ printf "%-6s %-5s %-6s %10s %10s %10s %10s %8s %8s\n" mode corner check \

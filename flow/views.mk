@@ -1,52 +1,67 @@
 # Hand-off views
 #
-# The views are written from HANDOFF_ODB, the final database unless an ECO
-# stage names its own, in one session for each corner or mode. Like a flow
-# stage they are redone when the content of their scripts or constraints
-# changes (stamp views.sha), so that a copied build stays as it is. Their
-# own check runs on every make views.
+# Each database's views are written from it in one session for each corner
+# or mode: release 1.2's from HANDOFF_ODB into build/views (kept in views/),
+# and functional ECO 1's from its own database into build/eco1/views (kept
+# in eco/views). Like a flow stage they are redone when the content of their
+# scripts or constraints changes (stamp views.sha), so that a copied build
+# stays as it is. Their own check reruns when the content of a view or of
+# the check changes, and its stamp is written only when it passes. Each
+# session takes its turn with the detailed route and the signoff runs
+# (HEAVY_TURN), to keep make signoff within the machine's memory.
 
 HANDOFF_ODB ?= $(FINAL_ODB)
 HANDOFF_GDS ?= $(FINAL_GDS)
 VIEWS = build/views
-VIEW_SESSION = VIEWS_ODB=$(HANDOFF_ODB) VIEWS_DIR=$(VIEWS) openroad -exit -no_init -threads 1
-VIEW_FILES = $(addprefix $(VIEWS)/,bta.gds bta.lef bta.v bta_physical.v bta_ss.lib bta_ff.lib \
-  bta_ss.spef bta_ff.spef bta_func.sdc bta_shift.sdc)
+VIEW_NAMES = bta.gds bta.lef bta.v bta_physical.v bta_ss.lib bta_ff.lib bta_ss.spef bta_ff.spef \
+  bta_func.sdc bta_shift.sdc
 COMMITTED_VIEWS = bta.lef bta_ss.lib bta_ff.lib
 views_INPUTS = flow/views.mk flow/scripts/views_layout.tcl flow/scripts/views_spef.tcl \
   flow/scripts/views_sdc.tcl flow/scripts/views_model.tcl constraints/func.sdc constraints/shift.sdc
-VIEW_SOURCES = $(HANDOFF_ODB) $(FLOW_STAMPS)/views.sha
 
-.PHONY: views check-views update-views
+# Rules of one set of views: target suffix, folder, database, GDS, committed folder
+define view_set
+.PHONY: views$(1) check-views$(1) update-views$(1)
 
-views: check-views
+views$(1): check-views$(1)
 
-$(VIEWS)/bta.gds: $(HANDOFF_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/bta.gds: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS)/bta.lef $(VIEWS)/bta.v $(VIEWS)/bta_physical.v &: $(VIEW_SOURCES)
-	@mkdir -p $(@D)
-	$(VIEW_SESSION) flow/scripts/views_layout.tcl
+$(2)/bta.lef $(2)/bta.v $(2)/bta_physical.v &: $(3) $(FLOW_STAMPS)/views.sha
+	@mkdir -p $$(@D)
+	VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(HEAVY_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_layout.tcl
 
 # Parasitics, one corner a session
-$(VIEWS)/bta_%.spef: $(VIEW_SOURCES)
-	@mkdir -p $(@D)
-	VIEWS_CORNER=$* $(VIEW_SESSION) flow/scripts/views_spef.tcl
+$(2)/bta_%.spef: $(3) $(FLOW_STAMPS)/views.sha
+	@mkdir -p $$(@D)
+	VIEWS_CORNER=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(HEAVY_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_spef.tcl
 
 # Constraints, one mode a session with both corners
-$(VIEWS)/bta_%.sdc: $(VIEW_SOURCES) $(VIEWS)/bta_ss.spef $(VIEWS)/bta_ff.spef
-	VIEWS_MODE=$* $(VIEW_SESSION) flow/scripts/views_sdc.tcl
+$(2)/bta_%.sdc: $(3) $(FLOW_STAMPS)/views.sha $(2)/bta_ss.spef $(2)/bta_ff.spef
+	VIEWS_MODE=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(HEAVY_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_sdc.tcl
 
 # Timing model, one corner a session
-$(VIEWS)/bta_%.lib: $(VIEW_SOURCES) $(VIEWS)/bta_%.spef $(VIEWS)/bta_func.sdc
-	VIEWS_CORNER=$* $(VIEW_SESSION) flow/scripts/views_model.tcl
+$(2)/bta_%.lib: $(3) $(FLOW_STAMPS)/views.sha $(2)/bta_%.spef $(2)/bta_func.sdc
+	VIEWS_CORNER=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(HEAVY_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_model.tcl
 
 # Time the models against the netlist, one corner a session
-check-views: $(VIEW_FILES)
-	VIEWS_DIR=$(VIEWS) openroad -exit -no_init scripts/check_views.tcl
+check-views$(1): $(addprefix $(2)/,$(VIEW_NAMES))
+	@mkdir -p $(2)/check
+	@{ sha256sum $(addprefix $(2)/,$(VIEW_NAMES)) scripts/check_views.tcl && openroad -version; } > $(2)/check/passed.sha.new
+	@if cmp -s $(2)/check/passed.sha.new $(2)/check/passed.sha; then \
+	  rm $(2)/check/passed.sha.new; echo "views: no view in $(2) changed since the check passed"; \
+	else \
+	  rm -f $(2)/check/passed.sha; \
+	  VIEWS_DIR=$(2) openroad -exit -no_init scripts/check_views.tcl && mv $(2)/check/passed.sha.new $(2)/check/passed.sha; \
+	fi
 
 # Copy the views that the repository keeps
-update-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+update-views$(1): $(addprefix $(2)/,$(COMMITTED_VIEWS))
+	@mkdir -p $(5)
+	cp $$^ $(5)/
+endef
+
+$(eval $(call view_set,,$(VIEWS),$(HANDOFF_ODB),$(HANDOFF_GDS),views))
+$(eval $(call view_set,-eco1,$(ECO1_VIEWS),$(ECO1_ODB),$(ECO1_GDS),eco/views))

@@ -22,15 +22,39 @@ set_thread_count $::env(ECO_THREADS)
 suppress_message STA 1212
 
 # Load both corners with the func constraints and the extracted parasitics
+# With ECO_PORT_TIMING = signoff, the port budgets are timed as sign-off times
+# them: the clock gates lose their when condition, which otherwise stops the
+# clock of every gated register, and the parasitics are read before the
+# constraints, since at_mean_arrival picks its reference register as the SDC
+# is read. Release 1.2's timing ECO ran with the flow's order (flow).
+set port_timing [expr {[info exists ::env(ECO_PORT_TIMING)] ? $::env(ECO_PORT_TIMING) : "flow"}]
+if {$port_timing ni {flow signoff}} {
+  stop "ECO_PORT_TIMING is $port_timing, not flow or signoff"
+}
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if {$port_timing eq "signoff" && [string match *_SEQ_* [file tail $library]]} {
+      set file [open $library]
+      set text [string map {{when : "(ENA) + (!ENA * SE)";} {}} [read $file]]
+      close $file
+      file mkdir [file join $eco_dir liberty]
+      set library [file join $eco_dir liberty [file tail $library]]
+      set file [open $library w]
+      puts -nonewline $file $text
+      close $file
+    }
     read_liberty -corner $corner $library
   }
 }
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+if {$port_timing eq "signoff"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
 read_sdc $::env(ECO_SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)

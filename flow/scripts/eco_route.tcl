@@ -55,14 +55,34 @@ foreach key {added wires_lost} {
 
 # Route the touched nets
 # DRT-1231 can stop the router on a pin without an access point, on a net
-# that was not touched. Its wires are destroyed too and the route repeated.
+# that was not touched. A router that has stopped once leaves its session
+# unfit for a second run, so this session records the net in
+# route_blocked.txt and fails, and the next session destroys the wires of
+# every recorded net before it routes (make reruns the session).
+set blocked_file [file join $eco_dir route_blocked.txt]
+set blocked {}
+set attempts 1
+if {[file exists $blocked_file]} {
+  set file [open $blocked_file]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name eq "session"} {
+      incr attempts
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      stop "no net $name, recorded in $blocked_file"
+    }
+    lappend blocked $net
+  }
+  close $file
+}
 set meminfo [open /proc/meminfo]
 regexp {MemAvailable:\s+(\d+)} [read $meminfo] -> available
 close $meminfo
 say [format "%.1f GB available before the detailed route" [expr {$available / 1048576.0}]]
 set route_drc [file join $eco_dir route_drc.rpt]
 set route_args [list -output_drc $route_drc -verbose 1 -drc_report_iter_step 5]
-set attempts 0
 set route_needed [expr {[dict get $summary added] > 0 || [dict get $summary wires_lost] > 0}]
 if {$route_needed && ![grt::have_routes]} {
   stop "the repaired database has no global route"
@@ -72,12 +92,14 @@ if {!$route_needed} {
   set file [open $route_drc w]
   close $file
 }
-while {$route_needed} {
-  incr attempts
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempts > 2 || ![string match *DRT-1231* $message]} {
+if {$route_needed && [llength $blocked]} {
+  say "destroying the wires of [llength $blocked] nets that stopped an earlier route: [join [lmap net $blocked {$net getName}] {, }]"
+  global_route -start_incremental
+  destroy_wires $blocked
+  global_route -end_incremental
+}
+if {$route_needed && [catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
     stop "detailed_route stopped: $message"
   }
 
@@ -89,20 +111,25 @@ while {$route_needed} {
   set log [open $log_path]
   set text [read $log]
   close $log
-  set blocked {}
+  set names [lmap net $blocked {$net getName}]
+  set found 0
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [$iterm getNet]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $names} {
+      lappend names [[$iterm getNet] getName]
+      incr found
     }
   }
-  if {![llength $blocked]} {
-    stop "DRT-1231 names no pin with a net in $log_path"
+  if {!$found} {
+    stop "DRT-1231 names no new pin with a net in $log_path"
   }
-  say "DRT-1231 on [join [lmap net $blocked {$net getName}] {, }], destroying their wires"
-  global_route -start_incremental
-  destroy_wires $blocked
-  global_route -end_incremental
+  set file [open $blocked_file a]
+  puts $file session
+  foreach name [lrange $names [llength $blocked] end] {
+    puts $file $name
+  }
+  close $file
+  stop "DRT-1231 after $attempts sessions, $found nets recorded in $blocked_file for the next session"
 }
 
 # Count what the router left

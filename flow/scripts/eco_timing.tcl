@@ -23,13 +23,32 @@ foreach path [list $::env(ECO_ODB) $::env(ECO_SPEF) $::env(ECO_SDC)] {
 }
 
 # Load one corner
+# The clock gates' arcs lose their when condition, as in sign-off's own
+# copy of the kit. With scan_en held at 1 the timer passes no clock edge
+# through them, and the gated registers drop out of shift timing.
 suppress_message STA 1212
 define_corners $corner
+set liberty_dir [file rootname $::env(ECO_TIMING_OUT)].liberty
+file mkdir $liberty_dir
 foreach library $::env($libraries_name) {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    set file [open $library]
+    set text [string map {{when : "(ENA) + (!ENA * SE)";} {}} [read $file]]
+    close $file
+    set library [file join $liberty_dir [file tail $library]]
+    set file [open $library w]
+    puts -nonewline $file $text
+    close $file
+  }
   read_liberty -corner $corner $library
 }
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
+
+# Read the parasitics before the constraints and again after them
+# at_mean_arrival picks the reference register of the port budgets while the
+# SDC is read, and without parasitics it picks another one.
+read_spef -corner $corner $::env(ECO_SPEF)
 read_sdc $::env(ECO_SDC)
 read_spef -corner $corner $::env(ECO_SPEF)
 puts "eco_timing: $mode at the $corner corner, [file tail $::env(ECO_ODB)] with [file tail $::env(ECO_SPEF)]"
@@ -68,18 +87,26 @@ if {[llength $unannotated]} {
 }
 puts "eco_timing: every loaded driver annotated, $unloaded drivers without a load"
 
-# Count the failing endpoints of each check
+# Count the failing endpoints of each check, and list those below the hold
+# target that the repair aims at (ECO_HOLD_TARGET, ps, 0 when unset)
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
 set out [open $::env(ECO_TIMING_OUT) w]
 foreach {side check} {max setup min hold} {
   set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
   set failing 0
   set total 0.0
+  set listed [expr {$check eq "hold" ? max(0.0, $hold_target) : 0.0}]
   set ends [open [file rootname $::env(ECO_TIMING_OUT)].${check}_ends w]
-  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0] {
-    incr failing
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
+      -slack_max [expr {$listed * 1e-12}]] {
     set slack [expr {[$end slack] * 1e12}]
-    set total [expr {$total + $slack}]
-    puts $ends [join [list [get_full_name [$end pin]] [format %.1f $slack]] \t]
+    if {$slack < $listed} {
+      puts $ends [join [list [get_full_name [$end pin]] [format %.1f $slack]] \t]
+    }
+    if {$slack < 0} {
+      incr failing
+      set total [expr {$total + $slack}]
+    }
   }
   close $ends
   puts $out [join [list $mode $corner $check [format %.1f $worst] [format %.1f $total] $failing] \t]

@@ -10,6 +10,8 @@
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+# Hold repair aims at this slack (ps), and at 0 when ECO_HOLD_TARGET is unset
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
 set slvt_limit $::env(ECO_SLVT_LIMIT)
 set rounds $::env(ECO_MAX_ROUNDS)
 set corner_count [llength [sta::scenes]]
@@ -481,8 +483,9 @@ set hold_swaps 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [timing_figures]
   set paths {}
-  foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    if {[$path slack] < 0} {
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$hold_target * 1e-12}]] {
+    if {[$path slack] * 1e12 < $hold_target} {
       lappend paths [data_cells $path]
     }
   }
@@ -492,7 +495,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # what the func slack has gained. Others, such as crossings that only
   # shift times, are left to the clock roots.
   dict for {pin slack} $shift_misses {
-    if {$slack + [hold_slack $pin] - [dict get $func_hold_before $pin] >= 0} {
+    if {$slack + [hold_slack $pin] - [dict get $func_hold_before $pin] >= $hold_target} {
       continue
     }
     foreach path [sta::find_timing_paths -path_delay min -to [endpoint $pin] -group_path_count 1 -endpoint_path_count 1] {
