@@ -14,3 +14,18 @@ bta,setup_slack_ns,0.004314
 bta,synth_cells,135736
 bta,timed_endpoints,43448
 bta,wire_length_um,608738
+bta_eco1,bench_cycles_per_block,32
+bta_eco1,bench_latency_cycles,31
+bta_eco1,cell_area_um2,18068
+bta_eco1,core_area_um2,39613
+bta_eco1,die_area_um2,41758.1
+bta_eco1,excepted_endpoints,478
+bta_eco1,exceptions,19
+bta_eco1,hold_slack_ns,0.003537
+bta_eco1,max_delays_ns,14.1039
+bta_eco1,period_ns,0.888889
+bta_eco1,power_mw,105.92
+bta_eco1,setup_slack_ns,0.004314
+bta_eco1,synth_cells,135733
+bta_eco1,timed_endpoints,43448
+bta_eco1,wire_length_um,610501

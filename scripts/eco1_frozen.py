@@ -6,9 +6,10 @@ import csv
 import sys
 
 KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-REASON = ("Functional ECO 1 removes the dead gates of the burst number register's old cone and the "
-          "fill cells (fillers and decaps) on the sites that the new cone's cells take. Every other "
-          "cell keeps its place, and the list is the ECO's own change record.")
+REASON = ("Functional ECO 1 removes the dead gates of the burst number register's old cone, which "
+          "drive nothing once the register takes its new cone. Every other start cell keeps its place. "
+          "The list comes from the ECO's change record, which also lists the fill cells taken out "
+          "under the new cells.")
 
 
 def main():
@@ -19,14 +20,19 @@ def main():
     args = parser.parse_args()
 
     # Read the removed cells
+    # Fill cells are no start cells to the frozen check, which fails on an
+    # except name that matches no change, so they stay in the change record
     removed = []
+    fill = 0
     with open(args.changes) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows or set(rows[0]) != {"change", "instance", "master", "reason"}:
         print(f"eco1_frozen: {args.changes} is not a change record")
         return 1
     for row in rows:
-        if row["change"] == "removed":
+        if row["change"] == "removed" and row["reason"].startswith("filler"):
+            fill += 1
+        elif row["change"] == "removed":
             removed.append(row["instance"])
         elif row["change"] not in ("added", "reconnected"):
             print(f"eco1_frozen: unexpected change {row['change']} in {args.changes}")
@@ -44,7 +50,7 @@ def main():
             f"except = [\n{names}\n]\n")
     with open(args.out, "w") as handle:
         handle.write(text)
-    print(f"eco1_frozen: {len(removed)} removed cells written to {args.out}")
+    print(f"eco1_frozen: {len(removed)} removed cells written to {args.out}, {fill} removed fill cells left out")
     return 0
 
 

@@ -119,6 +119,26 @@ scheme = "qualified"
 from = ["u_mac_port.u_descriptor_fifo.memory", "u_mac_port.u_result_fifo.memory"]
 reason = "FIFO words written before the Gray write pointer moves and read only below the synchronized pointer"
 
+# Size of the patch, from its change record and the frozen check, both
+# without fill: the cone's 241 cells, the old cone's 7 dead gates, no start
+# cell moved, and the 278 nets whose pins changed with the wires that the
+# router redraws around them (429 nets in all in run eco1-1), bounded at 450
+[[goal]]
+figure = "cells_added"
+max = 241
+
+[[goal]]
+figure = "cells_removed"
+max = 7
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
+
 # Hand-off views of the ECO database, as make views-eco1 builds them
 [[rebuilt]]
 committed = "eco/views/bta.lef"

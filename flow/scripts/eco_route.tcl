@@ -88,6 +88,7 @@ if {$route_needed && ![grt::have_routes]} {
   stop "the repaired database has no global route"
 }
 if {!$route_needed} {
+  set attempts 0
   say "no cell added and no wire lost, so the routed wires stand and the router does not run"
   set file [open $route_drc w]
   close $file

@@ -98,7 +98,7 @@ foreach {side check} {max setup min hold} {
   set listed [expr {$check eq "hold" ? max(0.0, $hold_target) : 0.0}]
   set ends [open [file rootname $::env(ECO_TIMING_OUT)].${check}_ends w]
   foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
-      -slack_max [expr {$listed * 1e-12}]] {
+      -slack_max $listed] {
     set slack [expr {[$end slack] * 1e12}]
     if {$slack < $listed} {
       puts $ends [join [list [get_full_name [$end pin]] [format %.1f $slack]] \t]

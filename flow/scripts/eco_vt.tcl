@@ -484,7 +484,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [timing_figures]
   set paths {}
   foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$hold_target * 1e-12}]] {
+      -slack_max $hold_target] {
     if {[$path slack] * 1e12 < $hold_target} {
       lappend paths [data_cells $path]
     }
