@@ -111,7 +111,7 @@ integration-tables-eco1: port-report-eco1
 	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
 	  --odb $(ECO1_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff build/signoff/bta_eco1 \
 	  --clock-report $(ECO1_DIR)/checks/clock_report --port-report $(ECO1_DIR)/checks/port_report \
-	  --views $(ECO1_VIEWS) --out doc/generated
+	  --views $(ECO1_VIEWS) --out doc/generated --target "make integration-tables-eco1"
 
 own-checks:
 	@status=0; \

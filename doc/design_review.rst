@@ -152,7 +152,7 @@ burst control. Each finding below names the run or record that answers it.
      - medium
      - The committed views and the ``[[rebuilt]]`` entries serve one database, so committing release 1.3's views would fail release 1.2's configuration.
      - The ECO's views are written to build/eco1/views and kept in eco/views, with their own ``[[rebuilt]]`` entries in signoff/bta_eco1.toml. views/ and signoff/bta.toml stay release 1.2's.
-     - both configurations' rebuilt check in one ``make signoff`` (runs/eco1.rst)
+     - the rebuilt check of each configuration: bta in run signoff-7, bta_eco1 in run eco1-1 (runs/eco1.rst); ``make signoff`` runs both, and that whole run is still to come
    * - E4
      - high
      - New flops would need a clock tree leaf and a scan link that no step provides, and a flop copied by name would hang on the root net about 300 ps early.
@@ -161,5 +161,5 @@ burst control. Each finding below names the run or record that answers it.
    * - E5
      - medium
      - The released rows are filled, so with every other cell locked the new cells find no free site, removed fillers count as removed start cells, and refill adds new cells to the counts.
-     - Only the fill cells on the sites that the new cells take are removed, and they are listed under ``except`` with their reason. The goals on cells added and removed are counted without fill.
-     - ``[frozen]`` placement with the generated except list (signoff/bta_eco1.frozen.toml); runs/eco1.rst (counts with and without fill)
+     - Only the fill cells on the sites that the new cells take are removed, and the change record lists them with their reason. The goals on cells added and removed are counted without fill.
+     - ``[frozen]`` placement with the generated except list (signoff/bta_eco1.frozen.toml), which holds the 7 swept gates, since sign-off counts no fill cell as a change and fails on an except name that matches none; runs/eco1.rst (counts with and without fill)

@@ -351,3 +351,25 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 142,817 logic cells
      - 18,044
      - release-1.2.rst
+   * - eco1-bench
+     - the number reuse cases on the release 1.2 RTL and on the patched RTL (eco/tb.patch, eco/rtl.patch)
+     - bench: 4 of 4 runs fail on release 1.2, 12 of 12 pass on the patched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco1-bench.rst
+   * - eco1-1
+     - functional ECO 1 on signoff-7's hand-off database, steps of make eco1 by hand, 8 threads
+     - sign-off, SIGNOFF PASS bta_eco1 (31 passed)
+     - +4.3
+     - 0
+     - +3.5 (shift, FF)
+     - 0
+     - 0
+     - 143,051 logic cells
+     - 18,068
+     - eco1.rst

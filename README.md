@@ -28,19 +28,24 @@ lanes 1 to 6 lies about one column outward from its own, away from its table,
 while lanes 0 and 7 keep their columns (doc/floorplan.rst).
 runs/cells-by-unit.rst counts the cells of each unit.
 
-**Status: signed off. One `make signoff` from an empty build folder in a
-clean checkout of commit 5e48f5a (run signoff-7) gave `SIGNOFF PASS bta: 30
-passed; not applicable: frozen, antenna, levels, record`, every own check
-passes on its hand-off database, and the release run at that commit gave
-`SIGNOFF PASS`.** Run signoff-7 rebuilt the hand-off database of run
-signoff-6 bit for bit (runs/signoff-7). The RTL is frozen from commit
-831fc20, and every later RTL change names the report line or review finding
-that asked for it (runs/README.rst). Run signoff-6 (runs/signoff-6) split the
-clock tree's overloaded branch nets, aimed the port registers and the macro
-clock taps at their routed arrival (runs/cts-5), and added clock steps to
-the timing ECO: macro clock taps to their plan and useful skew, both by
-threshold voltage (runs/signoff-6). signoff/pending is empty. Release 1.2
-(below) hands off its database.
+**Status: release 1.2 is signed off. Release 1.3, functional ECO 1 on
+release 1.2's hand-off database, passes its own sign-off but is not
+released yet.** Run eco1-1 built the ECO database from release 1.2's
+hand-off database and gave `SIGNOFF PASS bta_eco1: 31 passed; not
+applicable: antenna, levels, record`, and every own check passes on it
+(runs/eco1). Its steps ran one at a time on an existing build folder, so the
+whole `make signoff` of both configurations from an empty build folder at one
+commit, and the release run of bta_eco1 at that commit, are still to run. Release 1.2: one `make
+signoff` from an empty build folder in a clean checkout of commit 5e48f5a
+(run signoff-7) gave `SIGNOFF PASS bta: 30 passed; not applicable: frozen,
+antenna, levels, record`, every own check passes on its hand-off database,
+and the release run at that commit gave `SIGNOFF PASS`. Run signoff-7
+rebuilt the hand-off database of run signoff-6 bit for bit (runs/signoff-7),
+and the timing ECO's scripts as changed for functional ECO 1 rebuild it bit
+for bit again with release 1.2's settings (runs/eco1). The RTL of release
+1.2 is frozen from commit 831fc20 and locked, and every later RTL change
+names the report line or review finding that asked for it
+(runs/README.rst). signoff/pending is empty.
 
 ## Targets and results
 
@@ -92,23 +97,25 @@ ASAP7 platform in `$FLOW_HOME`, Icarus Verilog and Python 3.
     make test
 
 This runs the model check, `signoff run signoff/bta.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, `signoff run
---early` on the placed database, and scripts/check_floorplan.tcl. CI calls it
-from .ci/run.
+lock,design,bench,coverage,mutants` on release 1.2's RTL, the same groups of
+`signoff run signoff/bta_eco1.toml` on the patched RTL of functional ECO 1,
+the flow through placement, `signoff run --early` on the placed database,
+and scripts/check_floorplan.tcl. CI calls it from .ci/run.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| rtl/ | the RTL, one module per file; design.json lists them in order |
-| tb/ | the self-checking testbench and the macro models |
+| rtl/ | the RTL of release 1.2, one module per file; design.json lists them in order |
+| tb/ | the self-checking testbench of release 1.2 and the macro models |
+| eco/ | functional ECO 1: the RTL and bench patches, the patched design's description (eco/design.json) and the views of its database (eco/views) |
 | model/ | the bit-accurate reference model and the case generator |
 | tests/cases/ | generated test cases (with their generator) and small test inputs |
 | tests/faults/ | deliberate faults that the own checks must catch, named in signoff/bta.toml |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS settings by stage and the flow's Tcl hooks |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configurations (bta.toml for release 1.2, bta_eco1.toml for functional ECO 1), locked limits, the ECO's generated frozen table and the pending list |
 | views/ | the LEF abstract and timing models that `make views` wrote from the hand-off database of run signoff-6 |
 | doc/ | specification, interface, floorplan, clocks and resets, integration notes, skew schedule, verification, design review; doc/generated holds the tables that scripts/integration_tables.py writes |
 | runs/ | the table of runs and a record of each run that decided something |
@@ -135,7 +142,91 @@ from .ci/run.
 | `make cells-by-unit` | cells, registers and area by unit on the synthesized netlist and the final database, as an rst table in build/checks |
 | `make port-report` | pins, supply straps, port budgets and slack on the final database (scripts/port_report.tcl) |
 | `make integration-tables RUN=... RUN_COMMIT=...` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a finished run |
-| `make signoff` | the flow to GDS, the ECO, the views, `signoff run` with `--record`, and every own check; fails where any of them fails |
+| `make eco1-sources` | copies rtl/ and tb/ into build/eco1/src and applies eco/rtl.patch and eco/tb.patch |
+| `make bench-eco1` | the bench of the patched design (eco/design.json) |
+| `make bench-eco1-release` | the two runs with the number reuse cases on the release 1.2 RTL, with and without the backlog rule; fails unless every one fails |
+| `make eco1-synth` | synthesis of the patched RTL with release 1.2's settings, in build/eco1/synth |
+| `make eco1` | functional ECO 1 on the hand-off database: copies the burst number register's cone from the patched netlist, sweeps the old cone, places the new cells on free or fill sites, routes the touched nets, times both modes at both corners, runs the timing ECO's scripts in build/eco1/timing, and writes its database, GDS, netlist, SPEF and report.txt |
+| `make eco1-frozen` | regenerates signoff/bta_eco1.frozen.toml from the ECO's change record |
+| `make views-eco1`, `make update-views-eco1` | the ECO database's views in build/eco1/views and their check, and the copy into eco/views |
+| `make reset-x-eco1`, `make cell-shares-eco1`, `make clock-report-eco1`, `make scan-shift-eco1` | the own checks on the patched RTL and the ECO database |
+| `make integration-tables-eco1 RUN=... RUN_COMMIT=...` | the generated tables of the ECO database into doc/generated; `make integration-tables` now writes release 1.2's into doc/generated/release-1.2 |
+| `make signoff` | both configurations: the flow to GDS, the timing ECO, functional ECO 1, the views of both databases, `signoff run` with `--record` on bta.toml and bta_eco1.toml, and every own check on both databases; fails where any of them fails |
+
+## Release 1.3: functional ECO 1
+
+Release 1.3 is to hand off the database of functional ECO 1 once one `make
+signoff` from an empty build folder at one commit has signed off both
+configurations and the release run of signoff/bta_eco1.toml has passed at
+that commit. Until then the database of run eco1-1 (runs/eco1) is the best
+one: it passed `signoff run signoff/bta_eco1.toml` with `SIGNOFF PASS` and
+every own check, and the table below gives its figures.
+
+Figures of the ECO database come from run eco1-1 (runs/eco1: the ECO's
+steps at b3e0750 with the fixes of b7cd67d, its sign-off and own checks at
+b7cd67d). The limits are the block's (signoff/bta_eco1.limits.toml).
+
+| target | limit | measured | state |
+|---|---|---|---|
+| sustained rate | 32 cycles a block | 32.0 | met |
+| last preamble beat to first payload beat | 32 cycles | 31 | met |
+| line and branch coverage | 90% each | 99.7% lines (1,394 of 1,398), 99.0% branches (583 of 589) | met |
+| mutants caught | 85% of all, 70% of control | 93.3% (28 of 30) and 100% (20 of 20); both survivors change only which free number a burst takes (runs/eco1) | met |
+| slot test disabled (fault eco1_slot_test) | bench fails | caught by the bench | met |
+| standard cells | signoff ceiling 150,000 | 135,733 at synthesis, 143,051 logic cells placed and routed | within the ceiling |
+| setup at SS, func, routed | 0 ps | +4.3 ps | met |
+| hold, func and shift, every corner | 0 ps | +5.2 ps (func FF), +3.5 ps (shift FF), +16.3 ps (SS) | met; shift FF short of the ECO's own 5 ps target |
+| port skew | 5% of the period | within the limit on all port registers (33.3 ps of 44.4 at SS) | met |
+| netlist against RTL and synthesis | match | equiv and rtl pass (scan_en and test_mode at 0; 80 of 32,983 compare points on 20,000 random cycles) | met |
+| frozen against release 1.2 | ports, pins, pin order, outline, placement, clock tree | unchanged; 241 cells added, 7 removed, 70 resized, 0 moved, 429 nets rerouted | met |
+| routing, DRC, LVS, GDS | clean | 0 router violations, DRC pass (91 of 451 windows), LVS clean | met |
+| gate-level simulation | the bench on both netlists | pass, 24 of 24 items | met |
+| insertion delay | 350 ps | 340.5 ps in shift (routed, SS) | met |
+| north and south port registers | 280 to 350 ps | north 288.1 to 312.4 ps, south 289.9 to 311.6 ps (func, SS) | met |
+| skew among unscheduled flops | 80 ps | 64.8 ps | met |
+| scheduled offsets | within 25 ps of plan, 60 ps of nominal | 14.4 ps from plan, 49.4 ps from nominal | met |
+| hold buffers and delay cells | under 10% of cell area | 1.22% (3,018 cells, 220.0 of 18,068.0 um2) | met |
+| SLVT share | at most 28% of cells | 25.52% (36,508 of 143,051) | met |
+| static IR drop | 3% per rail | 2.44% VDD, 2.48% VSS (estimate, typical SRAM views) | met |
+| power | none set | 105.9 mW in the workload (estimate, typical SRAM views) | reported |
+| scan | 16 chains | 16 chains, 10,363 stages, shift simulation passes | met |
+| hand-off views | models within 5 ps of the netlist | 3.21 ps largest difference | met |
+
+What changed for the integrator:
+
+* Function. A taken burst gets the next burst number, counting up from the
+  last, that no occupied payload buffer slot carries (specification, section
+  Slope table). Release 1.2's limit, in which eight or more preamble-only
+  bursts after a burst with payload at the full input rate could break that
+  burst's last payload block, no longer applies. Rate (32 cycles a block)
+  and latency (31 cycles) are unchanged, and so are the register map,
+  results and every other behaviour at the ports.
+* Pins. None changed: the ports, pin shapes, pin order, outline and clock
+  tree are release 1.2's, as sign-off's frozen check compares them.
+* Timing. Setup at SS is +4.3 ps as in release 1.2. Hold at FF is +5.2 ps
+  in func (+3.5 ps before) and +3.5 ps in shift (+0.7 ps before), since the
+  ECO's timing steps now time the port budgets as sign-off does and aim hold
+  at 5 ps. The clock tree, its insertion and the port registers' arrivals
+  are unchanged within 0.2 ps.
+* Views. The ECO database's LEF and timing models are kept in eco/views and
+  built into build/eco1/views; views/ stays release 1.2's. The LEF is byte
+  for byte release 1.2's. The timing models differ on the north inputs
+  whose hold paths the ECO slowed: the setup arcs of `fft_sob` and some
+  `fft_data` bits by up to 22.3 ps at SS and 9.4 ps at FF, their hold arcs
+  by up to 18.8 ps and 8.8 ps; every other arc moved by at most 0.4 ps.
+  doc/integration.rst gives both releases' tables where they differ.
+
+How to build each release:
+
+* Release 1.2: `make views` builds its views from build/eco/bta_eco.odb,
+  the timing ECO's output; `signoff run signoff/bta.toml` signs it off. rtl/
+  and tb/ are release 1.2's and locked, so make rebuilds that database.
+* Release 1.3: `make eco1` builds the ECO database from release 1.2's
+  hand-off database in build/eco1 (build/eco1/timing/bta_eco.odb with its
+  GDS, netlist and SPEF), `make views-eco1` its views, and `signoff run
+  signoff/bta_eco1.toml` signs it off. The patched RTL and bench are the
+  copies that `make eco1-sources` writes into build/eco1/src.
+* `make signoff` does both, and runs every own check on both databases.
 
 ## Release 1.2
 
@@ -165,10 +256,9 @@ and FF, and the SDC of both modes. The LEF and both models committed in
 views/ (`make update-views`) were written in run signoff-6; run signoff-7
 rebuilt them byte for byte, and sign-off compares them with the ones just
 built (rebuilt: 3 of 3). doc/integration.rst tells the chip team how to
-place, clock, feed and test the block; its measured tables are those of run
-signoff-6, and its view list gives the checksums of signoff-6's views (those
-of signoff-7 match except the time stamps in the GDS and the SPEF date
-lines, runs/signoff-7).
+place, clock, feed and test the block. Release 1.2's measured tables and view
+list there come from run signoff-7 (doc/generated/release-1.2), and release
+1.3's from run eco1-1 (doc/generated).
 
 Release 1.1 (commit a1e3924, database of run signoff-6) was signed off
 (runs/release-1.1). Release 1.0 (commit 83916fb, database of run signoff-4)
@@ -182,8 +272,32 @@ was not signed off (runs/release-1.0).
   and 73 of 32,983 compare points of the RTL check rest on 20,000 random
   cycles, not on a proof.
 * DRC ran on 91 of the die's 451 windows, as sign-off draws them.
-* Hold at FF in shift mode has 0.7 ps of margin in sign-off's timing (a
-  north port input, fft_data[78]); the ECO's own timing read 5.9 ps there.
+* Release 1.2: hold at FF in shift mode has 0.7 ps of margin in sign-off's
+  timing (a north port input, fft_data[78]). The timing ECO's own timing
+  read that path 16.5 ps higher, because its port budgets counted from
+  another reference register; its sessions now time them as sign-off does
+  (runs/eco1, section Shift hold at FF on the north ports).
+* Release 1.3 is not released: the whole `make signoff` of both
+  configurations from an empty build folder at one commit, and `signoff run
+  signoff/bta_eco1.toml --release` at that commit, have not run. Run eco1-1
+  ran the ECO's steps one at a time on an existing build folder.
+* The ECO database keeps 3.5 ps of hold at FF in shift mode on the north
+  ports, short of the ECO's own 5 ps target. Four paths have no cell with a
+  slower threshold twin and setup to spare; delay cells would need a route.
+* The ECO's route stops once on DRT-1231 at a register that it did not touch
+  (u_slope_fit/u_product/total_pair[97]), and a second router session
+  routes clean, so the route takes about 64 min instead of 28.
+* Synthesis of the patched RTL maps eight multipliers and the unwrap step
+  differently from release 1.2, although their RTL did not change, because
+  Yosys numbers its internal names across the design. Only the burst number
+  register's cone is copied, and equivalence proves the rest, but the RTL
+  check of the ECO database rests on random cycles for 80 compare points
+  (73 for release 1.2).
+* Two mutants in the new slot test survive (a stuck occupancy bit and a
+  stuck held-number bit). Each only changes which free number a burst
+  takes, which no port shows, so no bench case can catch them.
+* The bench's twelve runs take about 36.7 s with the two new cases, close
+  to the 40 s budget.
 * The tree step split the gated net ``u_slope_fit/u_commit/clk_work`` three
   times without lowering its slew, whose worst load is one far wire
   (runs/cts-5); the three clones cost nothing logically.
