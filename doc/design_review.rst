@@ -152,7 +152,7 @@ burst control. Each finding below names the run or record that answers it.
      - medium
      - The committed views and the ``[[rebuilt]]`` entries serve one database, so committing release 1.3's views would fail release 1.2's configuration.
      - The ECO's views are written to build/eco1/views and kept in eco/views, with their own ``[[rebuilt]]`` entries in signoff/bta_eco1.toml. views/ and signoff/bta.toml stay release 1.2's.
-     - the rebuilt check of each configuration: bta in run signoff-7, bta_eco1 in run eco1-1 (runs/eco1.rst); ``make signoff`` runs both, and that whole run is still to come
+     - the rebuilt check of each configuration: bta in runs signoff-7 and signoff-8, bta_eco1 in runs eco1-1 and signoff-8 and in release 1.3's release run (runs/eco1.rst, runs/signoff-8.rst, runs/release-1.3.rst), 3 of 3 each
    * - E4
      - high
      - New flops would need a clock tree leaf and a scan link that no step provides, and a flop copied by name would hang on the root net about 300 ps early.

@@ -373,3 +373,25 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 143,051 logic cells
      - 18,068
      - eco1.rst
+   * - signoff-8
+     - make signoff at 1c5943b in a clean clone from an empty build folder, 8 threads: both configurations, make eco1 whole for the first time
+     - sign-off, SIGNOFF PASS bta (30 passed) and bta_eco1 (31 passed)
+     - +4.3 (both databases)
+     - 0
+     - +0.7 (bta), +3.5 (bta_eco1), shift, FF
+     - 0
+     - 0
+     - 142,817 and 143,051 logic cells
+     - 18,044 and 18,068
+     - signoff-8.rst
+   * - release-1.3
+     - signoff run signoff/bta_eco1.toml --release at 1c5943b on the build folder of signoff-8, 7 threads
+     - sign-off, SIGNOFF PASS bta_eco1 (32 passed)
+     - +4.3
+     - 0
+     - +3.5 (shift, FF)
+     - 0
+     - 0
+     - 143,051 logic cells
+     - 18,068
+     - release-1.3.rst

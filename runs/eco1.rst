@@ -25,9 +25,9 @@ the rule changed during the run: the route's DRT-1231 handling moved to a
 new session, the placement target left out the far loads of outside nets,
 and the hold target's slack bound was first given in seconds where OpenSTA
 reads ps, so the first pass of the timing steps repaired nothing below 5 ps.
-Each of those steps was run again with the committed script. A whole ``make
-eco1``, and a whole ``make signoff`` from an empty build folder, have not
-run yet.
+Each of those steps was run again with the committed script. The whole
+``make eco1`` then ran inside ``make signoff`` from an empty build folder at
+commit 1c5943b (run signoff-8) and wrote this database again bit for bit.
 
 The start database's SHA-1 was the same before the run and after it, and
 build/eco, the timing ECO's folder, was only read.
@@ -448,10 +448,9 @@ Not run
 -------
 
 * A whole ``make eco1`` and a whole ``make signoff`` of both configurations
-  from an empty build folder. The steps ran one at a time (section How it
-  was run), and ``make signoff``'s new structure (two parts at a time, the
-  route and the sign-off runs taking turns) has not run.
-* The release run of bta_eco1 (``--release``), so release 1.3 is not made.
+  from an empty build folder, and the release run, in this run; they ran
+  later in run signoff-8 and for release 1.3 (runs/signoff-8.rst,
+  runs/release-1.3.rst).
 * A delay cell on the four north port paths that stay below the 5 ps hold
   target in shift mode.
 * The two new cases with valid-low gaps, and at coefficient widths 10 and

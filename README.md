@@ -28,30 +28,30 @@ lanes 1 to 6 lies about one column outward from its own, away from its table,
 while lanes 0 and 7 keep their columns (doc/floorplan.rst).
 runs/cells-by-unit.rst counts the cells of each unit.
 
-**Status: release 1.2 is signed off. Release 1.3, functional ECO 1 on
-release 1.2's hand-off database, passes its own sign-off but is not
-released yet.** Run eco1-1 built the ECO database from release 1.2's
-hand-off database and gave `SIGNOFF PASS bta_eco1: 31 passed; not
-applicable: antenna, levels, record`, and every own check passes on it
-(runs/eco1). Its steps ran one at a time on an existing build folder, so the
-whole `make signoff` of both configurations from an empty build folder at one
-commit, and the release run of bta_eco1 at that commit, are still to run. Release 1.2: one `make
-signoff` from an empty build folder in a clean checkout of commit 5e48f5a
-(run signoff-7) gave `SIGNOFF PASS bta: 30 passed; not applicable: frozen,
-antenna, levels, record`, every own check passes on its hand-off database,
-and the release run at that commit gave `SIGNOFF PASS`. Run signoff-7
-rebuilt the hand-off database of run signoff-6 bit for bit (runs/signoff-7),
-and the timing ECO's scripts as changed for functional ECO 1 rebuild it bit
-for bit again with release 1.2's settings (runs/eco1). The RTL of release
-1.2 is frozen from commit 831fc20 and locked, and every later RTL change
-names the report line or review finding that asked for it
+**Status: release 1.3 is signed off and released; release 1.2 stays signed
+off.** Release 1.3 is functional ECO 1 on release 1.2's hand-off database
+(section Release 1.3). One `make signoff THREADS=8` from an empty build
+folder in a clean checkout of commit 1c5943b (run signoff-8) built both
+databases and gave `SIGNOFF PASS bta: 30 passed; not applicable: frozen,
+antenna, levels, record` and `SIGNOFF PASS bta_eco1: 31 passed; not
+applicable: antenna, levels, record`, with every own check passing on both
+databases; the release run of signoff/bta_eco1.toml at that commit gave
+`SIGNOFF PASS bta_eco1: 32 passed; not applicable: antenna, levels`
+(runs/signoff-8, runs/release-1.3). Run signoff-8 rebuilt release 1.2's
+hand-off database of runs signoff-6 and signoff-7 and the ECO database of
+run eco1-1 bit for bit. The RTL of release 1.2 is frozen from commit 831fc20
+and locked; release 1.3's RTL change is the patch in eco/, and every RTL
+change names the report line or review finding that asked for it
 (runs/README.rst). signoff/pending is empty.
 
 ## Targets and results
 
-Figures come from run signoff-7: one `make signoff` from an empty build
-folder in a clean checkout of commit 5e48f5a (runs/signoff-7), except where
-the run column names another run. Run signoff-6 (flow stages at 08737be, the
+This table is release 1.2's database; section Release 1.3 gives the ECO
+database's. Figures come from run signoff-7: one `make signoff` from an
+empty build folder in a clean checkout of commit 5e48f5a (runs/signoff-7),
+except where the run column names another run. Run signoff-8 (commit
+1c5943b) rebuilt the same database and its sign-off report holds the same
+figures, apart from the RTL simulation's run time. Run signoff-6 (flow stages at 08737be, the
 ECO at d57267c, `make signoff` at 52c6c76, runs/signoff-6) built the same
 hand-off database (same SHA-1), and its sign-off report holds the same 96
 figures and check items, apart from run times and folder names. SS is
@@ -155,16 +155,27 @@ and scripts/check_floorplan.tcl. CI calls it from .ci/run.
 
 ## Release 1.3: functional ECO 1
 
-Release 1.3 is to hand off the database of functional ECO 1 once one `make
-signoff` from an empty build folder at one commit has signed off both
-configurations and the release run of signoff/bta_eco1.toml has passed at
-that commit. Until then the database of run eco1-1 (runs/eco1) is the best
-one: it passed `signoff run signoff/bta_eco1.toml` with `SIGNOFF PASS` and
-every own check, and the table below gives its figures.
+Release 1.3 hands off the database of functional ECO 1
+(build/eco1/timing/bta_eco.odb, SHA-1 `3b3f2bbd1eb4092acce05277a70848741e5bc8b1`),
+built by run signoff-8 in one `make signoff THREADS=8` from an empty build
+folder at commit 1c5943b, and signed off there with
+`SIGNOFF PASS bta_eco1: 31 passed` and by the release run at the same
+commit: `signoff run signoff/bta_eco1.toml --release` gave `SIGNOFF PASS
+bta_eco1: 32 passed; not applicable: antenna, levels` (runs/release-1.3).
+The commits after 1c5943b change only README.md, runs/ and run names in
+doc/ and doc/generated.
 
-Figures of the ECO database come from run eco1-1 (runs/eco1: the ECO's
-steps at b3e0750 with the fixes of b7cd67d, its sign-off and own checks at
-b7cd67d). The limits are the block's (signoff/bta_eco1.limits.toml).
+Figures of the ECO database come from run signoff-8 at commit 1c5943b: its
+sign-off run and release run of signoff/bta_eco1.toml and its own checks
+(runs/signoff-8, runs/release-1.3). The database is run eco1-1's bit for
+bit, so runs/eco1 details the same figures. The limits are the block's
+(signoff/bta_eco1.limits.toml).
+
+The layout picture at the top is release 1.2's database. Release 1.3 adds
+241 cells, 231 of them between x = 290 and 305 um beside the burst number
+and slot registers of ingress, on sites that were fill, and moves none, so
+the picture of its database would differ only there (runs/eco1, section
+Cone and placement); no picture of it was drawn.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -257,8 +268,9 @@ views/ (`make update-views`) were written in run signoff-6; run signoff-7
 rebuilt them byte for byte, and sign-off compares them with the ones just
 built (rebuilt: 3 of 3). doc/integration.rst tells the chip team how to
 place, clock, feed and test the block. Release 1.2's measured tables and view
-list there come from run signoff-7 (doc/generated/release-1.2), and release
-1.3's from run eco1-1 (doc/generated).
+list there come from run signoff-8 (doc/generated/release-1.2), and release
+1.3's from the same run (doc/generated); they differ from the tables of
+runs signoff-7 and eco1-1 only in run names and the GDS and SPEF checksums.
 
 Release 1.1 (commit a1e3924, database of run signoff-6) was signed off
 (runs/release-1.1). Release 1.0 (commit 83916fb, database of run signoff-4)
@@ -277,12 +289,8 @@ was not signed off (runs/release-1.0).
   read that path 16.5 ps higher, because its port budgets counted from
   another reference register; its sessions now time them as sign-off does
   (runs/eco1, section Shift hold at FF on the north ports).
-* Release 1.3 is not released: the whole `make signoff` of both
-  configurations from an empty build folder at one commit, and `signoff run
-  signoff/bta_eco1.toml --release` at that commit, have not run. Run eco1-1
-  ran the ECO's steps one at a time on an existing build folder.
-* The ECO database keeps 3.5 ps of hold at FF in shift mode on the north
-  ports, short of the ECO's own 5 ps target. Four paths have no cell with a
+* Release 1.3 keeps 3.5 ps of hold at FF in shift mode on the north
+  ports (sign-off's limit is 0 ps), short of the ECO's own 5 ps target. Four paths have no cell with a
   slower threshold twin and setup to spare; delay cells would need a route.
 * The ECO's route stops once on DRT-1231 at a register that it did not touch
   (u_slope_fit/u_product/total_pair[97]), and a second router session
