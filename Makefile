@@ -7,7 +7,7 @@ THREADS ?= 4
 # Whole-run targets
 .PHONY: own-checks-bta reset-x cell-shares clock-report scan-shift own-checks layout-picture cells-by-unit port-report integration-tables
 .PHONY: port-report-eco1 integration-tables-eco1
-.PHONY: all cases check-model lint bench bench-widths test ci-signoff ci-signoff-eco1 early check-floorplan signoff clean
+.PHONY: all cases check-model lint bench bench-widths test ci-signoff ci-signoff-eco1 ci-signoff-spare early check-floorplan signoff clean
 
 all: place
 
@@ -35,6 +35,9 @@ include flow/flow.mk
 include flow/route.mk
 include flow/eco.mk
 include flow/eco1.mk
+include flow/spare.mk
+include flow/spare_checks.mk
+include flow/spare_docs.mk
 
 # The hand-off database is the ECO's. The ECO swaps the threshold voltage of
 # cells on the paths that still miss setup or hold after the final report,
@@ -54,6 +57,11 @@ ci-signoff:
 ci-signoff-eco1: eco1-sources
 	signoff run signoff/bta_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1
 
+# Release 1.4 signs off ECO 1's patched RTL, whose groups the line above runs,
+# so CI compares only its locked limits
+ci-signoff-spare:
+	signoff run signoff/bta_spare.toml --only lock --out build/signoff/ci-spare
+
 early: place
 	signoff run signoff/bta.toml --early $(PLACED_ODB) --out build/signoff/early
 
@@ -61,7 +69,7 @@ check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # What CI runs
-test: check-model ci-signoff ci-signoff-eco1 place early check-floorplan
+test: check-model ci-signoff ci-signoff-eco1 ci-signoff-spare place early check-floorplan
 
 # Own checks that signoff does not make
 reset-x:
@@ -137,30 +145,42 @@ cells-by-unit: handoff
 	  final build/checks/units_final.tsv > build/checks/cells-by-unit.rst
 	@echo "cells-by-unit: wrote build/checks/cells-by-unit.rst"
 
-# Whole sign-off of both configurations: release 1.2 (signoff/bta.toml) on
-# the timing ECO's hand-off database, and functional ECO 1
-# (signoff/bta_eco1.toml) on its own database, which starts from that one.
-# Each side builds its views, runs the signoff command and runs every own
-# check on its database. One make runs the parts two at a time and goes on
-# past a failure, so every part runs and the target fails when any of them
-# fails. The detailed route and the signoff runs take turns, since a route
-# can take 41 GB and each signoff run records its figures in
-# runs/signoff.csv. A release run adds SIGNOFF_FLAGS=--release. The views
-# come first, because signoff compares the committed ones with them.
-HEAVY_TURN = flock $(CURDIR)/build/heavy.turn
+# Whole sign-off of the three configurations: release 1.2 (signoff/bta.toml)
+# on the timing ECO's hand-off database, functional ECO 1 (release 1.3,
+# signoff/bta_eco1.toml) on its own database, which starts from that one,
+# and the spare step (release 1.4, signoff/bta_spare.toml), which starts
+# from release 1.3's. Each side builds its views, runs the signoff command
+# and runs every own check on its database. One make runs the parts side by
+# side and goes on past a failure, so every part runs and the target fails
+# when any of them fails. The three builds form a chain, so the spare side
+# is named first and each sign-off run starts once its database and views
+# exist. A release run adds SIGNOFF_FLAGS=--release. The views come first,
+# because signoff compares the committed ones with them.
+#
+# A detailed route can take 41 GB, so it runs alone and ahead of any waiting
+# sign-off run or view session (scripts/turn.sh). Sign-off runs take turns
+# with each other, since each records its figures in runs/signoff.csv, and
+# may run beside view sessions.
+export TURN_DIR = $(CURDIR)/build/turns
+HEAVY_TURN = scripts/turn.sh route
+SHARED_TURN = scripts/turn.sh share
+SIGNOFF_TURN = scripts/turn.sh signoff
 
-.PHONY: signoff-run-bta signoff-run-eco1
+.PHONY: signoff-run-bta signoff-run-eco1 signoff-run-spare
 
 signoff: handoff
 	@mkdir -p build/signoff
-	$(MAKE) --no-print-directory -k -j 2 check-views signoff-run-bta own-checks-bta \
-	  check-views-eco1 signoff-run-eco1 own-checks-eco1
+	$(MAKE) --no-print-directory -k -j 4 check-views-spare signoff-run-spare own-checks-spare \
+	  check-views-eco1 signoff-run-eco1 own-checks-eco1 check-views signoff-run-bta own-checks-bta
 
 signoff-run-bta: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	$(HEAVY_TURN) signoff run signoff/bta.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta
+	$(SIGNOFF_TURN) signoff run signoff/bta.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta
 
 signoff-run-eco1: $(addprefix $(ECO1_VIEWS)/,$(COMMITTED_VIEWS)) $(ECO1_GDS)
-	$(HEAVY_TURN) signoff run signoff/bta_eco1.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta_eco1
+	$(SIGNOFF_TURN) signoff run signoff/bta_eco1.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta_eco1
+
+signoff-run-spare: $(addprefix $(SPARE_VIEWS)/,$(COMMITTED_VIEWS)) $(SPARE_GDS)
+	$(SIGNOFF_TURN) signoff run signoff/bta_spare.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta_spare
 
 clean:
 	rm -rf build/*

@@ -163,3 +163,47 @@ burst control. Each finding below names the run or record that answers it.
      - The released rows are filled, so with every other cell locked the new cells find no free site, removed fillers count as removed start cells, and refill adds new cells to the counts.
      - Only the fill cells on the sites that the new cells take are removed, and the change record lists them with their reason. The goals on cells added and removed are counted without fill.
      - ``[frozen]`` placement with the generated except list (signoff/bta_eco1.frozen.toml), which holds the 7 swept gates, since sign-off counts no fill cell as a change and fails on an except name that matches none; runs/eco1.rst (counts with and without fill)
+
+Release 1.4
+-----------
+
+The plan's section on release 1.4 (spare cells in the base) was read against
+the requirements, sign-off's own notes and the kit's cell views, without
+running anything. It confirmed the group's size and content, the grid's reach
+and the spare types' presence in the LVT views, and it raised the findings
+below. Each one names the run or record that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - medium (not a fault)
+     - The fill cells removed under the spares are cells of the start database, so the frozen placement check would fail unless they stand under except.
+     - None. Sign-off's frozen check counts no fill cell, as run eco1-1 showed, and fails on an except name that matches no change. The except list names only ``spare_*``.
+     - ``[frozen]`` in signoff/bta_spare.toml, with 1,374 fill cells removed and none listed (runs/spare-1.rst, runs/signoff-9.rst)
+   * - S2
+     - high (to be confirmed)
+     - Spare flops with their clock pin tied low could count as unclocked registers in the constrained check.
+     - None. Sign-off skips a register clock pin that is held constant, so the tied clock stays.
+     - ``signoff run signoff/bta_spare.toml --early`` on a trial database with five tied groups passed constrained (19 of 19) and the other early checks, and the whole run's constrained and structure checks pass on the final database (runs/spare-1.rst, runs/signoff-9.rst)
+   * - S3
+     - medium
+     - A spare flop without scan pins could never join a chain in metal, so a fixed block would lose full scan.
+     - The spare flops are ``SDFHx1``, the block's scan flop, with ``D``, ``SI``, ``SE`` and ``CLK`` tied low. Scan shift, the floorplan and scan check and the clock report name them apart as off the chains.
+     - own checks on the spare database (runs/signoff-9.rst), and their failures on planted faults (doc/own_checks.rst, section Spare cells)
+   * - S4
+     - medium
+     - The nearest leaf net of a domain can be gated (clocking only during table writes) or a scheduled macro tap 35 ps early, which a fix's flop would inherit.
+     - The spare map gives, for each group and each nearby domain, the nearest leaf net that is neither gated nor scheduled, and its script fails on a group with none within reach.
+     - the generated spare map in the integration notes (section Spare cells), and the map script's failures on a 1 um reach and on a database with renamed leaf buffers (runs/spare-1.rst)
+   * - S5
+     - medium
+     - The three builds form a serial chain, so ``make signoff`` could near six hours before the spare database's own sign-off.
+     - The spare step routes only its new nets in one session and reuses ECO 1's timing of the start database, each sign-off run starts as soon as its database and views exist, and a route never waits behind a sign-off run that started after it asked for the machine.
+     - the stage table of the record run of ``make signoff`` from an empty build folder, with the spare step's route time and peak memory (open until that run is made; runs/spare-1.rst gives the step's own times)

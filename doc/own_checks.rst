@@ -17,7 +17,8 @@ figure that the line gives.
 
 ``make cell-shares``, ``make clock-report`` and ``make scan-shift`` read the
 output of the ECO stage (build/eco/bta_eco.odb, its SPEF and its netlist),
-which is what sign-off reads too.
+which is what sign-off reads too. ``make own-checks-spare`` runs the checks
+on the spare database of release 1.4 (section Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +142,11 @@ scripts/cell_shares.tcl reads a database and counts its logic cells, which
 are the cells of LEF class CORE, including tie cells. Taps, fill, decap and
 macros are left out. A hold cell is a buffer that ``repair_timing -hold``
 inserted, which the resizer names ``holdN`` (inside a module too), a delay
-cell that the ECO stage inserted (``hold_eco_N``), or any delay cell. ASAP7 has four
-delay cells, HB1xp67 to HB4xp67, and no DLY cells. The flow's don't-use list
-keeps the HB cells out, so the resizer inserts plain buffers. Their area is
+cell that the ECO stage inserted (``hold_eco_N``), a delay cell that the
+spare step inserted ahead of a hold endpoint (``hold_delay_N``), or any delay
+cell. ASAP7 has four delay cells, HB1xp67 to HB4xp67, and no DLY cells. The
+flow's don't-use list keeps the HB cells out, so the resizer inserts plain
+buffers. Their area is
 given as a share of the logic cells' area. The SLVT share is the number of
 cells whose name ends in ``_ASAP7_75t_SL``, as a share of the logic cells::
 
@@ -305,6 +308,115 @@ arcs are moved by the derates' share measured on the same ports. There they
 show that the Liberty carries the figures and that both sessions read the
 views alike. The output figures go through the model's load tables and are
 an independent comparison.
+
+Spare cells
+-----------
+
+Release 1.4 is release 1.3's routed database with groups of spare cells on
+former fill sites (integration notes, section Spare cells). Every spare
+instance name starts with ``spare_``. Each group contains two ``SDFHx1`` spare
+flops whose ``D``, ``SI``, ``SE`` and ``CLK`` are tied low and whose ``QN`` is
+open. The spare step also puts four ``BUFx2`` delay cells (``hold_delay_N``)
+ahead of shift-mode hold endpoints, three of them on the ``SI`` pin of a scan
+flop. The chain walk and the shift simulation pass through these buffers as
+through any other.
+
+``make own-checks-spare`` runs every own check on the spare step's output
+(build/spare/timing/bta_spare.odb, bta_spare.v and bta_spare.spef) and writes
+to build/spare/checks. The reset simulation reads release 1.3's patched RTL,
+because the spare step changes no RTL. ``make check-floorplan-spare`` runs the
+floorplan and scan check with the routed database as its placed design and
+release 1.2's floorplan database for the utilization, since the spare step
+moves no macro, pin or row. A routed database needs no other setting.
+Release 1.3's routed database passes all 93 checks with the same lines as the
+placed database.
+
+A spare flop is a scan flop named ``spare_*`` whose clock pin is on a tie
+cell. The scan and clock checks count the spare flops apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - script
+     - spare flops
+   * - check_floorplan.tcl
+     - Left out of ``chain_cover``, which still fails on any other scan flop
+       that no chain reaches. The line ``spare_flops`` gives their number and
+       fails when the walk from a ``scan_in`` port reaches one of them. It is
+       printed only when the database contains spare flops.
+   * - scan_shift.sh
+     - Left out of the flop count that must match the chain list. Before it
+       compiles, the script fails when a spare flop's ``SI`` is not on a tie
+       cell or its ``QN`` reaches an ``SI`` pin or ``scan_out`` port through
+       buffers, inverters or assigns.
+   * - clock_report.tcl
+     - Left out of the registers, so they count neither as clock pins
+       without a clock nor in the skew. Each session lists them in
+       spares_MODE_CORNER.tsv, and the ``clock_insertion`` line gives their
+       number.
+
+A spare flop whose clock pin is open, or which has lost its prefix, counts as
+an ordinary flop and fails the clock and chain checks. Once a fix clocks a
+spare flop, it is an ordinary scan flop too, so it must be on a chain and in
+the fix's chain list.
+
+The cell shares keep their definitions. The spare cells are logic cells of
+class CORE, all LVT, so they add to the cell count and area and not to the
+SLVT count. The log also gives both shares without them. The four
+``hold_delay_N`` cells count as hold cells.
+
+The checks were run on a trial database with 5 of the groups (165 spare
+cells, 10 spare flops and the four delay cells), placed, with the spare tie
+nets not yet routed, and on a netlist written from it. The clock report read
+release 1.3's SPEF, because the trial has no extraction of its own. Its
+arrival, slew and schedule tables are then exactly release 1.3's. With
+parasitics estimated from the placement instead, the trial and release 1.3's
+database both give 354.3 ps of insertion and fail, so the estimate and not
+the spares moves that figure. On release 1.2's and release 1.3's databases
+the changed scripts give the same lines and tables as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - result
+   * - trial netlist
+     - CHECK scan_shift PASS 16 chains, 10363 stages, 10 spare flops
+       (spare_*) off the chains
+   * - trial database
+     - check_floorplan PASS, 94 of 94 checks, ``spare_flops`` 10 off the
+       chains
+   * - trial database, release 1.3's SPEF
+     - CHECK clock_insertion PASS 340.5 ps (shift, slow, limit 350), 10
+       spare flops (spare_*) with a tied clock left out. The other four lines
+       as release 1.3's.
+   * - trial database
+     - CHECK hold_cell_area PASS 1.22% (3022 cells), CHECK slvt_cell_share
+       PASS 25.49% (25.52% without the spares)
+   * - trial netlist, ``spare_01_sdfh_0`` stitched into chain 13 with its
+       clock left tied
+     - CHECK scan_shift FAIL 1 of 10 spare flops (spare_*) on a chain
+   * - trial netlist, the ``QN`` of ``spare_36_sdfh_0`` on a chain flop's
+       ``SI`` net
+     - CHECK scan_shift FAIL 1 of 10 spare flops (spare_*) on a chain
+   * - trial netlist, ``spare_14_sdfh_0`` renamed without its prefix
+     - CHECK scan_shift FAIL 10364 scan flops in the netlist, 10363 stages
+       in the chain list
+   * - trial database, ``spare_01_sdfh_0`` stitched into chain 13
+     - FAIL spare_flops, 1 on a chain, and FAIL chain_domains
+   * - trial database, ``spare_14_sdfh_0`` renamed without its prefix
+     - FAIL chain_cover, 1 on none. CHECK clock_insertion FAIL, 1 clock pin
+       without a rising clock edge in each mode.
+   * - trial database, the clock pin of ``spare_34_sdfh_0`` opened
+     - FAIL chain_cover, 1 on none. CHECK clock_insertion FAIL, 1 clock pin
+       without a rising clock edge in each mode.
+   * - trial database with 8000 ``BUFx16f`` cells named ``hold_delay_N``
+     - CHECK hold_cell_area FAIL 13.49%, and PASS 1.07% with the same cells
+       under another name
+
+The final spare database has not been checked yet.
 
 Faults
 ------

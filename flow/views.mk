@@ -2,13 +2,14 @@
 #
 # Each database's views are written from it in one session for each corner
 # or mode: release 1.2's from HANDOFF_ODB into build/views (kept in views/),
-# and functional ECO 1's from its own database into build/eco1/views (kept
-# in eco/views). Like a flow stage they are redone when the content of their
+# functional ECO 1's from its own database into build/eco1/views (kept in
+# eco/views), and the spare step's into build/spare/views (kept in
+# spare/views). Like a flow stage they are redone when the content of their
 # scripts or constraints changes (stamp views.sha), so that a copied build
 # stays as it is. Their own check reruns when the content of a view or of
-# the check changes, and its stamp is written only when it passes. Each
-# session takes its turn with the detailed route and the signoff runs
-# (HEAVY_TURN), to keep make signoff within the machine's memory.
+# the check changes, and its stamp is written only when it passes. No
+# session runs beside a detailed route (SHARED_TURN), to keep make signoff
+# within the machine's memory.
 
 HANDOFF_ODB ?= $(FINAL_ODB)
 HANDOFF_GDS ?= $(FINAL_GDS)
@@ -31,20 +32,20 @@ $(2)/bta.gds: $(4)
 
 $(2)/bta.lef $(2)/bta.v $(2)/bta_physical.v &: $(3) $(FLOW_STAMPS)/views.sha
 	@mkdir -p $$(@D)
-	VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(HEAVY_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_layout.tcl
+	VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(SHARED_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_layout.tcl
 
 # Parasitics, one corner a session
 $(2)/bta_%.spef: $(3) $(FLOW_STAMPS)/views.sha
 	@mkdir -p $$(@D)
-	VIEWS_CORNER=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(HEAVY_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_spef.tcl
+	VIEWS_CORNER=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(SHARED_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_spef.tcl
 
 # Constraints, one mode a session with both corners
 $(2)/bta_%.sdc: $(3) $(FLOW_STAMPS)/views.sha $(2)/bta_ss.spef $(2)/bta_ff.spef
-	VIEWS_MODE=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(HEAVY_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_sdc.tcl
+	VIEWS_MODE=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(SHARED_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_sdc.tcl
 
 # Timing model, one corner a session
 $(2)/bta_%.lib: $(3) $(FLOW_STAMPS)/views.sha $(2)/bta_%.spef $(2)/bta_func.sdc
-	VIEWS_CORNER=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(HEAVY_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_model.tcl
+	VIEWS_CORNER=$$* VIEWS_ODB=$(3) VIEWS_DIR=$(2) $$(SHARED_TURN) openroad -exit -no_init -threads 1 flow/scripts/views_model.tcl
 
 # Time the models against the netlist, one corner a session
 check-views$(1): $(addprefix $(2)/,$(VIEW_NAMES))
@@ -65,3 +66,4 @@ endef
 
 $(eval $(call view_set,,$(VIEWS),$(HANDOFF_ODB),$(HANDOFF_GDS),views))
 $(eval $(call view_set,-eco1,$(ECO1_VIEWS),$(ECO1_ODB),$(ECO1_GDS),eco/views))
+$(eval $(call view_set,-spare,$(SPARE_VIEWS),$(SPARE_ODB),$(SPARE_GDS),spare/views))

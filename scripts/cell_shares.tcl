@@ -36,6 +36,10 @@ set hold_cells 0
 set hold_area 0.0
 set slvt_cells 0
 set masters {}
+set delay_cells 0
+set spare_cells 0
+set spare_area 0.0
+set spare_slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -48,15 +52,26 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 
   # Count resizer hold buffers (holdN, also inside a module), the ECO's
-  # delay cells (hold_eco_N) and the kit's HB delay cells
-  if {[regexp {(^|/)hold(_eco_)?[0-9]+$} [$inst getName]] || [regexp {^(HB[0-9]|DLY)} $name]} {
+  # delay cells (hold_eco_N), the spare step's delay cells (hold_delay_N)
+  # and the kit's HB delay cells
+  set inst_name [$inst getName]
+  if {[regexp {(^|/)hold(_eco_|_delay_)?[0-9]+$} $inst_name] || [regexp {^(HB[0-9]|DLY)} $name]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
     dict incr masters $name
+    if {[regexp {(^|/)hold_delay_[0-9]+$} $inst_name]} {
+      incr delay_cells
+    }
   }
 
-  if {[string match *_ASAP7_75t_SL $name]} {
-    incr slvt_cells
+  set slvt [string match *_ASAP7_75t_SL $name]
+  incr slvt_cells $slvt
+
+  # Count the spare cells apart, for the figures without them
+  if {[string match spare_* $inst_name]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_slvt $slvt
   }
 }
 if {$cells == 0} {
@@ -65,6 +80,17 @@ if {$cells == 0} {
 puts [format "cell_shares: %d standard cells, %.1f um2" $cells $cell_area]
 dict for {name count} $masters {
   puts [format "cell_shares:   %-24s %d" $name $count]
+}
+if {$delay_cells} {
+  puts "cell_shares: $delay_cells delay cells of the spare step (hold_delay_N) among the hold cells"
+}
+if {$spare_cells} {
+  set rest [expr {$cells - $spare_cells}]
+  puts [format "cell_shares: %d spare cells (spare_*) among the logic cells, %.1f um2, %d SLVT" \
+    $spare_cells $spare_area $spare_slvt]
+  puts [format "cell_shares: without the spare cells, hold cells %.2f%% of %.1f um2 and SLVT %.2f%% of %d cells" \
+    [expr {100.0 * $hold_area / ($cell_area - $spare_area)}] [expr {$cell_area - $spare_area}] \
+    [expr {100.0 * ($slvt_cells - $spare_slvt) / $rest}] $rest]
 }
 
 # Judge both shares

@@ -555,14 +555,43 @@ foreach domain {clk_dsp clk_mac clk_cfg} {
 }
 check chain_balance $balanced "[join $balance {, }], lengths within a domain may differ by one"
 check chain_ends [expr {![llength $bad_ends]}] "[llength $bad_ends] chains end on a synchronizer stage [lrange $bad_ends 0 3]"
+
+# Count the spare flops apart, which must stay off the chains
+# A spare flop counts apart while its clock pin is on a tie cell. A spare
+# that a fix clocks must be on a chain like any other scan flop.
+set spare_flops {}
+set chained_spares {}
+set regular 0
 set missing {}
 foreach flop $scan_flops {
-  if {![dict exists $chain_of [$flop getName]]} {
-    lappend missing [$flop getName]
+  set name [$flop getName]
+  set tied 0
+  set clock_net [[$flop findITerm CLK] getNet]
+  if {[string match spare_* $name] && $clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    lappend spare_flops $name
+    if {[dict exists $chain_of $name]} {
+      lappend chained_spares "$name on chain [dict get $chain_of $name]"
+    }
+    continue
+  }
+  incr regular
+  if {![dict exists $chain_of $name]} {
+    lappend missing $name
   }
 }
-check chain_cover [expr {![llength $missing] && ![llength $twice] && [llength $scan_flops] > 0}] \
-  "[dict size $chain_of] of [llength $scan_flops] scan flops on a chain, [llength $missing] on none [lrange $missing 0 2], [llength $twice] reached twice"
+check chain_cover [expr {![llength $missing] && ![llength $twice] && $regular > 0}] \
+  "[expr {$regular - [llength $missing]}] of $regular scan flops on a chain, [llength $missing] on none [lrange $missing 0 2], [llength $twice] reached twice"
+if {[llength $spare_flops]} {
+  check spare_flops [expr {![llength $chained_spares]}] \
+    "[expr {[llength $spare_flops] - [llength $chained_spares]}] spare flops (spare_*) off the chains, [llength $chained_spares] on a chain [lrange $chained_spares 0 2]"
+}
 
 puts "check_floorplan: $checks checks, $failures failed"
 if {$failures} {

@@ -178,16 +178,38 @@ proc measure {mode corner} {
     dict set south [get_full_name [get_cells -of_objects $pin]] 1
   }
 
+  # Leave out the spare flops whose clock pin is tied
+  # A spare flop (spare_*) has every input on a tie cell, so no clock reaches
+  # it and it is no sink of the tree. Once an ECO clocks it, it counts.
+  set spares [open $out_dir/spares_${mode}_${corner}.tsv w]
+  puts $spares "pin"
+  set registers {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $macro_cells [get_full_name $cell]]} {
+      continue
+    }
+    set tied 0
+    set net [get_nets -quiet -of_objects $pin]
+    if {[string match spare_* [get_full_name $cell]] && $net ne ""} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      puts $spares [get_full_name $pin]
+    } else {
+      lappend registers $pin
+    }
+  }
+  close $spares
+
   # Read the arrival at every register and macro clock pin
   puts "clock_report: $mode $corner, reading clock arrivals"
   set arrivals [open $out_dir/arrivals_${mode}_${corner}.tsv w]
   puts $arrivals "pin\tkind\tclock\tarrival_ps\tport"
-  set registers {}
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {![dict exists $macro_cells [get_full_name [get_cells -of_objects $pin]]]} {
-      lappend registers $pin
-    }
-  }
   foreach pin [concat $registers $macro_pins] {
     set cell_name [get_full_name [get_cells -of_objects $pin]]
     set kind [expr {[dict exists $macro_cells $cell_name] ? "macro" : "register"}]
@@ -289,7 +311,8 @@ foreach corner $corners {
     if {![file readable $sdc_dir/$mode.sdc]} {
       fail_all "cannot read $sdc_dir/$mode.sdc"
     }
-    file delete $out_dir/arrivals_${mode}_${corner}.tsv $out_dir/slews_${mode}_${corner}.tsv
+    file delete $out_dir/arrivals_${mode}_${corner}.tsv $out_dir/slews_${mode}_${corner}.tsv \
+      $out_dir/spares_${mode}_${corner}.tsv
     set ::env(CLOCK_SESSION) "$mode $corner"
     if {[catch {exec openroad -exit -no_init -threads 1 $script >@ stdout 2>@ stderr}]} {
       fail_all "the $mode $corner session failed"
@@ -302,6 +325,13 @@ foreach corner $corners {
       if {$data($table,$mode,$corner) eq {}} {
         fail_all "no clock pins in the $mode $corner $table table"
       }
+    }
+    if {[catch {set data(spares,$mode,$corner) [read_table $out_dir/spares_${mode}_${corner}.tsv]} message]} {
+      fail_all $message
+    }
+    set spare_count($mode,$corner) [llength $data(spares,$mode,$corner)]
+    if {$spare_count($mode,$corner) > 0} {
+      puts "clock_report: $mode $corner, $spare_count($mode,$corner) spare flops (spare_*) with a tied clock left out"
     }
   }
 }
@@ -405,6 +435,10 @@ foreach mode $modes {
   if {$unclocked > 0} {
     append figure ", $unclocked clock pins without a rising clock edge in $mode"
   }
+}
+set left_out [tcl::mathfunc::max {*}[lmap mode $modes {set spare_count($mode,$judged_corner)}]]
+if {$left_out > 0} {
+  append figure ", $left_out spare flops (spare_*) with a tied clock left out"
 }
 lappend lines [list clock_insertion [expr {$insertion_failed ? "FAIL" : "PASS"}] $figure]
 

@@ -43,6 +43,7 @@ def read_boxes(path):
     die = core = None
     macros = []
     cells = {}
+    spares = {}
     with open(path) as source:
         for line in source:
             fields = line.rstrip("\n").split("\t")
@@ -54,29 +55,33 @@ def read_boxes(path):
                 macros.append((fields[1], fields[2], db.DBox(*map(float, fields[3].split()))))
             elif fields[0] == "cell":
                 cells.setdefault(fields[1], []).append(db.DBox(*map(float, fields[2].split())))
+            elif fields[0] == "spare":
+                spares.setdefault(int(fields[1]), []).append(db.DBox(*map(float, fields[2].split())))
             else:
                 sys.exit(f"layout_picture: cannot parse '{line.strip()}' in {path}")
     if die is None or core is None or not macros or not cells:
         sys.exit(f"layout_picture: {path} lacks the die, the core, the macros or the cells")
-    return die, core, macros, cells
+    return die, core, macros, cells, spares
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: layout_picture.py boxes.txt picture.png")
     boxes_path, picture_path = sys.argv[1:]
-    die, core, macros, cells = read_boxes(boxes_path)
+    die, core, macros, cells, spares = read_boxes(boxes_path)
     print(f"layout_picture: read {sum(len(boxes) for boxes in cells.values())} cells "
           f"and {len(macros)} macros from {boxes_path}")
+    if spares:
+        print(f"layout_picture: read {len(spares)} spare groups")
 
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("bta")
     styles = []
 
-    def add_layer(colour, fill=True):
+    def add_layer(colour, fill=True, width=1):
         index = layout.layer(len(styles) + 1, 0)
-        styles.append((index, colour, fill))
+        styles.append((index, colour, fill, width))
         return index
 
     # Give each unit the layer of its colour. The buffers that the flow
@@ -100,11 +105,17 @@ def main():
         for unit in units:
             unit_layer[unit] = index
     legend.append((faint_label, (faint,)))
+    if spares:
+        legend.append(("spare group and its number", ()))
     unknown = set(cells) - set(unit_layer)
     if unknown:
         sys.exit(f"layout_picture: no colour for {sorted(unknown)}")
     frame = add_layer("#000000", fill=False)
     text_layer = add_layer("#000000")
+    if spares:
+        mark_fill = add_layer("#ffffff")
+        mark_frame = add_layer("#000000", fill=False, width=3)
+        mark_text = add_layer("#000000")
 
     # Close the gaps of less than 1 um between cells of one unit, which
     # would otherwise break each unit's area into noise at this scale
@@ -143,14 +154,37 @@ def main():
             x = die.left
             row += 1
         y = legend_top - (row + 1) * 1.8 * text_height
-        swatch_width = 2.4 * text_height / len(layers)
-        for part, index in enumerate(layers):
-            left = x + part * swatch_width
-            top.shapes(index).insert(db.DBox(left, y, left + swatch_width, y + 1.2 * text_height))
-        top.shapes(frame).insert(db.DBox(x, y, x + 2.4 * text_height, y + 1.2 * text_height))
+        if layers:
+            swatch_width = 2.4 * text_height / len(layers)
+            for part, index in enumerate(layers):
+                left = x + part * swatch_width
+                top.shapes(index).insert(db.DBox(left, y, left + swatch_width, y + 1.2 * text_height))
+            top.shapes(frame).insert(db.DBox(x, y, x + 2.4 * text_height, y + 1.2 * text_height))
+        else:
+            top.shapes(mark_fill).insert(db.DBox(x, y, x + 2.4 * text_height, y + 1.2 * text_height))
+            top.shapes(mark_frame).insert(db.DBox(x, y, x + 2.4 * text_height, y + 1.2 * text_height))
         write(label, x + 3.0 * text_height, y + 0.1 * text_height)
         x += width + 2.0 * text_height
     legend_bottom = legend_top - (row + 1.4) * 1.8 * text_height
+
+    # Mark each spare group with a white box that carries its number, centred
+    # on the group. The numbers are larger than the legend text, because the
+    # README shows the picture at about 60% of its width.
+    mark_height = 1.3 * text_height
+    for group, boxes in sorted(spares.items()):
+        bounds = db.DBox()
+        for box in boxes:
+            bounds += box
+        label = generator.text(str(group), layout.dbu, mark_height / 0.7)
+        width = label.bbox().width() * layout.dbu + 0.8 * mark_height
+        height = 1.6 * mark_height
+        centre = bounds.center()
+        mark = db.DBox(centre.x - width / 2, centre.y - height / 2, centre.x + width / 2, centre.y + height / 2)
+        top.shapes(mark_fill).insert(mark)
+        top.shapes(mark_frame).insert(mark)
+        middle = label.bbox().center()
+        label.move(round(centre.x / layout.dbu) - middle.x, round(centre.y / layout.dbu) - middle.y)
+        top.shapes(mark_text).insert(label)
 
     # Render with solid fills and no grid
     view = lay.LayoutView()
@@ -159,14 +193,14 @@ def main():
     view.set_config("bitmap-oversampling", "2")
     view.show_layout(layout, False)
     view.clear_layers()
-    for index, colour, fill in styles:
+    for index, colour, fill, width in styles:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(index).layer}/0@1"
         value = int(colour[1:], 16)
         properties.frame_color = value
         properties.fill_color = value
         properties.dither_pattern = 0 if fill else 1
-        properties.width = 1
+        properties.width = width
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     area = db.DBox(die.left - 1, legend_bottom, die.right + 1, die.top + 2.0 * text_height)

@@ -27,20 +27,26 @@ proc microns {box} {
     [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
 }
 
-# Write the outline, the macros and each cell with its unit, leaving out tap
-# and fill cells
+# Write the outline, the macros, the spare cells by group and each other
+# cell with its unit, leaving out tap and fill cells
 file mkdir [file dirname $out_file]
 set out [open $out_file w]
 puts $out "die\t[microns [$block getDieArea]]"
 puts $out "core\t[microns [$block getCoreArea]]"
 set cells 0
 set macros 0
+set spares 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set box [$inst getBBox]
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     puts $out "macro\t[string map {\\ {}} $name]\t[[$inst getMaster] getName]\t[microns $box]"
     incr macros
+    continue
+  }
+  if {[regexp {^spare_([0-9]{2})_} $name -> group]} {
+    puts $out "spare\t$group\t[microns $box]"
+    incr spares
     continue
   }
   set unit [units::of $name]
@@ -55,4 +61,4 @@ if {$cells == 0 || $macros == 0} {
   puts "layout_picture: found $cells cells and $macros macros in $odb_file"
   exit 1
 }
-puts "layout_picture: wrote $cells cells and $macros macros to $out_file"
+puts "layout_picture: wrote $cells cells, $macros macros and $spares spare cells to $out_file"

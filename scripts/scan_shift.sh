@@ -60,8 +60,110 @@ echo "scan_shift: preparing $netlist"
 sed -E 's/\b([A-Za-z0-9_]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$build/netlist.v" ||
   fail "cannot copy $netlist"
 
+# Find the spare flops, which must stay off the chains
+# A spare flop (spare_*) counts apart while its CLK is on a tie cell, and it
+# is on a chain when its SI is not tied or its QN reaches an SI pin or a
+# scan_out port. A spare that a fix clocks is a stage like any other.
+spare_flops=0
+candidates=$(grep -cE '^\s*SDFH\w+\s+spare_' "$build/netlist.v")
+if [ "$candidates" -gt 0 ]; then
+  echo "scan_shift: tracing $candidates flops named spare_*"
+  awk -v RS=';' '
+    {
+      statement = $0
+      gsub(/[\n\t]+/, " ", statement)
+      sub(/^ +/, "", statement)
+      if (statement ~ /^assign /) {
+        split(statement, parts, / *= */)
+        target = parts[1]
+        sub(/^assign +/, "", target)
+        source = parts[2]
+        gsub(/ +$/, "", source)
+        next_nets[source] = next_nets[source] " " target
+        next
+      }
+      if (!match(statement, /^[A-Za-z][A-Za-z0-9_]* +[^ (]+ *\(/)) {
+        next
+      }
+      split(statement, words, / +/)
+      master = words[1]
+      instance = words[2]
+      if (master ~ /^(module|input|output|inout|wire)$/) {
+        next
+      }
+      delete pins
+      rest = statement
+      while (match(rest, /\.[A-Za-z0-9_]+\([^)]*\)/)) {
+        pin = substr(rest, RSTART + 1, RLENGTH - 2)
+        rest = substr(rest, RSTART + RLENGTH)
+        name = pin
+        sub(/\(.*/, "", name)
+        net = pin
+        sub(/^[^(]*\(/, "", net)
+        gsub(/^ +| +$/, "", net)
+        pins[name] = net
+      }
+      if (master ~ /^TIE/) {
+        for (name in pins) {
+          tied[pins[name]] = 1
+        }
+      } else if (master ~ /^(BUF|INV|HB)/ && ("A" in pins) && ("Y" in pins)) {
+        next_nets[pins["A"]] = next_nets[pins["A"]] " " pins["Y"]
+      } else if (master ~ /^SDFH/) {
+        if ("SI" in pins) {
+          scan_loads[pins["SI"]] = 1
+        }
+        if (instance ~ /^spare_/) {
+          spare_clock[instance] = ("CLK" in pins) ? pins["CLK"] : ""
+          spare_si[instance] = ("SI" in pins) ? pins["SI"] : ""
+          spare_qn[instance] = ("QN" in pins) ? pins["QN"] : ""
+        }
+      }
+    }
+
+    # Follow a net to the SI pins and scan_out ports that it reaches
+    function reaches(net, depth,    count, list, k) {
+      if (net in scan_loads || net ~ /^scan_out\[/) {
+        return 1
+      }
+      if (depth == 0 || !(net in next_nets)) {
+        return 0
+      }
+      count = split(next_nets[net], list, / +/)
+      for (k = 1; k <= count; k++) {
+        if (list[k] != "" && reaches(list[k], depth - 1)) {
+          return 1
+        }
+      }
+      return 0
+    }
+
+    END {
+      for (instance in spare_si) {
+        if (!(spare_clock[instance] in tied)) {
+          continue
+        }
+        if (!(spare_si[instance] in tied)) {
+          printf "on %s SI on %s, not on a tie cell\n", instance, (spare_si[instance] == "" ? "no net" : spare_si[instance])
+        } else if (spare_qn[instance] != "" && reaches(spare_qn[instance], 8)) {
+          printf "on %s QN reaches a scan input through %s\n", instance, spare_qn[instance]
+        } else {
+          printf "off %s\n", instance
+        }
+      }
+    }' "$build/netlist.v" > "$build/spare_flops.txt" || fail "cannot trace the spare flops in $netlist"
+  spare_flops=$(wc -l < "$build/spare_flops.txt")
+  chained=$(grep -c '^on ' "$build/spare_flops.txt")
+  if [ "$chained" -gt 0 ]; then
+    grep '^on ' "$build/spare_flops.txt" | head -5 | sed 's/^on /scan_shift: spare flop on a chain: /'
+    fail "$chained of $spare_flops spare flops (spare_*) on a chain"
+  fi
+  echo "scan_shift: $spare_flops spare flops (spare_*) off the chains, $((candidates - spare_flops)) clocked spares counted as stages"
+fi
+
 # Compare the scan flops in the netlist with the stages in the list
 scan_flops=$(grep -cE '^\s*SDFH\w+\s' "$build/netlist.v")
+scan_flops=$((scan_flops - spare_flops))
 echo "scan_shift: $scan_flops scan flops in the netlist"
 [ "$scan_flops" -eq "$stages" ] ||
   fail "$scan_flops scan flops in the netlist, $stages stages in the chain list"
@@ -103,4 +205,6 @@ if [ "$errors" -ne 0 ]; then
   echo "CHECK scan_shift FAIL $errors wrong bits over $chains chains"
   exit 1
 fi
-echo "CHECK scan_shift PASS $chains chains, $stages stages"
+spares=""
+[ "$spare_flops" -eq 0 ] || spares=", $spare_flops spare flops (spare_*) off the chains"
+echo "CHECK scan_shift PASS $chains chains, $stages stages$spares"
