@@ -129,10 +129,13 @@ reason = "The spare cells and their tie cells (every name starts with spare_) ar
 except = ["spare_*"]
 
 # Size of the step, from its change record and the frozen check, both
-# without fill
+# without fill: 1,188 spares and 4 delay cells, no start cell removed or
+# moved, and the 152 nets whose pins changed, the 64 nets whose wires the
+# route destroys for a cut on a pin, and the wires that the router redraws
+# around them (460 nets in all in run spare-1), bounded at 480
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1192
 
 [[goal]]
 figure = "cells_removed"
@@ -144,7 +147,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 480
 
 # Hand-off views of the spare database, as make views-spare builds them
 [[rebuilt]]
@@ -158,3 +161,10 @@ built = "build/spare/views/bta_ss.lib"
 [[rebuilt]]
 committed = "spare/views/bta_ff.lib"
 built = "build/spare/views/bta_ff.lib"
+
+# The burst number without the slot test, as release 1.2 counted it, must
+# fail the bench (the patched RTL is the copy that make eco1-sources writes)
+[[fault]]
+name = "eco1_slot_test"
+patch = "tests/faults/eco1_slot_test.patch"
+fails = "bench"
