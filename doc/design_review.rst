@@ -186,17 +186,17 @@ below. Each one names the run or record that answers it.
      - medium (not a fault)
      - The fill cells removed under the spares are cells of the start database, so the frozen placement check would fail unless they stand under except.
      - None. Sign-off's frozen check counts no fill cell, as run eco1-1 showed, and fails on an except name that matches no change. The except list names only ``spare_*``.
-     - ``[frozen]`` in signoff/bta_spare.toml, with 1,374 fill cells removed and none listed (runs/spare-1.rst, runs/signoff-9.rst)
+     - ``[frozen]`` in signoff/bta_spare.toml passes with 1,374 fill cells removed and none listed, and the spares' 72 clock tree changes under except (runs/spare-1.rst, runs/signoff-9.rst)
    * - S2
-     - high (to be confirmed)
+     - high (kept, confirmed)
      - Spare flops with their clock pin tied low could count as unclocked registers in the constrained check.
      - None. Sign-off skips a register clock pin that is held constant, so the tied clock stays.
-     - ``signoff run signoff/bta_spare.toml --early`` on a trial database with five tied groups passed constrained (19 of 19) and the other early checks, and the whole run's constrained and structure checks pass on the final database (runs/spare-1.rst, runs/signoff-9.rst)
+     - ``signoff run signoff/bta_spare.toml --early`` on a trial database with five tied groups passed constrained (19 of 19) and the other early checks, and the whole run's constrained (19 of 19) and structure checks pass on the final database with every spare flop's clock tied (runs/spare-1.rst, runs/signoff-9.rst)
    * - S3
      - medium
      - A spare flop without scan pins could never join a chain in metal, so a fixed block would lose full scan.
      - The spare flops are ``SDFHx1``, the block's scan flop, with ``D``, ``SI``, ``SE`` and ``CLK`` tied low. Scan shift, the floorplan and scan check and the clock report name them apart as off the chains.
-     - own checks on the spare database (runs/signoff-9.rst), and their failures on planted faults (doc/own_checks.rst, section Spare cells)
+     - scan shift (72 spare flops off the chains), the floorplan and scan check (94 of 94) and the clock report on the spare database (runs/signoff-9.rst), and their failures on planted faults (doc/own_checks.rst, section Spare cells)
    * - S4
      - medium
      - The nearest leaf net of a domain can be gated (clocking only during table writes) or a scheduled macro tap 35 ps early, which a fix's flop would inherit.
@@ -206,4 +206,4 @@ below. Each one names the run or record that answers it.
      - medium
      - The three builds form a serial chain, so ``make signoff`` could near six hours before the spare database's own sign-off.
      - The spare step routes only its new nets in one session and reuses ECO 1's timing of the start database, each sign-off run starts as soon as its database and views exist, and a route never waits behind a sign-off run that started after it asked for the machine.
-     - the stage table of the record run of ``make signoff`` from an empty build folder, with the spare step's route time and peak memory (open until that run is made; runs/spare-1.rst gives the step's own times)
+     - open: the stage table of the record run of ``make signoff`` from an empty build folder, which has not been made. runs/spare-1.rst gives the step's own times (route session 31.5 min, detailed route 25.1 min at a peak of 41.6 GB, the whole step about 41 min)

@@ -542,3 +542,18 @@ of standard cells and a supply via over each), every pin on its edge and each
 lane's data bits over its column, the routing and supply layers, and that
 only synchronizer stages remain plain flops. It stops with a failure when it
 cannot read its inputs.
+
+Spare groups
+------------
+
+Release 1.4 adds 36 groups of spare cells on sites that were fill, with
+every other cell in place (flow/scripts/spare_apply.tcl). The grid has 11
+columns and 3 bands over the core, 36.2 um by 33.1 um, so that no register
+lies more than 40 um (Manhattan) from a group. Each group's cells take the
+free sites nearest its grid point, which for the groups that fall on a table
+or payload macro lie beside the macro. Three more groups stand at the centre
+of the cells of ingress, the payload buffer and burst control in the north
+half, of the register port and table bridge, and of the MAC port. In run
+spare-1 each group's cells lie within 4.1 um of its centre, and the farthest
+register is 34.5 um from a group. The layout picture in the README marks
+the groups, and the integration notes give their map.

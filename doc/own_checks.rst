@@ -416,7 +416,30 @@ the changed scripts give the same lines and tables as before.
      - CHECK hold_cell_area FAIL 13.49%, and PASS 1.07% with the same cells
        under another name
 
-The final spare database has not been checked yet.
+On release 1.4's database of run spare-1, every check passes and names the
+spare flops apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - scan shift
+     - CHECK scan_shift PASS 16 chains, 10363 stages, 72 spare flops
+       (spare_*) off the chains
+   * - floorplan and scan
+     - PASS, 94 of 94 checks, ``spare_flops`` 72 off the chains, 0 on a
+       chain
+   * - clock report
+     - CHECK clock_insertion PASS 340.6 ps (shift, slow, limit 350), 72
+       spare flops (spare_*) with a tied clock left out. Port window, skew,
+       schedule and tree slew pass.
+   * - cell shares
+     - CHECK hold_cell_area PASS 1.21% (3022 cells), CHECK slvt_cell_share
+       PASS 25.31% (36508 of 144243 cells)
+   * - reset
+     - CHECK reset_x PASS 0 unknown samples
 
 Faults
 ------

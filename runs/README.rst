@@ -395,3 +395,25 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 143,051 logic cells
      - 18,068
      - release-1.3.rst
+   * - spare-1
+     - make spare at 7f6e8d4 on the kept build folder of signoff-8 (release 1.3's database), 8 threads: 36 spare groups and 4 delay cells, one route session
+     - routed spare database, GDS, access check
+     - +4.3
+     - 0
+     - +5.0 (func and shift, FF)
+     - 0
+     - 0 router violations
+     - 144,243 logic cells
+     - 18,195
+     - spare-1.rst
+   * - signoff-9
+     - views of the three databases and signoff run of bta_spare at 671003a (goals failed) and 81e6326, on the folder of spare-1; own checks of the three databases
+     - sign-off, SIGNOFF PASS bta_spare (31 passed) at 81e6326, SIGNOFF PASS bta (30 passed)
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 144,243 logic cells
+     - 18,195
+     - signoff-9.rst
