@@ -109,7 +109,8 @@ integration-tables: port-report
 	  --clock-report build/checks/clock_report --port-report build/checks/port_report \
 	  --views build/views --out doc/generated/release-1.2
 
-# The same tables for functional ECO 1's database (release 1.3)
+# The same tables for functional ECO 1's database (release 1.3), into
+# doc/generated/release-1.3 (release 1.4's go to doc/generated, flow/spare_docs.mk)
 port-report-eco1: eco1
 	PORT_ODB=$(ECO1_ODB) PORT_SPEF_SLOW=build/signoff/bta_eco1/parasitics/SS.spef \
 	  PORT_SPEF_FAST=build/signoff/bta_eco1/parasitics/FF.spef PORT_OUT=$(ECO1_DIR)/checks/port_report \
@@ -119,7 +120,7 @@ integration-tables-eco1: port-report-eco1
 	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
 	  --odb $(ECO1_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff build/signoff/bta_eco1 \
 	  --clock-report $(ECO1_DIR)/checks/clock_report --port-report $(ECO1_DIR)/checks/port_report \
-	  --views $(ECO1_VIEWS) --out doc/generated --target "make integration-tables-eco1"
+	  --views $(ECO1_VIEWS) --out doc/generated/release-1.3 --target "make integration-tables-eco1"
 
 own-checks:
 	@status=0; \

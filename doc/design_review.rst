@@ -206,4 +206,4 @@ below. Each one names the run or record that answers it.
      - medium
      - The three builds form a serial chain, so ``make signoff`` could near six hours before the spare database's own sign-off.
      - The spare step routes only its new nets in one session and reuses ECO 1's timing of the start database, each sign-off run starts as soon as its database and views exist, and a route never waits behind a sign-off run that started after it asked for the machine.
-     - open: the stage table of the record run of ``make signoff`` from an empty build folder, which has not been made. runs/spare-1.rst gives the step's own times (route session 31.5 min, detailed route 25.1 min at a peak of 41.6 GB, the whole step about 41 min)
+     - closed: run signoff-10, one ``make signoff THREADS=8`` of the three configurations from an empty build folder at 1eec8e2, took 316 min (07:26:54 to 12:42:42 UTC) against the 330 allowed; its stage table shows where the time goes, the largest wait being release 1.2's sign-off run ahead of ECO 1's first route session (runs/signoff-10.rst)

@@ -27,3 +27,20 @@ SPARE_PICTURE_BOXES ?= $(SPARE_DIR)/checks/layout_units.txt
 layout-picture-spare: $(SPARE_MAP_ODB)
 	PICTURE_ODB=$(SPARE_MAP_ODB) PICTURE_BOXES=$(SPARE_PICTURE_BOXES) openroad -exit -no_init scripts/layout_picture.tcl
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(SPARE_PICTURE_BOXES) $(SPARE_PICTURE)
+
+# Integration and skew schedule tables of release 1.4's database into
+# doc/generated, as in make integration-tables-spare RUN=signoff-10
+# RUN_COMMIT=abc1234. Sign-off of bta_spare and the spare clock report must
+# have run on that database, as make signoff leaves them.
+.PHONY: port-report-spare integration-tables-spare
+
+port-report-spare: spare
+	PORT_ODB=$(SPARE_ODB) PORT_SPEF_SLOW=build/signoff/bta_spare/parasitics/SS.spef \
+	  PORT_SPEF_FAST=build/signoff/bta_spare/parasitics/FF.spef PORT_OUT=$(SPARE_DIR)/checks/port_report \
+	  openroad -exit -no_init scripts/port_report.tcl
+
+integration-tables-spare: port-report-spare
+	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
+	  --odb $(SPARE_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff build/signoff/bta_spare \
+	  --clock-report $(SPARE_DIR)/checks/clock_report --port-report $(SPARE_DIR)/checks/port_report \
+	  --views $(SPARE_VIEWS) --out doc/generated --target "make integration-tables-spare"
