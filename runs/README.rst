@@ -417,3 +417,25 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,243 logic cells
      - 18,195
      - signoff-9.rst
+   * - signoff-10
+     - make signoff THREADS=8 at 1eec8e2 from an empty build folder: flow, timing ECO, ECO 1, spare step, views, sign-off and own checks of the three configurations (316 min)
+     - SIGNOFF PASS bta (30), bta_eco1 (31) and bta_spare (31); releases 1.2, 1.3 and 1.4 databases bit for bit those of signoff-8 and spare-1
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 144,243 logic cells
+     - 18,195
+     - signoff-10.rst
+   * - release-1.4
+     - signoff run signoff/bta_spare.toml --release -j 8 at 1eec8e2 in the checkout of signoff-10
+     - SIGNOFF PASS bta_spare (32 passed)
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 144,243 logic cells
+     - 18,195
+     - release-1.4.rst

@@ -180,7 +180,10 @@ After the run, the port report on release 1.4's database (the commands of
 ``make port-report-spare``) and scripts/integration_tables.py with the
 arguments of ``make integration-tables-spare RUN=signoff-10
 RUN_COMMIT=1eec8e2`` wrote doc/generated; release 1.3's tables moved to
-doc/generated/release-1.3 as run signoff-8 wrote them.
+doc/generated/release-1.3 as run signoff-8 wrote them. The pin and scan
+tables equal release 1.3's apart from the run's name. The script's header
+lines now name the folders that it read (they named release 1.2's folders
+for every database before).
 
 Not run
 -------

@@ -159,7 +159,7 @@ def pins_page(args, pins):
         return (EDGES.index(pin["edge"]), x if pin["edge"] in ("north", "south") else -y)
 
     ports.sort(key=along)
-    text = header_line(args, ["build/checks/port_report/pins.tsv"])
+    text = header_line(args, [f"{args.port_report}/pins.tsv"])
     text += (f".. csv-table:: Signal pins of run {args.run}, by edge (x and y are the pin centre in um from "
              "the die's lower left corner)\n   :header: port, direction, edge, layer, x, y\n\n")
     for pin in ports:
@@ -202,7 +202,7 @@ def triple(values):
 
 
 def clocks_page(args, arrivals, roots, clocks, pins, reports):
-    text = header_line(args, ["build/checks/clock_report", "build/checks/port_report"])
+    text = header_line(args, [f"{args.clock_report}", f"{args.port_report}"])
     rows = []
     groups = {}
     for mode in ("func", "shift"):
@@ -280,7 +280,7 @@ def held_ports(path):
 
 
 def ports_page(args, port_rows, pins, clocks):
-    text = header_line(args, ["build/checks/port_report", "constraints/func.sdc", "constraints/shift.sdc"])
+    text = header_line(args, [f"{args.port_report}", "constraints/func.sdc", "constraints/shift.sdc"])
     rows = []
     misses = []
     untimed = {}
@@ -358,7 +358,7 @@ def ports_page(args, port_rows, pins, clocks):
 
 # Power grid feed, IR drop and power
 def power_page(args, pins, report):
-    text = header_line(args, ["build/checks/port_report/pins.tsv", "build/signoff/bta/report.json"])
+    text = header_line(args, [f"{args.port_report}/pins.tsv", f"{args.signoff}/report.json"])
     rows = []
     for net_use, net in (("power", "VDD"), ("ground", "VSS")):
         straps = sorted((pin for pin in pins if pin["use"] == net_use and pin["port"] == net),
@@ -443,7 +443,7 @@ def power_page(args, pins, report):
 
 # Scan chains
 def scan_page(args, chains_path, arrivals, pins, clocks):
-    text = header_line(args, [str(chains_path), "build/checks/clock_report"])
+    text = header_line(args, [str(chains_path), f"{args.clock_report}"])
     chains = read_tsv(chains_path, ["chain", "length", "first", "last"])
     clock_of = {row["pin"]: row["clock"] for row in arrivals["func", "slow"]}
     shift_period = None
@@ -510,7 +510,7 @@ def views_page(args, views):
 
 # Skew schedule
 def schedule_page(args, arrivals, reports):
-    text = header_line(args, ["build/checks/clock_report"])
+    text = header_line(args, [f"{args.clock_report}"])
     schedule = read_tsv(reports / "skew_schedule.tsv", ["pin", "planned_ps", "achieved_slow_ps", "achieved_fast_ps"])
     verdicts = read_tsv(reports / "verdicts.tsv", ["key", "result", "figure"])
     nominal = {}

@@ -25,29 +25,31 @@ macros in a row in the north half. The numbered boxes are the 36 spare
 groups: 33 on a grid of three bands, and 34 to 36 beside ingress, the
 register port and the MAC port (doc/floorplan.rst, doc/integration.rst).
 
-**Status: release 1.3 is the current release, signed off and released.
-Release 1.4 is built and `signoff run signoff/bta_spare.toml` passes on its
-database, but its record run, one `make signoff` of all three
-configurations from an empty build folder, has not been made, so release
-1.4 is not released.** Release 1.4 is release 1.3's database with 36 groups
-of spare cells on sites that were fill, for fixes in metal alone, and with
-delay cells that bring shift hold at FF to 5 ps. Run spare-1 built it with
-`make spare` at commit 7f6e8d4 on the kept build folder of run signoff-8
-(runs/spare-1.rst), and run signoff-9 signed it off at commit 81e6326 with
-`SIGNOFF PASS bta_spare: 31 passed; not applicable: antenna, levels,
-record`, every own check passing on its database (runs/signoff-9.rst). Releases 1.2 and 1.3 stay buildable and
-signed off (section Earlier releases). The RTL of release 1.2 is frozen
-from commit 831fc20 and locked, release 1.3's RTL change is the patch in
-eco/, and release 1.4 changes no RTL. signoff/pending is empty.
+**Status: release 1.4 is the current release, signed off and released.**
+Release 1.4 is release 1.3's database with 36 groups of spare cells on
+sites that were fill, for fixes in metal alone, and with four delay cells
+that bring shift hold at FF to 5 ps. Run signoff-10 built all three
+configurations in one `make signoff THREADS=8` from an empty build folder
+at commit 1eec8e2 in 316 min, within the 5.5 h that the design review
+allows (runs/signoff-10.rst): `SIGNOFF PASS bta: 30 passed`, `SIGNOFF PASS
+bta_eco1: 31 passed` and `SIGNOFF PASS bta_spare: 31 passed`, every own
+check passing on the three databases, and releases 1.2 and 1.3 rebuilt bit
+for bit. The release run at the same commit gave `SIGNOFF PASS bta_spare:
+32 passed; not applicable: antenna, levels` (runs/release-1.4.rst).
+The RTL of release 1.2 is frozen from commit 831fc20 and locked, release
+1.3's RTL change is the patch in eco/, and release 1.4 changes no RTL.
+signoff/pending is empty.
 
 ## Targets and results
 
-The table is release 1.4's database. Figures come from run signoff-9 at
-commit 81e6326 (runs/signoff-9.rst): `signoff run signoff/bta_spare.toml`
-and the own checks on the database of run spare-1. The RTL and bench are
-release 1.3's, so the bench, coverage and mutant figures are those of
-release 1.3's patched RTL. SS is 0.63 V and 100 C. The limits are the
-block's (signoff/bta_spare.limits.toml).
+The table is release 1.4's database (SHA-1
+`65c7c08a4d8bbb2d77217e768d4b19f2b5a558d7`). Figures come from run
+signoff-10 at commit 1eec8e2 (runs/signoff-10.rst): `signoff run
+signoff/bta_spare.toml --record` and the own checks on the database that it
+built, which is run spare-1's bit for bit (runs/spare-1.rst). The RTL and
+bench are release 1.3's, so the bench, coverage and mutant figures are
+those of release 1.3's patched RTL. SS is 0.63 V and 100 C. The limits are
+the block's (signoff/bta_spare.limits.toml).
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -104,7 +106,8 @@ How to build each release:
   signoff/bta_spare.toml` signs it off.
 * `make signoff` builds all three from an empty build folder, signs each
   off with `--record` as soon as its database and views exist, and runs
-  every own check on the three databases.
+  every own check on the three databases (316 min at 8 threads in run
+  signoff-10).
 
 ## Tools
 
@@ -173,12 +176,13 @@ and scripts/check_floorplan.tcl. CI calls it from .ci/run.
 | `make eco1-frozen` | regenerates signoff/bta_eco1.frozen.toml from the ECO's change record |
 | `make views-eco1`, `make update-views-eco1` | the ECO database's views in build/eco1/views and their check, and the copy into eco/views |
 | `make reset-x-eco1`, `make cell-shares-eco1`, `make clock-report-eco1`, `make scan-shift-eco1` | the own checks on the patched RTL and the ECO database |
-| `make integration-tables-eco1 RUN=... RUN_COMMIT=...` | the generated tables of the ECO database into doc/generated; `make integration-tables` now writes release 1.2's into doc/generated/release-1.2 |
+| `make integration-tables-eco1 RUN=... RUN_COMMIT=...` | the generated tables of the ECO database (release 1.3) into doc/generated/release-1.3; `make integration-tables` writes release 1.2's into doc/generated/release-1.2 |
 | `make spare` | the spare step on release 1.3's database in build/spare: places the 36 spare groups and their tie cells on fill sites with every other cell in place, puts a delay cell ahead of each hold endpoint under 5 ps, routes the new nets in one router session, times both modes at both corners, runs the timing ECO's steps only where a check misses, checks an access point on every spare pin, and writes its database, GDS, netlist, SPEF and report.txt |
 | `make spare-access ODB=... OUT=...` | the spare pin access check on any database with spares |
 | `make views-spare`, `make update-views-spare` | the spare database's views in build/spare/views and their check, and the copy into spare/views |
 | `make own-checks-spare` | reset, cell shares, clock report, scan shift and the floorplan and scan check on the spare database |
 | `make spare-map RUN=... RUN_COMMIT=...` | the spare map and totals into doc/generated |
+| `make integration-tables-spare RUN=... RUN_COMMIT=...` | the generated tables of the spare database (release 1.4) into doc/generated |
 | `make spare-leakage` | the spares' leakage at TT against the block's |
 | `make layout-picture-spare` | the layout picture of the spare database, with the groups marked, in doc/images |
 | `make signoff` | all three configurations: the flow to GDS, the timing ECO, functional ECO 1, the spare step, the views of the three databases, `signoff run` with `--record` on bta.toml, bta_eco1.toml and bta_spare.toml, and every own check on the three databases; fails where any of them fails |
@@ -190,13 +194,14 @@ and scripts/check_floorplan.tcl. CI calls it from .ci/run.
   release 1.2's database with the burst number rule of the specification's
   section Slope table. Run signoff-8 built it in one `make signoff` from an
   empty build folder and signed it off (`SIGNOFF PASS bta_eco1: 31
-  passed`), and its release run gave `SIGNOFF PASS bta_eco1: 32 passed`
+  passed`), and its release run gave `SIGNOFF PASS bta_eco1: 32 passed`;
+  run signoff-10 rebuilt it bit for bit
   (runs/signoff-8.rst, runs/release-1.3.rst, runs/eco1.rst). Its views are
-  in eco/views, and doc/generated holds its integration tables.
+  in eco/views, and doc/generated/release-1.3 holds its integration tables.
 * Release 1.2 (commit 5e48f5a) hands off the timing ECO's database
   (build/eco/bta_eco.odb, SHA-1 `c69ecd68a3f68d87a91ffcf3cf4d57c5dfd5cafc`),
   built and signed off by run signoff-7 from an empty build folder, and
-  rebuilt bit for bit by run signoff-8 (runs/signoff-7.rst,
+  rebuilt bit for bit by runs signoff-8 and signoff-10 (runs/signoff-7.rst,
   runs/release-1.2.rst). Its views are in views/, and
   doc/generated/release-1.2 holds its integration tables.
 * Release 1.1 (commit a1e3924, run signoff-6) was signed off
@@ -205,12 +210,6 @@ and scripts/check_floorplan.tcl. CI calls it from .ci/run.
 
 ## Open items and known limits
 
-* Release 1.4 is not released. Its record run, one `make signoff` of the
-  three configurations from an empty build folder at one commit, and its
-  release run have not been made. That run must also show that the whole
-  chain fits in five and a half hours at 8 threads (design review, S5), and
-  that releases 1.2 and 1.3 still rebuild bit for bit. Run spare-1 built the
-  spare step on the kept build folder of run signoff-8.
 * The SRAM timing views are typical only, so every path through a macro,
   the power and the IR drop are estimates (sign-off's notes).
 * Equivalence and the RTL check compare with scan_en and test_mode at 0,
