@@ -89,11 +89,11 @@
       "+test=workload",
       "+test=case +case=gaps +seed=1",
       "+test=case +case=delays +seed=2",
-      "+test=case +case=quality +seed=3",
+      "+test=case +case=quality,number_reuse_abort +seed=3",
       "+test=case +case=quality_order +seed=11",
       "+test=case +case=commit_refused +seed=4",
       "+test=case +case=extremes +seed=5",
-      "+test=case +case=late_descriptor +seed=6",
+      "+test=case +case=late_descriptor,number_reuse +seed=6",
       "+test=pairing +seed=7",
       "+test=resets +seed=8",
       "+test=commit +seed=9",

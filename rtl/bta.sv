@@ -158,6 +158,7 @@ module bta
   logic         head_first;
   logic [2:0]   head_number;
   logic [2:0]   start_number;
+  logic [7:0]   numbers_held;
   logic         read_issue;
   logic [127:0] buffer_data;
 
@@ -408,6 +409,7 @@ module bta
     .clk               (clk),
     .rst_n             (rst_n),
     .enable            (br_enable),
+    .numbers_held      (numbers_held),
     .fft_valid         (fft_valid),
     .fft_sob           (fft_sob),
     .fft_burst         (fft_burst),
@@ -457,6 +459,7 @@ module bta
     .head_first   (head_first),
     .head_number  (head_number),
     .start_number (start_number),
+    .numbers_held (numbers_held),
     .read_issue   (read_issue),
     .read_data    (buffer_data)
   );

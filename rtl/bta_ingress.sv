@@ -4,6 +4,7 @@ module bta_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
+  input  logic [7:0]   numbers_held,
 
   input  logic         fft_valid,
   input  logic         fft_sob,
@@ -66,6 +67,7 @@ module bta_ingress (
   block_class_t block_class;
   run_state_t   run_state;
   logic [2:0]   number;
+  logic [2:0]   next_number;
 
   logic         pair_open;
   logic         pair_taken;
@@ -151,6 +153,18 @@ module bta_ingress (
     end
   end
 
+  // Give a taken burst the next number, counting up from the last, that no
+  // occupied buffer slot carries. At most four slots hold numbers, so one of
+  // the seven after the last is always free.
+  always_comb begin
+    next_number = number + 3'd1;
+    for (int step = 7; step >= 1; step--) begin
+      if (!numbers_held[3'(number + 3'(step))]) begin
+        next_number = 3'(number + 3'(step));
+      end
+    end
+  end
+
   // Track the taken burst
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +176,7 @@ module bta_ingress (
       case (sob_class)
         CLASS_PREAMBLE_0: begin
           run_state <= RUN_PREAMBLE_0;
-          number <= number + 3'd1;
+          number <= next_number;
         end
         CLASS_PREAMBLE_1: begin
           run_state <= RUN_PREAMBLE_1;

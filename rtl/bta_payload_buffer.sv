@@ -21,6 +21,7 @@ module bta_payload_buffer (
   output logic         head_first,
   output logic [2:0]   head_number,
   output logic [2:0]   start_number,
+  output logic [7:0]   numbers_held,
   input  logic         read_issue,
   output logic [127:0] read_data
 );
@@ -43,6 +44,8 @@ module bta_payload_buffer (
   logic [3:0] slot_burst;
   logic [3:0] slot_first;
   logic [2:0] slot_number [4];
+  logic [1:0] slots_open;
+  logic       slots_full;
 
   logic       macro_read;
   logic [6:0] macro_read_address;
@@ -118,6 +121,22 @@ module bta_payload_buffer (
   // that opens in this cycle is named from the write.
   assign start_slot = head_sob ? read_slot : read_slot + 2'd1;
   assign start_number = slot_opened && next_slot == start_slot ? write_number : slot_number[start_slot];
+
+  // Name the burst numbers that occupied slots carry. A slot is occupied from
+  // the first written beat of its block until its last beat is issued: the
+  // slots from the read slot up to the one before the next slot, or all four
+  // when the pointers meet with beats still held.
+  assign slots_open = next_slot - read_slot;
+  assign slots_full = slots_open == 2'd0 && occupancy != 8'd0;
+
+  always_comb begin
+    numbers_held = 8'd0;
+    for (int index = 0; index < 4; index++) begin
+      if (slots_full || 2'(2'(index) - read_slot) < slots_open) begin
+        numbers_held[slot_number[index]] = 1'b1;
+      end
+    end
+  end
 
   // Register the head slot's fields, taking them from the write when it opens that slot
   always_ff @(posedge clk) begin
