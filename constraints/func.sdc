@@ -140,9 +140,10 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_dsp] \
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_mac]
 
 # Crossings into clk_cfg
-# Bridge acknowledges, status and held read data, bounded at the clk_cfg period.
-# Every bit is a toggle or a level flag, or data held until a synchronized
-# toggle qualifies it, so no group of bits must arrive together here.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]
+# Bridge acknowledges, event counts, status levels and held read data. Bound
+# them at the clk_dsp period without clock latency, so that a count or toggle
+# reaches its first stage before its next change, and commit valid, which
+# rises one clk_dsp cycle ahead of the fall of commit busy, arrives first.
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]
 # A synchronizer stage samples these paths, so no hold requirement applies.
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]

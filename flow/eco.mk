@@ -47,12 +47,11 @@ export ECO_SKEW_STEPS = 4
 export ECO_CLOCK_LATEST = 315
 export ECO_SKEW_HOLD_MARGIN = 5
 
-# Port budgets timed as the flow read them (flow) or as sign-off reads them
-# (signoff, flow/scripts/eco.tcl), and the hold slack (ps) that the repair
-# aims at. Release 1.2's database was built with flow and 0, and functional
-# ECO 1 sets its own (flow/eco1.mk).
-export ECO_PORT_TIMING = flow
-export ECO_HOLD_TARGET = 0
+# Port budgets timed as sign-off reads them (flow/scripts/eco.tcl), and the
+# hold slack (ps) that the repair aims at: 5 ps, the margin that a block's
+# hold paths lose in flat timing at the top
+export ECO_PORT_TIMING = signoff
+export ECO_HOLD_TARGET = 5
 
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_DELAY_STEPS = 3
