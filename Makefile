@@ -5,9 +5,8 @@ PYTHON ?= python3
 THREADS ?= 4
 
 # Whole-run targets
-.PHONY: own-checks-bta reset-x cell-shares clock-report scan-shift own-checks layout-picture cells-by-unit port-report integration-tables
-.PHONY: port-report-eco1 integration-tables-eco1
-.PHONY: all cases check-model lint bench bench-widths test ci-signoff ci-signoff-eco1 ci-signoff-spare early check-floorplan signoff clean
+.PHONY: own-checks-bta reset-x cell-shares clock-report scan-shift own-checks layout-picture cells-by-unit
+.PHONY: all cases check-model lint bench bench-widths test ci-signoff ci-signoff-spare early check-floorplan signoff clean
 
 all: place
 
@@ -34,14 +33,15 @@ bench-widths:
 include flow/flow.mk
 include flow/route.mk
 include flow/eco.mk
-include flow/eco1.mk
 include flow/spare.mk
 include flow/spare_checks.mk
 include flow/spare_docs.mk
 
-# The hand-off database is the ECO's. The ECO swaps the threshold voltage of
-# cells on the paths that still miss setup or hold after the final report,
-# which needs no new routing (flow/eco.mk).
+# The timing ECO's database, ahead of the spare step. The ECO swaps the
+# threshold voltage of cells on the paths that still miss setup or hold after
+# the final report (flow/eco.mk). The spare step then writes the database
+# that is handed off (flow/spare.mk), and its own checks, views and tables
+# have targets of their own (flow/spare_checks.mk, flow/spare_docs.mk).
 HANDOFF_ODB = $(ECO_ODB)
 HANDOFF_GDS = $(ECO_GDS)
 HANDOFF_NETLIST = $(ECO_NETLIST)
@@ -50,15 +50,12 @@ HANDOFF_SPEF = $(ECO_SPEF)
 handoff: eco
 include flow/views.mk
 
-# Sign-off groups that CI runs, on release 1.2's RTL and on the patched RTL of functional ECO 1
+# Sign-off groups that CI runs on the RTL
 ci-signoff:
 	signoff run signoff/bta.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-signoff-eco1: eco1-sources
-	signoff run signoff/bta_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1
-
-# Release 1.4 signs off ECO 1's patched RTL, whose groups the line above runs,
-# so CI compares only its locked limits
+# The release configuration reads the same RTL and bench, whose groups the
+# line above runs, so CI compares only its locked limits
 ci-signoff-spare:
 	signoff run signoff/bta_spare.toml --only lock --out build/signoff/ci-spare
 
@@ -69,7 +66,7 @@ check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # What CI runs
-test: check-model ci-signoff ci-signoff-eco1 ci-signoff-spare place early check-floorplan
+test: check-model ci-signoff ci-signoff-spare place early check-floorplan
 
 # Own checks that signoff does not make
 reset-x:
@@ -95,33 +92,6 @@ clock-report: handoff
 scan-shift: handoff
 	scripts/scan_shift.sh $(HANDOFF_NETLIST) $(FLOW_WORK)/scan_chains.tsv
 
-# Integration and skew schedule tables
-# Name the run and the commit that built its final database, as in
-# make integration-tables RUN=signoff-3 RUN_COMMIT=ea5ae40. Sign-off and the
-# clock report must have run on that database, as make signoff leaves them.
-port-report: handoff
-	PORT_ODB=$(HANDOFF_ODB) PORT_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) PORT_SPEF_FAST=$(SIGNOFF_SPEF_FAST) \
-	  openroad -exit -no_init scripts/port_report.tcl
-
-integration-tables: port-report
-	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
-	  --odb $(HANDOFF_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff $(SIGNOFF_OUT) \
-	  --clock-report build/checks/clock_report --port-report build/checks/port_report \
-	  --views build/views --out doc/generated/release-1.2
-
-# The same tables for functional ECO 1's database (release 1.3), into
-# doc/generated/release-1.3 (release 1.4's go to doc/generated, flow/spare_docs.mk)
-port-report-eco1: eco1
-	PORT_ODB=$(ECO1_ODB) PORT_SPEF_SLOW=build/signoff/bta_eco1/parasitics/SS.spef \
-	  PORT_SPEF_FAST=build/signoff/bta_eco1/parasitics/FF.spef PORT_OUT=$(ECO1_DIR)/checks/port_report \
-	  openroad -exit -no_init scripts/port_report.tcl
-
-integration-tables-eco1: port-report-eco1
-	$(PYTHON) scripts/integration_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
-	  --odb $(ECO1_ODB) --chains $(FLOW_WORK)/scan_chains.tsv --signoff build/signoff/bta_eco1 \
-	  --clock-report $(ECO1_DIR)/checks/clock_report --port-report $(ECO1_DIR)/checks/port_report \
-	  --views $(ECO1_VIEWS) --out doc/generated/release-1.3 --target "make integration-tables-eco1"
-
 own-checks:
 	@status=0; \
 	for check in reset-x cell-shares clock-report scan-shift; do \
@@ -146,17 +116,13 @@ cells-by-unit: handoff
 	  final build/checks/units_final.tsv > build/checks/cells-by-unit.rst
 	@echo "cells-by-unit: wrote build/checks/cells-by-unit.rst"
 
-# Whole sign-off of the three configurations: release 1.2 (signoff/bta.toml)
-# on the timing ECO's hand-off database, functional ECO 1 (release 1.3,
-# signoff/bta_eco1.toml) on its own database, which starts from that one,
-# and the spare step (release 1.4, signoff/bta_spare.toml), which starts
-# from release 1.3's. Each side builds its views, runs the signoff command
-# and runs every own check on its database. One make runs the parts side by
-# side and goes on past a failure, so every part runs and the target fails
-# when any of them fails. The three builds form a chain, so the spare side
-# is named first and each sign-off run starts once its database and views
-# exist. A release run adds SIGNOFF_FLAGS=--release. The views come first,
-# because signoff compares the committed ones with them.
+# Whole sign-off of the release (signoff/bta_spare.toml) on the spare step's
+# database, which starts from the timing ECO's. It builds the views, runs
+# the signoff command and runs every own check on that database. One make
+# runs the parts side by side and goes on past a failure, so every part runs
+# and the target fails when any of them fails. A release run adds
+# SIGNOFF_FLAGS=--release. The views come first, because signoff compares the
+# committed ones with them.
 #
 # A detailed route can take 41 GB, so it runs alone and ahead of any waiting
 # sign-off run or view session (scripts/turn.sh). Sign-off runs take turns
@@ -167,18 +133,15 @@ HEAVY_TURN = scripts/turn.sh route
 SHARED_TURN = scripts/turn.sh share
 SIGNOFF_TURN = scripts/turn.sh signoff
 
-.PHONY: signoff-run-bta signoff-run-eco1 signoff-run-spare
+.PHONY: signoff-run-bta signoff-run-spare
 
-signoff: handoff
+signoff: spare
 	@mkdir -p build/signoff
-	$(MAKE) --no-print-directory -k -j 4 check-views-spare signoff-run-spare own-checks-spare \
-	  check-views-eco1 signoff-run-eco1 own-checks-eco1 check-views signoff-run-bta own-checks-bta
+	$(MAKE) --no-print-directory -k -j 4 check-views-spare signoff-run-spare own-checks-spare
 
+# The block ahead of the spare step, which make signoff does not sign off
 signoff-run-bta: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	$(SIGNOFF_TURN) signoff run signoff/bta.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta
-
-signoff-run-eco1: $(addprefix $(ECO1_VIEWS)/,$(COMMITTED_VIEWS)) $(ECO1_GDS)
-	$(SIGNOFF_TURN) signoff run signoff/bta_eco1.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta_eco1
 
 signoff-run-spare: $(addprefix $(SPARE_VIEWS)/,$(COMMITTED_VIEWS)) $(SPARE_GDS)
 	$(SIGNOFF_TURN) signoff run signoff/bta_spare.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/bta_spare

@@ -1,10 +1,10 @@
-# Release 1.4: spare cell groups on release 1.3's database
+# Spare cell groups on the timing ECO's database
 #
-# The spare step reads ECO 1's hand-off database and writes its own in
-# build/spare. build/eco and build/eco1 are only read.
+# The spare step reads the timing ECO's database and writes the hand-off
+# database in build/spare. build/eco is only read.
 
 SPARE_DIR = build/spare
-SPARE_START = $(ECO1_ODB)
+SPARE_START = $(ECO_ODB)
 SPARE_PATCH_DIR = $(SPARE_DIR)/patch
 SPARE_TIMING_DIR = $(SPARE_DIR)/timing
 SPARE_ODB = $(SPARE_TIMING_DIR)/bta_spare.odb
@@ -24,7 +24,7 @@ export SPARE_TIE_FANOUT = 20
 export SPARE_DELAY_CELL = BUFx2_ASAP7_75t_R
 SPARE_TIMING_SETTINGS = ECO_PORT_TIMING=signoff ECO_HOLD_TARGET=5
 
-spare_INPUTS = $(eco1_INPUTS) flow/spare.mk flow/scripts/spare_apply.tcl flow/scripts/spare_route.tcl \
+spare_INPUTS = $(eco_INPUTS) flow/spare.mk flow/scripts/spare_apply.tcl flow/scripts/spare_route.tcl \
   flow/scripts/spare_access.tcl
 
 ORFS_SPARE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -76,13 +76,13 @@ define spare_access
 endef
 
 # Place and tie the groups and add the delay cells
-# The start database was timed by ECO 1's rule with the same script and
-# settings (build/eco1/timing/after), so that timing stands for this step's
-# timing before the change.
-SPARE_BEFORE = $(ECO1_TIMING_DIR)/after
+# The start database was timed by the timing ECO with the same script and
+# settings (build/eco/after), so that timing stands for this step's timing
+# before the change.
+SPARE_BEFORE = $(ECO_DIR)/after
 SPARE_PLACED = $(SPARE_PATCH_DIR)/spare_placed.odb
 
-$(SPARE_PLACED): $(SPARE_START) $(ECO1_ODB) $(SPARE_DIR)/stamps/spare.sha
+$(SPARE_PLACED): $(SPARE_START) $(SPARE_DIR)/stamps/spare.sha
 	rm -rf $(SPARE_DIR)/patch $(SPARE_DIR)/timing $(SPARE_DIR)/logs $(SPARE_DIR)/objects $(SPARE_DIR)/access
 	mkdir -p $(SPARE_PATCH_DIR)
 	sha1sum $(SPARE_START) | tee $(SPARE_DIR)/start_before.sha1

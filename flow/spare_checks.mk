@@ -4,9 +4,9 @@ SPARE_CHECKS = $(SPARE_DIR)/checks
 
 .PHONY: own-checks-spare reset-x-spare cell-shares-spare clock-report-spare scan-shift-spare check-floorplan-spare
 
-# Simulate release 1.3's patched RTL, because the spare step changes no RTL
-reset-x-spare: eco1-sources
-	RESET_X_BUILD=$(SPARE_CHECKS)/reset_x scripts/reset_x.sh $(ECO1_DESIGN)
+# Simulate the RTL, because the spare step changes no logic
+reset-x-spare:
+	RESET_X_BUILD=$(SPARE_CHECKS)/reset_x scripts/reset_x.sh
 
 cell-shares-spare: spare
 	@mkdir -p $(SPARE_CHECKS)
@@ -20,7 +20,7 @@ clock-report-spare: spare
 scan-shift-spare: spare
 	SCAN_SHIFT_BUILD=$(SPARE_CHECKS)/scan_shift scripts/scan_shift.sh $(SPARE_NETLIST) $(FLOW_WORK)/scan_chains.tsv
 
-# Judge the routed database against release 1.2's floorplan database, since
+# Judge the routed database against the flow's floorplan database, since
 # the spare step moves no macro, pin or row
 check-floorplan-spare: spare
 	@mkdir -p $(SPARE_CHECKS)

@@ -1,4 +1,4 @@
-# Spare map and layout picture of release 1.4
+# Spare map, layout picture and integration tables of the hand-off database
 #
 # Name the run and the commit that built the spare database, as in
 # make spare-map RUN=signoff-9 RUN_COMMIT=abc1234. SPARE_MAP_ODB and
@@ -20,7 +20,7 @@ spare-map: $(SPARE_MAP_ODB)
 	  --groups $(SPARE_MAP_GROUPS) --measured $(SPARE_MAP_MEASURED) --reach $(SPARE_MAP_REACH) \
 	  --out $(SPARE_MAP_OUT) --target "make spare-map"
 
-# The picture of release 1.4 replaces release 1.2's in doc/images
+# Draw the picture that the README shows
 SPARE_PICTURE ?= doc/images/layout.png
 SPARE_PICTURE_BOXES ?= $(SPARE_DIR)/checks/layout_units.txt
 
@@ -28,7 +28,7 @@ layout-picture-spare: $(SPARE_MAP_ODB)
 	PICTURE_ODB=$(SPARE_MAP_ODB) PICTURE_BOXES=$(SPARE_PICTURE_BOXES) openroad -exit -no_init scripts/layout_picture.tcl
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(SPARE_PICTURE_BOXES) $(SPARE_PICTURE)
 
-# Integration and skew schedule tables of release 1.4's database into
+# Integration and skew schedule tables of the hand-off database into
 # doc/generated, as in make integration-tables-spare RUN=signoff-10
 # RUN_COMMIT=abc1234. Sign-off of bta_spare and the spare clock report must
 # have run on that database, as make signoff leaves them.

@@ -1,10 +1,8 @@
 # Hand-off views
 #
 # Each database's views are written from it in one session for each corner
-# or mode: release 1.2's from HANDOFF_ODB into build/views (kept in views/),
-# functional ECO 1's from its own database into build/eco1/views (kept in
-# eco/views), and the spare step's into build/spare/views (kept in
-# spare/views). Like a flow stage they are redone when the content of their
+# or mode: the spare step's into build/spare/views (kept in spare/views),
+# the hand-off views, and the timing ECO's from HANDOFF_ODB into build/views. Like a flow stage they are redone when the content of their
 # scripts or constraints changes (stamp views.sha), so that a copied build
 # stays as it is. Their own check reruns when the content of a view or of
 # the check changes, and its stamp is written only when it passes. No
@@ -65,5 +63,4 @@ update-views$(1): $(addprefix $(2)/,$(COMMITTED_VIEWS))
 endef
 
 $(eval $(call view_set,,$(VIEWS),$(HANDOFF_ODB),$(HANDOFF_GDS),views))
-$(eval $(call view_set,-eco1,$(ECO1_VIEWS),$(ECO1_ODB),$(ECO1_GDS),eco/views))
 $(eval $(call view_set,-spare,$(SPARE_VIEWS),$(SPARE_ODB),$(SPARE_GDS),spare/views))

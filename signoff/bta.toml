@@ -1,4 +1,9 @@
 # Burst timing aligner sign-off configuration
+#
+# The block's RTL, bench and constraints, and the timing ECO's database
+# ahead of the spare step. CI runs its RTL groups and the early check on the
+# placed database. The hand-off database, with the spares, is signed off by
+# signoff/bta_spare.toml.
 
 include = "signoff/bta.limits.toml"
 design = "design.json"
@@ -113,19 +118,6 @@ reason = "answer held in clk_dsp until the synchronized answer toggle has been s
 scheme = "qualified"
 from = ["u_mac_port.u_descriptor_fifo.memory", "u_mac_port.u_result_fifo.memory"]
 reason = "FIFO words written before the Gray write pointer moves and read only below the synchronized pointer"
-
-# Hand-off views that the repository keeps, as make views builds them
-[[rebuilt]]
-committed = "views/bta.lef"
-built = "build/views/bta.lef"
-
-[[rebuilt]]
-committed = "views/bta_ss.lib"
-built = "build/views/bta_ss.lib"
-
-[[rebuilt]]
-committed = "views/bta_ff.lib"
-built = "build/views/bta_ff.lib"
 
 # Faults for the own checks
 # The layout faults rewrite built files in place with their old dates, so

@@ -1,17 +1,17 @@
-# Burst timing aligner sign-off configuration, release 1.4
+# Burst timing aligner sign-off configuration, the hand-off database
 #
-# Release 1.4 is release 1.3's hand-off database with groups of spare cells
-# on sites that were fill, and a delay cell ahead of each shift hold
+# The hand-off database is the timing ECO's database with groups of spare
+# cells on sites that were fill, and a delay cell ahead of each hold
 # endpoint under 5 ps (build/spare, rules in flow/spare.mk). RTL, modes,
-# constraints, macros, crossings and scan are release 1.3's. The views are
-# the spare database's own, kept in spare/views.
+# constraints, macros, crossings and scan are those of signoff/bta.toml. The
+# views are the spare database's own, kept in spare/views.
 
 include = "signoff/bta_spare.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 patience = 4
 
 [files]
-synth = "build/eco1/synth/results/asap7/bta/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/bta/base/1_2_yosys.v"
 odb = "build/spare/timing/bta_spare.odb"
 gds = "build/spare/timing/bta_spare.gds"
 
@@ -120,10 +120,11 @@ scheme = "qualified"
 from = ["u_mac_port.u_descriptor_fifo.memory", "u_mac_port.u_result_fifo.memory"]
 reason = "FIFO words written before the Gray write pointer moves and read only below the synchronized pointer"
 
-# Release 1.3's layout stays as it was, apart from the spares. Fill is not
-# counted, so the fill taken out under the new cells is not listed.
+# The timing ECO's layout stays as it was, apart from the spares and delay
+# cells. Fill is not counted, so the fill taken out under the new cells is
+# not listed.
 [frozen]
-start = "build/eco1/timing/bta_eco.odb"
+start = "build/eco/bta_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 reason = "The spare cells and their tie cells (every name starts with spare_) are new cells with no function: their inputs are tied low and their outputs are open, and a later metal-only fix connects them."
 except = ["spare_*"]
@@ -162,9 +163,81 @@ built = "build/spare/views/bta_ss.lib"
 committed = "spare/views/bta_ff.lib"
 built = "build/spare/views/bta_ff.lib"
 
-# The burst number without the slot test, as release 1.2 counted it, must
-# fail the bench (the patched RTL is the copy that make eco1-sources writes)
+# The burst number without the slot test must fail the bench
 [[fault]]
-name = "eco1_slot_test"
-patch = "tests/faults/eco1_slot_test.patch"
+name = "slot_test"
+patch = "tests/faults/slot_test.patch"
 fails = "bench"
+
+# Faults for the own checks on the spare database
+# The layout faults rewrite built files in place with their old dates, so
+# that make rebuilds nothing, and the stage files up to the spare database
+# must be there for make to see the flow as done.
+[[fault]]
+name = "reset_x_gray_pointer"
+patch = "tests/faults/reset_x_gray_pointer.patch"
+command = "make reset-x-spare"
+says = "CHECK reset_x FAIL"
+
+[[fault]]
+name = "slvt_share"
+build = "env FAULT_ODB=build/spare/timing/bta_spare.odb openroad -exit -no_init tests/faults/slvt_share.tcl"
+command = "make cell-shares-spare"
+says = "CHECK slvt_cell_share FAIL"
+needs = ["build/flow/results/asap7/bta/base/1_synth.odb",
+  "build/flow/results/asap7/bta/base/2_floorplan.odb", "build/flow/results/asap7/bta/base/3_place.odb",
+  "build/flow/results/asap7/bta/base/4_cts.odb", "build/flow/results/asap7/bta/base/5_1_grt.odb",
+  "build/flow/results/asap7/bta/base/5_route.odb", "build/flow/results/asap7/bta/base/6_final.odb",
+  "build/flow/results/asap7/bta/base/6_final.gds", "build/flow/results/asap7/bta/base/6_final.v",
+  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/spare/patch/spare_placed.odb",
+  "build/spare/patch/bta_spare.odb", "build/spare/timing/bta_spare.odb", "build/spare/timing/bta_spare.gds",
+  "build/spare/timing/bta_spare.v", "build/spare/timing/bta_spare.spef"]
+
+[[fault]]
+name = "macro_clock"
+build = "env FAULT_ODB=build/spare/timing/bta_spare.odb openroad -exit -no_init tests/faults/macro_clock.tcl"
+command = "make clock-report-spare"
+says = "without a clock"
+needs = ["build/flow/results/asap7/bta/base/1_synth.odb",
+  "build/flow/results/asap7/bta/base/2_floorplan.odb", "build/flow/results/asap7/bta/base/3_place.odb",
+  "build/flow/results/asap7/bta/base/4_cts.odb", "build/flow/results/asap7/bta/base/5_1_grt.odb",
+  "build/flow/results/asap7/bta/base/5_route.odb", "build/flow/results/asap7/bta/base/6_final.odb",
+  "build/flow/results/asap7/bta/base/6_final.gds", "build/flow/results/asap7/bta/base/6_final.v",
+  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/spare/patch/spare_placed.odb",
+  "build/spare/patch/bta_spare.odb", "build/spare/timing/bta_spare.odb", "build/spare/timing/bta_spare.gds",
+  "build/spare/timing/bta_spare.v", "build/spare/timing/bta_spare.spef"]
+
+[[fault]]
+name = "scan_break"
+build = "env FAULT_NETLIST=build/spare/timing/bta_spare.v tests/faults/scan_break.sh"
+command = "make scan-shift-spare"
+says = "CHECK scan_shift FAIL"
+needs = ["build/flow/results/asap7/bta/base/1_synth.odb",
+  "build/flow/results/asap7/bta/base/2_floorplan.odb", "build/flow/results/asap7/bta/base/3_place.odb",
+  "build/flow/results/asap7/bta/base/4_cts.odb", "build/flow/results/asap7/bta/base/5_1_grt.odb",
+  "build/flow/results/asap7/bta/base/5_route.odb", "build/flow/results/asap7/bta/base/6_final.odb",
+  "build/flow/results/asap7/bta/base/6_final.gds", "build/flow/results/asap7/bta/base/6_final.v",
+  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/spare/patch/spare_placed.odb",
+  "build/spare/patch/bta_spare.odb", "build/spare/timing/bta_spare.odb", "build/spare/timing/bta_spare.gds",
+  "build/spare/timing/bta_spare.v", "build/spare/timing/bta_spare.spef"]
+
+[[fault]]
+name = "shifted_arc"
+build = "env FAULT_LIB=build/spare/views/bta_ss.lib tclsh tests/faults/shift_arc.tcl"
+command = "make check-views-spare"
+says = "differs by"
+needs = ["build/flow/results/asap7/bta/base/1_synth.odb",
+  "build/flow/results/asap7/bta/base/2_floorplan.odb", "build/flow/results/asap7/bta/base/3_place.odb",
+  "build/flow/results/asap7/bta/base/4_cts.odb", "build/flow/results/asap7/bta/base/5_1_grt.odb",
+  "build/flow/results/asap7/bta/base/5_route.odb", "build/flow/results/asap7/bta/base/6_final.odb",
+  "build/flow/results/asap7/bta/base/6_final.gds", "build/flow/results/asap7/bta/base/6_final.v",
+  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/spare/patch/spare_placed.odb",
+  "build/spare/patch/bta_spare.odb", "build/spare/timing/bta_spare.odb", "build/spare/timing/bta_spare.gds",
+  "build/spare/timing/bta_spare.v", "build/spare/timing/bta_spare.spef", "build/spare/views/bta.gds",
+  "build/spare/views/bta.lef", "build/spare/views/bta.v", "build/spare/views/bta_physical.v",
+  "build/spare/views/bta_ss.lib", "build/spare/views/bta_ff.lib", "build/spare/views/bta_ss.spef",
+  "build/spare/views/bta_ff.spef", "build/spare/views/bta_func.sdc", "build/spare/views/bta_shift.sdc"]

@@ -1,9 +1,10 @@
 # Deliberate test bug: one SRAM left without its clock
 #
-# Fault for the own clock report. The hand-off database (the ECO's) is rewritten in place
-# with its old date, so that make does not rebuild the GDS.
+# Fault for the own clock report. The database (the timing ECO's, or
+# FAULT_ODB) is rewritten in place with its old date, so that make does not
+# rebuild the GDS.
 
-set odb_file build/eco/bta_eco.odb
+set odb_file [expr {[info exists ::env(FAULT_ODB)] ? $::env(FAULT_ODB) : "build/eco/bta_eco.odb"}]
 set date [file mtime $odb_file]
 read_db $odb_file
 

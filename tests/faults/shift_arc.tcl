@@ -1,9 +1,9 @@
 # Deliberate test bug: one arc of the slow model shifted by 20 ps
 #
 # Fault for the views' own check. The setup constraint of fft_sob rising
-# is moved in build/views/bta_ss.lib.
+# is moved in build/views/bta_ss.lib, or in FAULT_LIB.
 
-set path build/views/bta_ss.lib
+set path [expr {[info exists ::env(FAULT_LIB)] ? $::env(FAULT_LIB) : "build/views/bta_ss.lib"}]
 set channel [open $path r]
 set lines [split [read $channel] \n]
 close $channel
