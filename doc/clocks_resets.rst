@@ -158,7 +158,7 @@ applies when the first synchronizer stage resolves late.
    * - table or training access
      - ``cfg_ack`` in the 6th cycle of the request, or the 7th when a commit request is still in flight
    * - CTRL.enable, DELAY_LIMIT or flush written
-     - ``br_enable``, ``br_delay_limit`` or a ``br_flush`` pulse on the 3rd (4th) ``clk_dsp`` edge after the ``clk_cfg`` edge that accepts the write
+     - ``br_enable``, ``br_delay_limit`` or a ``br_flush`` pulse on the 3rd (4th) ``clk_dsp`` edge after the ``clk_cfg`` edge that first samples the request (one cycle before the edge that completes it)
    * - datapath status changes
      - STATUS follows on the 2nd (3rd) ``clk_cfg`` edge
    * - error event (its toggle changes)
@@ -199,7 +199,7 @@ domain leaves a reset on the same edge.
    * - rst_cfg_n
      - the dsp side of the bridge. ``br_enable`` falls at once, ``br_delay_limit`` returns to 0x7FFF, and the datapath stops at the next block boundary
      - nothing
-     - the registers to their defaults and the cfg side of the bridge. No acknowledge is given during the reset
+     - the registers to their defaults and the cfg side of the bridge. No acknowledge is given during the reset. COMMIT_INFO reads 0 during the reset and in the first cycle after it, and the last commit's summary from the next cycle on
 
 A table or training write that reached ``clk_dsp`` before ``rst_dsp_n`` took
 effect there stays written, even though its acknowledge carries read data 0.

@@ -227,7 +227,8 @@ edge where ``cfg_req`` and ``cfg_ack`` are both high, and ``cfg_rdata`` is
 valid in that cycle. ``cfg_ack`` is high for exactly one cycle for each
 request. The host may present its next request in the cycle after the ack, so
 ``cfg_req`` can stay high across back-to-back requests. A register access is
-acknowledged in the second cycle of the request. A table or training access
+acknowledged in the second cycle of the request. Every address outside
+TRAINING, TABLE_ALL and TABLE is a register access. A table or training access
 crosses to ``clk_dsp`` and is acknowledged within 12 ``clk_cfg`` cycles. Every
 request is acknowledged, unmapped ones too.
 
@@ -253,7 +254,7 @@ Word addresses. Unlisted addresses read 0 and ignore writes, without an error.
      - STATUS
      - RO
      - 1
-     - [0] stopped, [1] commit busy, [2] commit valid, [3] commit refused
+     - [0] stopped, [1] commit busy, [2] commit valid, [3] commit refused. Commit valid and commit refused carry no result while commit busy is 1
    * - 0x002
      - ERROR
      - W1C
@@ -310,13 +311,13 @@ Where requests meet
    * - TRAINING access or commit request while a commit runs
      - acknowledged, no effect, reads 0, sets ERROR.access_refused
    * - commit request while STATUS.stopped is 0
-     - no effect, sets ERROR.access_refused
+     - no commit runs; CTRL.commit and STATUS.commit_busy read 1 until the refusal returns, within the table access latency, and ERROR.access_refused is then set
    * - enable set while a commit runs
      - CTRL.enable stays 0, sets ERROR.enable_refused
    * - training write
      - clears STATUS.commit_valid; bursts measured afterwards carry status bit 2 until the next successful commit
    * - write of CTRL with enable and commit both 1
-     - the commit starts if allowed, and enable is refused
+     - the commit starts if allowed, and enable is refused. CTRL.enable then reads 0, whatever it was
    * - burst start with the descriptor FIFO empty
      - the burst takes the first descriptor that becomes visible before its 64th beat; none gives status bit 0 and tag 0
    * - burst start with a descriptor arriving in the same cycle as the 64th beat
@@ -334,7 +335,7 @@ Where requests meet
    * - rst_mac_n during a transfer
      - queued descriptors and results are lost; bursts that then find no descriptor return tag 0
    * - rst_cfg_n during a register or table access
-     - the access is not acknowledged; registers return to their defaults, which stops the datapath at the next block boundary
+     - the access is not acknowledged, and a table or training write may or may not have been done; registers return to their defaults, which stops the datapath at the next block boundary
    * - rst_dsp_n during a table access
      - the access is acknowledged with read data 0 and no effect
    * - valid low inside a block

@@ -18,6 +18,13 @@ From the repository root::
 
     python3 model/check_model.py
     python3 model/gen_cases.py
+    python3 model/edge_range.py
+
+``edge_range.py`` measures clean 8-bit preambles near the ends of the delay
+range with the model and prints the range in which none misses, for QPSK
+training bins, for random training phases at a magnitude of 127, and for
+random phases with a gap of 31 bins in each block. The specification's
+section Slope and delay quotes its figures.
 
 ``check_model.py`` checks the model's signal processing against the ideal
 values and prints one line for each check. It ends with ``MODEL CHECK PASS``,

@@ -70,8 +70,9 @@ payload block of a running burst. Block order is kept.
 Enable and stop
 ~~~~~~~~~~~~~~~
 
-Ingress takes a block only if the datapath is enabled (``CTRL.enable``) at its
-``sob``. Blocks that are not taken are dropped and nothing leaves for them.
+Ingress takes a block only if the datapath is enabled (``br_enable`` as it
+stands after the ``clk_dsp`` edge that samples the block's ``fft_sob``).
+Blocks that are not taken are dropped and nothing leaves for them.
 After ``CTRL.enable`` is cleared, the block in progress finishes, and
 ``STATUS.stopped`` is set once the payload buffer is empty, the fit has ended
 and no beat is in the pipeline. While the datapath is disabled, burst control
@@ -307,10 +308,15 @@ Bins within beat ``b`` use ``p`` from the end of beat ``b - 1``.
 The prediction ``q`` keeps a difference across a gap of ``g`` masked bins from
 aliasing: the wrap only sees the deviation from ``g`` mean steps. Because
 ``p`` is a mean over eight steps, one noisy bin before a gap moves ``q`` by
-only ``g/8`` of its phase error. A mask supports any delay as long as a
-fully unmasked beat precedes each gap in the block. A gap that no full beat
-precedes is predicted with ``p = 0``, and then supports delays below
-``128 / (g + 1)`` samples. The widest gap of a valid mask is 31 bins.
+only ``g/8`` of its phase error. Rounding to 8 bits still leaves every bin a
+phase error of a few LSB, which ``q`` carries into the gap scaled by ``g/8``,
+so long gaps narrow the delay range near ±128 samples. With a fully unmasked
+beat before each gap, clean 8-bit preambles with random training phases at a
+magnitude of 127 and one gap of 31 bins in each block measure correctly from
+-126.3 to +126.2 samples (section Slope and delay gives the source of the
+figure). A gap that no full beat precedes is predicted with ``p = 0``, and
+then supports delays below ``128 / (g + 1)`` samples. The widest gap of a
+valid mask is 31 bins.
 
 Fit
 ~~~
@@ -389,8 +395,21 @@ bit.
 Since ``wrap12`` of half a turn is -2048, a delay of exactly 128 samples in
 either direction reads as +128 and saturates to ``Dc = 32767``. Near that
 limit the adjacent-bin steps are within a few LSB of half a turn, so
-quantization noise alone can wrap a step. Clean 8-bit preambles at -127.5 and
-+127.7 samples still measure correctly, and those at -127.7 do not.
+quantization noise alone can wrap a step. How far the 8-bit rounding moves a
+step depends on the training spectrum. A preamble measures correctly when
+``Dc`` is within 1/64 sample of its delay. With QPSK training bins at ±90 in I
+and Q, clean 8-bit preambles still measure correctly at -127.5 and +127.7
+samples, and those at -127.7 do not. The rounding error of a QPSK bin
+repeats every quarter turn of its phase, so it largely cancels in a step of
+half a turn. With training bins of random phase at a magnitude of 127, clean
+8-bit preambles without a mask measure correctly from -127.5 to +127.5
+samples.
+
+These figures come from ``python3 model/edge_range.py`` (about 5 minutes on 3
+cores). It measures 200 preambles at every 0.1 sample from ±120 to ±128
+samples and every 5 samples between. It then measures 5,000 other preambles
+at each end of the range that has no miss, and moves that end inwards by 0.1
+sample until none of them misses.
 
 Quality
 ~~~~~~~
@@ -529,7 +548,9 @@ preamble beat, before the next burst can be aborted. A burst that found no
 valid commit at its first block has status bit 2 in its result, also when it
 is aborted, and each such result sets ``ERROR.no_commit``. If the result FIFO
 is full the result is dropped, ``DROP_COUNT`` counts it, ``ERROR.dropped`` is
-set, and the next result that is pushed has status bit ``dropped``.
+set, and the next result that is pushed has status bit ``dropped``. A result
+pushed while the result FIFO is in reset is dropped and counted as with a full
+FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +574,8 @@ set, and the next result that is pushed has status bit ``dropped``.
 
 The status code ``0011`` (no descriptor and aborted) never occurs for a burst.
 It marks the reset result: when ``rst_dsp_n`` ends, one reset result (tag 0,
-other fields 0) is pushed into the emptied result FIFO. The MAC then discards every tag that it
+other fields 0) is pushed into the emptied result FIFO, or, if ``rst_mac_n``
+is still active then, once the result FIFO has left reset. The MAC then discards every tag that it
 has handed over and not had back, and sends its next descriptor only after
 the preamble of the burst in progress has ended.
 
