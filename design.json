@@ -97,7 +97,11 @@
       "+test=pairing +seed=7",
       "+test=resets +seed=8",
       "+test=commit +seed=9",
-      "+test=sweep +seed=10"
+      "+test=sweep +seed=10",
+      "+test=result_order +seed=12",
+      "+test=stopped_disabled +seed=13",
+      "+test=access_after_reset +seed=14",
+      "+test=event_pairs +seed=15"
     ],
     "timescale": "1ns/1ps"
   },

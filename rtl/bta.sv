@@ -89,6 +89,7 @@ module bta
   logic [23:0] status_commit_info;
   logic        error_no_descriptor;
   logic        error_dropped;
+  logic [3:0]  dropped_results;
   logic        error_no_commit;
   logic        error_clamped;
 
@@ -343,6 +344,7 @@ module bta
     .status_commit_info    (status_commit_info),
     .error_no_descriptor   (error_no_descriptor),
     .error_dropped         (error_dropped),
+    .dropped_results       (dropped_results),
     .error_no_commit       (error_no_commit),
     .error_clamped         (error_clamped)
   );
@@ -372,6 +374,7 @@ module bta
     .status_commit_info    (status_commit_info),
     .error_no_descriptor   (error_no_descriptor),
     .error_dropped         (error_dropped),
+    .dropped_results       (dropped_results),
     .error_no_commit       (error_no_commit),
     .error_clamped         (error_clamped),
     .clk_dsp               (clk),

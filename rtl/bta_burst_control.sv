@@ -65,7 +65,9 @@ module bta_burst_control
 
   localparam int ABORT_DELAY = LANE_CORR_LATENCY + 1;
   localparam int DRAIN_CYCLES = 48;
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_INDEX_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   localparam logic [3:0] RESET_STATUS = 4'b0011;
 
@@ -119,9 +121,9 @@ module bta_burst_control
   logic [QUEUE_DEPTH-1:0] queue_awaits;
   logic [15:0] queue_tag [QUEUE_DEPTH];
   logic [2:0]  queue_status [QUEUE_DEPTH];
-  logic [1:0]  queue_count;
-  logic        queue_write;
-  logic        queue_read;
+  logic [QUEUE_COUNT_WIDTH-1:0] queue_count;
+  logic [QUEUE_INDEX_WIDTH-1:0] queue_write;
+  logic [QUEUE_INDEX_WIDTH-1:0] queue_read;
   logic        head_awaits;
   logic [15:0] head_tag;
   logic [2:0]  head_status;
@@ -340,23 +342,25 @@ module bta_burst_control
     end
   end
 
-  // Keep results in burst order
+  // Keep results in burst order. A complete burst waits 76 cycles after its
+  // end for its quality, in which at most three later bursts return a result,
+  // so four entries never overflow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
-      queue_write <= 1'b0;
-      queue_read <= 1'b0;
+      queue_count <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
     end else begin
       if (enqueue && !dequeue) begin
-        queue_count <= queue_count + 2'd1;
+        queue_count <= queue_count + 1'b1;
       end else if (!enqueue && dequeue) begin
-        queue_count <= queue_count - 2'd1;
+        queue_count <= queue_count - 1'b1;
       end
       if (enqueue) begin
-        queue_write <= !queue_write;
+        queue_write <= queue_write + 1'b1;
       end
       if (dequeue) begin
-        queue_read <= !queue_read;
+        queue_read <= queue_read + 1'b1;
       end
     end
   end
@@ -374,7 +378,7 @@ module bta_burst_control
   assign head_status = queue_status[queue_read];
 
   // Push the reset result first, and drop what the FIFO cannot take
-  assign head_result_ready = queue_count != 2'd0 && (!head_awaits || fit_done);
+  assign head_result_ready = queue_count != '0 && (!head_awaits || fit_done);
   assign push_result = head_result_ready && res_ready && !reset_pending;
   assign drop_result = head_result_ready && !res_ready;
   assign dequeue = push_result || drop_result;
@@ -421,9 +425,10 @@ module bta_burst_control
     end
   end
 
-  // Confirm the stop once nothing is left in flight
+  // Confirm the stop once nothing of a taken burst is left in flight. Queued
+  // results are left out, since bursts seen while disabled queue them too.
   assign active = ingress_busy || head_valid || iss_valid || sel_valid || abort_pipe != '0
-                  || await_slope || await_quality || queue_count != 2'd0;
+                  || await_slope || await_quality;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

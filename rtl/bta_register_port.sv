@@ -35,6 +35,7 @@ module bta_register_port (
 
   input  logic        error_no_descriptor,
   input  logic        error_dropped,
+  input  logic [3:0]  dropped_results,
   input  logic        error_no_commit,
   input  logic        error_clamped
 );
@@ -65,6 +66,7 @@ module bta_register_port (
   logic [5:0]  error_set;
   logic [5:0]  error_clear;
   logic [15:0] drop_count;
+  logic [16:0] drop_sum;
   logic [31:0] read_value;
 
   // Keep the acknowledge low from the first cycle of a reset
@@ -155,13 +157,15 @@ module bta_register_port (
   end
 
   // Count dropped results, saturating
+  assign drop_sum = {1'b0, drop_count} + 17'(dropped_results);
+
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       drop_count <= '0;
     end else if (write_drop_count) begin
       drop_count <= '0;
-    end else if (error_dropped && drop_count != 16'hFFFF) begin
-      drop_count <= drop_count + 1'b1;
+    end else if (error_dropped) begin
+      drop_count <= drop_sum[15:0] | {16{drop_sum[16]}};
     end
   end
 

@@ -29,6 +29,7 @@ module bta_table_bridge (
 
   output logic        error_no_descriptor,
   output logic        error_dropped,
+  output logic [3:0]  dropped_results,
   output logic        error_no_commit,
   output logic        error_clamped,
 
@@ -70,6 +71,23 @@ module bta_table_bridge (
   localparam int CFG_CLEAR_DELAY = 2;
   localparam int DSP_CLEAR_DELAY = 40;
 
+  // Event counts wrap at 16, above the 13 clk_dsp edges that one clk_cfg
+  // period and the one-period path bound can hold
+  localparam int EVENT_WIDTH = 4;
+
+  function automatic logic [EVENT_WIDTH-1:0] gray_to_binary(input logic [EVENT_WIDTH-1:0] gray);
+    logic [EVENT_WIDTH-1:0] binary;
+    binary[EVENT_WIDTH-1] = gray[EVENT_WIDTH-1];
+    for (int bit_index = EVENT_WIDTH - 2; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index+1] ^ gray[bit_index];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [EVENT_WIDTH-1:0] binary_to_gray(input logic [EVENT_WIDTH-1:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
   // Held request, written in clk_cfg and read in clk_dsp
   logic        request_toggle;
   logic        request_commit;
@@ -84,9 +102,9 @@ module bta_table_bridge (
   logic [23:0] held_info;
   logic        held_busy;
 
-  logic       flush_toggle;
-  logic       limit_toggle;
-  logic [3:0] event_toggle;
+  logic                         flush_toggle;
+  logic                         limit_toggle;
+  logic [3:0][EVENT_WIDTH-1:0]  event_count_gray;
 
   // Configuration side
 
@@ -94,8 +112,8 @@ module bta_table_bridge (
   logic [CFG_CLEAR_DELAY-2:0] cfg_reset_history;
   logic                       cfg_clear;
   logic                       ack_sync;
-  logic [3:0]                 event_sync;
-  logic [3:0]                 event_last;
+  logic [3:0][EVENT_WIDTH-1:0] event_sync;
+  logic [3:0][EVENT_WIDTH-1:0] event_last;
   logic                       in_flight;
   logic                       flight_commit;
   logic                       access_waiting;
@@ -105,6 +123,7 @@ module bta_table_bridge (
   logic                       launch_commit;
   logic                       launch_access;
   logic                       limit_resend;
+  logic                       flush_waiting;
   logic                       answer_refused;
   logic                       commit_answered;
 
@@ -128,9 +147,9 @@ module bta_table_bridge (
     .q   (ack_sync)
   );
 
-  bta_sync #(.WIDTH(4)) u_event_sync (
+  bta_sync #(.WIDTH(4 * EVENT_WIDTH)) u_event_sync (
     .clk (clk_cfg),
-    .d   (event_toggle),
+    .d   (event_count_gray),
     .q   (event_sync)
   );
 
@@ -164,14 +183,21 @@ module bta_table_bridge (
     end
   end
 
-  // Track the request channel
+  // Track the request channel. A reset of the datapath alone keeps every
+  // request that is not yet answered, also one in flight, and launches it
+  // again when the reset ends, since the datapath may not have carried it out.
   always_ff @(posedge clk_cfg) begin
-    if (cfg_reset) begin
+    if (!cfg_rst_n) begin
       in_flight <= 1'b0;
       flight_commit <= 1'b0;
       access_waiting <= 1'b0;
       commit_waiting <= 1'b0;
       commit_pending <= 1'b0;
+    end else if (cfg_reset) begin
+      in_flight <= 1'b0;
+      access_waiting <= access_waiting || access_start || (in_flight && !flight_commit);
+      commit_waiting <= commit_waiting || commit_request || (in_flight && flight_commit);
+      commit_pending <= commit_pending || commit_request;
     end else begin
       in_flight <= launch_commit || launch_access || (in_flight && !arrival);
       if (launch_commit || launch_access) begin
@@ -194,10 +220,10 @@ module bta_table_bridge (
     end
   end
 
-  // Report the end of an access or commit, with read data 0 for an access cut by a reset
+  // Report the end of an access or commit
   always_ff @(posedge clk_cfg) begin
     if (cfg_reset) begin
-      access_done <= access_start || access_waiting || (in_flight && !flight_commit);
+      access_done <= 1'b0;
       commit_answered <= 1'b0;
     end else begin
       access_done <= arrival && !flight_commit;
@@ -208,11 +234,19 @@ module bta_table_bridge (
   assign access_refused = access_done && answer_refused;
   assign commit_refused = commit_answered && answer_refused;
 
-  // Send flush and limit updates as toggles
+  // Send flush and limit updates as toggles, holding a flush through a datapath reset
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      flush_waiting <= 1'b0;
+    end else begin
+      flush_waiting <= cfg_reset && (flush_waiting || flush_request);
+    end
+  end
+
   always_ff @(posedge clk_cfg) begin
     if (cfg_clear) begin
       flush_toggle <= 1'b0;
-    end else if (!cfg_reset && flush_request) begin
+    end else if (!cfg_reset && (flush_request || flush_waiting)) begin
       flush_toggle <= !flush_toggle;
     end
   end
@@ -234,7 +268,7 @@ module bta_table_bridge (
     end
   end
 
-  // Turn event toggles into pulses
+  // Turn event counts into pulses, and count the dropped results
   always_ff @(posedge clk_cfg) begin
     if (cfg_clear) begin
       event_last <= '0;
@@ -247,11 +281,13 @@ module bta_table_bridge (
     if (cfg_reset) begin
       error_no_descriptor <= 1'b0;
       error_dropped <= 1'b0;
+      dropped_results <= '0;
       error_no_commit <= 1'b0;
       error_clamped <= 1'b0;
     end else begin
       error_no_descriptor <= event_sync[0] != event_last[0];
       error_dropped <= event_sync[1] != event_last[1];
+      dropped_results <= gray_to_binary(event_sync[1]) - gray_to_binary(event_last[1]);
       error_no_commit <= event_sync[2] != event_last[2];
       error_clamped <= event_sync[3] != event_last[3];
     end
@@ -293,13 +329,19 @@ module bta_table_bridge (
   logic                       captured_allowed;
   logic                       read_table;
   logic                       read_training;
+  logic [3:0]                 event_raised;
+  logic                       busy_late;
 
   assign dsp_reset = !dsp_rst_n || !dsp_rst_cfg_n;
+  assign event_raised = {ev_clamped, ev_no_commit, ev_dropped, ev_no_descriptor};
 
   // Register the commit busy flag before it crosses. It is decoded from the
-  // commit state, and a decode can glitch when the state changes.
+  // commit state, and a decode can glitch when the state changes. Its fall
+  // waits one more cycle, so that commit valid and refused, which rise as the
+  // commit ends, reach clk_cfg ahead of it.
   always_ff @(posedge clk_dsp) begin
-    held_busy <= st_commit_busy;
+    busy_late <= st_commit_busy;
+    held_busy <= st_commit_busy || busy_late;
   end
 
   // Fill a thermometer with reset cycles before clearing the toggles
@@ -468,12 +510,16 @@ module bta_table_bridge (
     end
   end
 
-  // Toggle once for each error event
+  // Count each kind of error event in Gray code, so one bit changes per event
   always_ff @(posedge clk_dsp) begin
     if (dsp_clear) begin
-      event_toggle <= '0;
+      event_count_gray <= '0;
     end else if (!dsp_reset) begin
-      event_toggle <= event_toggle ^ {ev_clamped, ev_no_commit, ev_dropped, ev_no_descriptor};
+      for (int kind = 0; kind < 4; kind++) begin
+        if (event_raised[kind]) begin
+          event_count_gray[kind] <= binary_to_gray(gray_to_binary(event_count_gray[kind]) + 1'b1);
+        end
+      end
     end
   end
 

@@ -67,6 +67,8 @@ module bta_tb;
   localparam int PREAMBLE_0 = 0;
   localparam int PREAMBLE_1 = 1;
   localparam int RANDOM = 2;
+  localparam int LOUD_PREAMBLE_0 = 3;
+  localparam int LOUD_PREAMBLE_1 = 4;
 
   // Reset sets
   localparam int RESET_DSP = 1;
@@ -271,6 +273,7 @@ module bta_tb;
   int mac_dsp_reset_cycles = 0;
   int cfg_reset_cycles = 0;
   int cfg_quiet_cycles = 0;
+  int cfg_edges_after_dsp_release = 0;
   int mac_quiet_cycles = 0;
 
   always @(posedge clk_dsp) begin
@@ -288,6 +291,7 @@ module bta_tb;
   always @(posedge clk_cfg) begin
     cfg_reset_cycles <= rst_cfg_n ? 0 : cfg_reset_cycles + 1;
     cfg_quiet_cycles <= rst_cfg_n ? cfg_quiet_cycles + 1 : 0;
+    cfg_edges_after_dsp_release <= rst_dsp_n ? cfg_edges_after_dsp_release + 1 : 0;
   end
 
   // Start the output monitors once the first reset has taken effect. Each
@@ -681,6 +685,7 @@ module bta_tb;
   int cfg_last_wait = 0;
   realtime cfg_done_time = 0.0;
   logic [31:0] cfg_captured = 32'h0;
+  int cfg_ack_release_edges = 0;
   logic [31:0] cfg_result_data[int];
   bit cfg_result_acked[int];
 
@@ -721,6 +726,9 @@ module bta_tb;
         end
         cfg_ack_seen = 1'b1;
         cfg_captured = cfg_rdata;
+
+        // Note the clk_cfg edge after the end of rst_dsp_n that launched the acknowledge, -1 while the pin is low
+        cfg_ack_release_edges = rst_dsp_n ? cfg_edges_after_dsp_release : -1;
       end else if (cfg_wait > cfg_wait_limit) begin
         fail($sformatf("request to %h not acknowledged within %0d clk_cfg cycles", cfg_current.address,
                        cfg_wait_limit));
@@ -829,6 +837,7 @@ module bta_tb;
   typedef struct {
     bit burst;
     bit first;
+    int content;
   } block_info_t;
 
   block_info_t block_info[$];
@@ -837,6 +846,7 @@ module bta_tb;
   bit training_masked[2][32][8];
   logic [31:0] table_word0[8];
   int expected_quality = 0;
+  int expected_loud_quality = 0;
   int expected_unmasked[2];
   int expected_gap = 0;
 
@@ -850,6 +860,7 @@ module bta_tb;
   bit m_burst_active = 1'b0;
   bit m_deadline_done = 1'b0;
   bit m_commit_at_start = 1'b0;
+  int m_burst_quality = 0;
   bit m_has_desc = 1'b0;
   desc_entry_t m_desc;
   int m_burst_beats = 0;
@@ -938,7 +949,7 @@ module bta_tb;
     m_deadline_done = 1'b1;
     if (m_running) begin
       status = (m_has_desc ? 4'b0000 : STATUS_NO_DESCRIPTOR) | (m_commit_at_start ? 4'b0000 : STATUS_NO_COMMIT);
-      model_push_result(m_has_desc ? m_desc.tag : 16'h0000, status, m_commit_at_start ? expected_quality : 0, 1'b0,
+      model_push_result(m_has_desc ? m_desc.tag : 16'h0000, status, m_commit_at_start ? m_burst_quality : 0, 1'b0,
                         $sformatf("burst %0d, complete", m_burst_number));
     end else begin
       if (m_has_desc) begin
@@ -977,6 +988,7 @@ module bta_tb;
       m_burst_beats = 0;
       m_deadline_done = 1'b0;
       m_commit_at_start = m_commit_valid;
+      m_burst_quality = info.content == LOUD_PREAMBLE_0 ? expected_loud_quality : expected_quality;
       m_has_desc = 1'b0;
       m_burst_start = when;
       model_try_pair(when, 1'b0);
@@ -1031,12 +1043,19 @@ module bta_tb;
   function automatic int new_block(bit burst, bit first, int content);
     int block;
     logic [127:0] data;
+    logic [15:0] bin;
     block = blocks_made;
     blocks_made++;
-    block_info.push_back('{burst, first});
+    block_info.push_back('{burst, first, content});
     for (int beat = 0; beat < beat_count; beat++) begin
       if (content == RANDOM) begin
         data = random128();
+      end else if (content == LOUD_PREAMBLE_0 || content == LOUD_PREAMBLE_1) begin
+        // Double I and Q, which keeps every product real and positive but doubles its magnitude
+        for (int lane = 0; lane < lane_count; lane++) begin
+          bin = preamble_bin[content - LOUD_PREAMBLE_0][beat][lane];
+          data[16 * lane +: 16] = {bin[14:8], 1'b0, bin[6:0], 1'b0};
+        end
       end else begin
         for (int lane = 0; lane < lane_count; lane++) begin
           data[16 * lane +: 16] = preamble_bin[content][beat][lane];
@@ -1310,6 +1329,7 @@ module bta_tb;
     int unmasked;
     int gap;
     longint magnitude_sum;
+    longint loud_sum;
     longint reciprocal;
     longint mean;
     int theta;
@@ -1318,6 +1338,7 @@ module bta_tb;
     int xq;
     expected_gap = 0;
     magnitude_sum = 0;
+    loud_sum = 0;
     for (int block = 0; block < block_count; block++) begin
       for (int beat = 0; beat < beat_count; beat++) begin
         for (int lane = 0; lane < lane_count; lane++) begin
@@ -1327,6 +1348,11 @@ module bta_tb;
             xq = $signed(preamble_bin[block][beat][lane][15:8]);
             cordic(xi * xi + xq * xq, 0, cordic_iterations, theta, magnitude);
             magnitude_sum += magnitude;
+            cordic(2 * (xi * xi + xq * xq), 0, cordic_iterations, theta, magnitude);
+            if (theta != 0) begin
+              fail("bench error: doubled preamble bin with a nonzero correlator phase");
+            end
+            loud_sum += magnitude;
           end
         end
       end
@@ -1343,6 +1369,11 @@ module bta_tb;
     expected_quality = int'((mean << 14) / 1024);
     if (expected_quality > 65535) begin
       expected_quality = 65535;
+    end
+    mean = (loud_sum * reciprocal) >> 24;
+    expected_loud_quality = int'((mean << 14) / 1024);
+    if (expected_loud_quality > 65535) begin
+      expected_loud_quality = 65535;
     end
   endtask
 
@@ -2744,6 +2775,407 @@ module bta_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Checks that report and let the run go on, so that one run shows every failing step
+
+  string part_names = "";
+  int checks_failed = 0;
+  string first_check_failed = "";
+
+  function automatic bit run_part(input string name);
+    string item;
+    if (part_names.len() == 0) return 1'b1;
+    item = "";
+    for (int index = 0; index <= part_names.len(); index++) begin
+      if (index == part_names.len() || part_names[index] == ",") begin
+        if (item == name) return 1'b1;
+        item = "";
+      end else begin
+        item = {item, part_names.substr(index, index)};
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check(input bit good, input string message);
+    if (!good) begin
+      if (checks_failed == 0) first_check_failed = message;
+      checks_failed++;
+      $display("bench: CHECK FAILED in cycle %0d: %s", dsp_cycle, message);
+    end
+  endtask
+
+  task automatic end_checks();
+    if (checks_failed > 0) begin
+      fail($sformatf("%0d checks failed, the first: %s", checks_failed, first_check_failed));
+    end
+  endtask
+
+  // Queue a burst whose preamble has double the level, and so its own quality
+  function automatic int queue_loud_burst(int payload_blocks);
+    int block;
+    block = queue_block(1'b1, 1'b1, LOUD_PREAMBLE_0);
+    void'(queue_block(1'b1, 1'b0, LOUD_PREAMBLE_1));
+    for (int index = 0; index < payload_blocks; index++) begin
+      void'(queue_block(1'b1, 1'b0, RANDOM));
+    end
+    return block;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Directed run: results in burst order behind a complete burst's quality
+
+  task automatic run_result_order();
+    int block;
+    directed_setup();
+    north_gap_permille = 0;
+    $display("bench: complete bursts report quality %0d, or %0d with a preamble of double level", expected_quality,
+             expected_loud_quality);
+
+    // Send A complete without payload, then B and C cut short in preamble 0, at the full input rate
+    if (run_part("aborts")) begin
+      $display("bench: burst A complete, then B aborted by C and C aborted by an idle block");
+      for (int index = 0; index < 6; index++) begin
+        void'(offer_descriptor(1'b1));
+      end
+      wait_descriptors_taken(desc_accepted_count + 6);
+      void'(queue_burst(0));
+      void'(queue_block(1'b1, 1'b1, PREAMBLE_0));
+      void'(queue_block(1'b1, 1'b1, PREAMBLE_0));
+      queue_idle_blocks(1);
+
+      // Alternate the level of the bursts after, so that a quality left over from an earlier burst shows
+      void'(queue_loud_burst(1));
+      void'(queue_burst(1));
+      void'(queue_loud_burst(0));
+      queue_idle_blocks(1);
+      wait_drained("complete burst followed by two aborted bursts");
+    end
+
+    // Clear the enable in A's preamble 1, then send two bursts seen while disabled at once
+    if (run_part("disabled")) begin
+      $display("bench: enable cleared in preamble 1 of burst A, two bursts seen while disabled follow at once");
+      for (int index = 0; index < 3; index++) begin
+        void'(offer_descriptor(1'b1));
+      end
+      wait_descriptors_taken(desc_accepted_count + 3);
+      void'(queue_block(1'b1, 1'b1, LOUD_PREAMBLE_0));
+      block = new_block(1'b1, 1'b0, LOUD_PREAMBLE_1);
+      queue_beats(block, 0, 10);
+      wait_beat(block, 10);
+      set_enable(1'b0);
+      queue_beats(block, 11, 31);
+      void'(queue_burst(0));
+      void'(queue_burst(0));
+      queue_idle_blocks(1);
+      wait_drained("complete burst followed by two bursts seen while disabled");
+
+      $display("bench: bursts after the enable is set again");
+      set_enable(1'b1);
+      for (int index = 0; index < 3; index++) begin
+        void'(offer_descriptor(index != 1));
+      end
+      wait_descriptors_taken(desc_accepted_count + 3);
+      void'(queue_burst(1));
+      void'(queue_loud_burst(1));
+      void'(queue_burst(0));
+      queue_idle_blocks(1);
+      wait_drained("bursts after the enable is set again");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed run: STATUS.stopped and table writes while bursts arrive disabled
+
+  task automatic poll_stopped(inout int polls, input string when);
+    logic [31:0] data;
+    reg_read(STATUS, data);
+    polls++;
+    check(data[STOPPED] == 1'b1,
+          $sformatf("STATUS read %h in poll %0d %s: STATUS.stopped must stay 1 while CTRL.enable is 0, since no burst is taken",
+                    data, polls, when));
+  endtask
+
+  task automatic run_stopped_disabled();
+    bit traffic_done;
+    int polls;
+    int round;
+    logic [7:0] words[$];
+    logic [31:0] values[$];
+    logic [7:0] word;
+    logic [31:0] value;
+    logic [31:0] data;
+    int lane;
+    directed_setup();
+    north_gap_permille = 0;
+    set_enable(1'b0);
+    wait_status(STOPPED, 1'b1, "stop before bursts seen while disabled");
+    clear_errors();
+    reg_check(ERROR, 32'h0, 32'hFF, "ERROR before bursts seen while disabled");
+    traffic_done = 1'b0;
+    polls = 0;
+    round = 0;
+    fork
+      begin
+        // Send eight bursts of two blocks back to back, their descriptors queued ahead
+        $display("bench: eight bursts seen while disabled, back to back, descriptors queued ahead");
+        for (int index = 0; index < 8; index++) begin
+          void'(offer_descriptor(index % 2 == 0));
+        end
+        wait_descriptors_taken(desc_accepted_count + 8);
+        for (int index = 0; index < 8; index++) begin
+          void'(queue_burst(0));
+        end
+        wait_north_sent();
+
+        // Hand over each descriptor just before its burst
+        $display("bench: six bursts seen while disabled, each after its own descriptor");
+        for (int index = 0; index < 6; index++) begin
+          void'(offer_descriptor(index % 2 == 1));
+          wait_descriptors_taken(desc_accepted_count + 1);
+          void'(queue_burst(0));
+          wait_north_sent();
+        end
+        queue_idle_blocks(1);
+        wait_drained("bursts seen while disabled");
+        traffic_done = 1'b1;
+      end
+      begin
+        // Poll STATUS and write a TABLE_ALL word each round, read back in one lane
+        while (!traffic_done) begin
+          poll_stopped(polls, "during bursts seen while disabled");
+          word = 8'(16 + round);
+          value = random32();
+          reg_write(TABLE_ALL_BASE + 12'(word), value);
+          words.push_back(word);
+          values.push_back(value);
+          poll_stopped(polls, "during bursts seen while disabled");
+          lane = round % 8;
+          reg_read(TABLE_BASE + 12'(256 * lane + word), data);
+          check(data == value, $sformatf("TABLE word %h of lane %0d read %h right after a TABLE_ALL write of %h while disabled; expected the written word",
+                                         word, lane, data, value));
+          round++;
+          if (round > 200) fail("bench error: bursts seen while disabled did not end");
+        end
+      end
+    join
+    $display("bench: %0d STATUS polls and %0d TABLE_ALL writes during the bursts", polls, round);
+
+    // Read back every written word in every lane
+    foreach (words[index]) begin
+      string wrong;
+      wrong = "";
+      for (lane = 0; lane < lane_count; lane++) begin
+        reg_read(TABLE_BASE + 12'(256 * lane + words[index]), data);
+        if (data != values[index]) wrong = {wrong, $sformatf(" %0d (%h)", lane, data)};
+      end
+      check(wrong.len() == 0, $sformatf("TABLE word %h reads wrong after the bursts in lanes%s; the TABLE_ALL write of %h must have been done",
+                                        words[index], wrong, values[index]));
+    end
+    reg_read(ERROR, data);
+    check(data[ACCESS_REFUSED] == 1'b0,
+          $sformatf("ERROR read %h: ERROR.access_refused must stay 0, since every table access came while STATUS.stopped was 1", data));
+    check(data[7:0] == 8'h0, $sformatf("ERROR read %h after bursts seen while disabled, expected 0", data));
+    poll_stopped(polls, "after the bursts");
+    end_checks();
+
+    // Enable again and run a burst
+    clear_errors();
+    set_enable(1'b1);
+    void'(offer_descriptor(1'b1));
+    wait_descriptors_taken(desc_accepted_count + 1);
+    void'(queue_burst(1));
+    queue_idle_blocks(1);
+    wait_drained("burst after the bursts seen while disabled");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed run: table and training writes offered across the end of rst_dsp_n
+
+  task automatic write_through_dsp_reset(input logic [11:0] address, input logic [31:0] old_value,
+                                         input logic [31:0] new_value, input bit early, input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit acked;
+    string offered;
+    offered = early ? "raised 25 to 35 ns before rst_dsp_n rises" : "first sampled on the second clk_cfg edge after rst_dsp_n rises";
+    $display("bench: %s write to %h %s", what, address, offered);
+    reg_write(address, old_value);
+    reg_check(address, old_value, 32'hFFFFFFFF, $sformatf("%s word before rst_dsp_n", what));
+    fork
+      dsp_reset_pulse(DSP_RESET_NS, 1'b0);
+      begin
+        if (early) begin
+          // Queue the request, which the host presents on the next falling clk_cfg edge
+          #(DSP_RESET_NS - 35.0);
+        end else begin
+          // Queue it on the first rising edge after the pin rises, so the second edge samples it first
+          wait (rst_dsp_n === 1'b0);
+          wait (rst_dsp_n === 1'b1);
+          @(posedge clk_cfg);
+        end
+        cfg_access(1'b1, address, new_value, data, acked);
+      end
+    join
+    check(acked, $sformatf("%s write to %h %s was not acknowledged", what, address, offered));
+    if (cfg_ack_release_edges < 0) begin
+      check(1'b0, $sformatf("%s write to %h %s: cfg_ack came while rst_dsp_n was low; it must stay low until the bridge's clk_cfg copy of rst_dsp_n is inactive",
+                            what, address, offered));
+    end else begin
+      // The bridge's copy is released on the second edge, so the access can leave on the third, and its answer
+      // needs two more edges through the answer synchronizer
+      check(cfg_ack_release_edges >= 5,
+            $sformatf("%s write to %h %s: cfg_ack was raised on clk_cfg edge %0d after rst_dsp_n rose, before the access could have crossed to clk_dsp; with the bridge in reset up to edge 2, cfg_ack must stay low up to edge 5",
+                      what, address, offered, cfg_ack_release_edges));
+    end
+
+    // Read the word back once the bridge has surely left reset, so that the read itself is not offered early
+    repeat (4) @(negedge clk_cfg);
+    expected = address < TABLE_ALL_BASE ? {4'h0, new_value[27:0]} : new_value;
+    reg_read(address, data);
+    check(data == expected, $sformatf("%s word %h reads %h after a write of %h %s; the write must be done once the bridge leaves reset",
+                                      what, address, data, new_value, offered));
+    reg_read(ERROR, data);
+    check(data[7:0] == 8'h0, $sformatf("ERROR read %h after the %s write through rst_dsp_n, expected 0", data, what));
+  endtask
+
+  task automatic run_access_after_reset();
+    directed_setup();
+    set_enable(1'b0);
+    wait_status(STOPPED, 1'b1, "stop before table writes");
+    if (run_part("training")) begin
+      write_through_dsp_reset(TRAINING_BASE, 32'h0123_4567, 32'h0765_4300, 1'b0, "TRAINING");
+      write_through_dsp_reset(TRAINING_BASE, 32'h0123_4567, 32'h0765_4300, 1'b1, "TRAINING");
+    end
+    if (run_part("table")) begin
+      write_through_dsp_reset(TABLE_BASE + 12'h567, 32'h89AB_CDEF, 32'h7654_3210, 1'b0, "TABLE");
+      write_through_dsp_reset(TABLE_BASE + 12'h567, 32'h89AB_CDEF, 32'h1357_9BDF, 1'b1, "TABLE");
+    end
+    end_checks();
+
+    // Restore the training word, commit and run a burst
+    reg_write(TRAINING_BASE, {4'h0, training_beat(0, 0)[27:0]});
+    commit_training(1'b0);
+    set_enable(1'b1);
+    void'(offer_descriptor(1'b1));
+    wait_descriptors_taken(desc_accepted_count + 1);
+    void'(queue_burst(1));
+    queue_idle_blocks(1);
+    wait_drained("burst after the writes through rst_dsp_n");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed run: error events of one kind close together
+
+  task automatic run_event_pairs();
+    int block;
+    logic [31:0] data;
+    directed_setup();
+    north_gap_permille = 0;
+
+    if (run_part("dropped")) begin
+      // Fill the result FIFO with the results of eight bursts without a descriptor, 64 cycles apart
+      $display("bench: result FIFO filled with mac_res_ready low");
+      result_ready_mode = 2;
+      for (int index = 0; index < 8; index++) begin
+        void'(queue_burst(0));
+      end
+      queue_idle_blocks(1);
+      wait_north_sent();
+      wait_dsp_cycles(200);
+      repeat (8) @(negedge clk_cfg);
+      reg_read(ERROR, data);
+      check(data[7:0] == 8'h1 << NO_DESCRIPTOR,
+            $sformatf("ERROR read %h after eight bursts without a descriptor, expected only no_descriptor (02)", data));
+      reg_check(DROP_COUNT, 32'h0, 32'hFFFF, "DROP_COUNT with the result FIFO just filled");
+      clear_errors();
+      reg_check(ERROR, 32'h0, 32'hFF, "ERROR cleared before the drops");
+
+      // Send four rounds of a complete burst and a burst aborted in preamble 0 by the next first block
+      $display("bench: four rounds of a complete burst and a burst aborted in preamble 0, every result dropped");
+      for (int index = 0; index < 8; index++) begin
+        void'(offer_descriptor(1'b1));
+      end
+      wait_descriptors_taken(desc_accepted_count + 8);
+      for (int index = 0; index < 4; index++) begin
+        void'(queue_burst(0));
+        void'(queue_block(1'b1, 1'b1, PREAMBLE_0));
+      end
+
+      // End the last round with a first block that finds no descriptor and returns nothing
+      void'(queue_block(1'b1, 1'b1, PREAMBLE_0));
+      queue_idle_blocks(1);
+      wait_north_sent();
+      wait_dsp_cycles(200);
+      repeat (8) @(negedge clk_cfg);
+      if (result_expect.size() != 16) begin
+        fail($sformatf("bench error: %0d results expected with the FIFO full, not 16", result_expect.size()));
+      end
+      repeat (8) result_expect.delete(result_expect.size() - 1);
+      m_drop_flag = 1'b1;
+      reg_read(DROP_COUNT, data);
+      check(data[15:0] == 16'd8, $sformatf("DROP_COUNT read %0d after eight results were dropped, two in each round; expected 8",
+                                           data[15:0]));
+      reg_read(ERROR, data);
+      check(data[RESULT_DROPPED] == 1'b1,
+            $sformatf("ERROR read %h after eight results were dropped; ERROR.result_dropped must be 1", data));
+      check(data[7:0] == 8'h1 << RESULT_DROPPED, $sformatf("ERROR read %h after the drops, expected only result_dropped (04)",
+                                                           data));
+
+      // Take the eight held results, then one that reports the drops in status bit 3
+      result_ready_mode = 0;
+      wait_drained("eight results held in the full FIFO");
+      void'(offer_descriptor(1'b1));
+      wait_descriptors_taken(desc_accepted_count + 1);
+      void'(queue_burst(1));
+      queue_idle_blocks(1);
+      wait_drained("result after the drops");
+      reg_write(DROP_COUNT, 32'h0);
+      clear_errors();
+    end
+
+    if (run_part("no_commit")) begin
+      // Clear the commit with a training write of the same word
+      $display("bench: complete burst and a burst seen while disabled, both without a valid commit");
+      set_enable(1'b0);
+      wait_status(STOPPED, 1'b1, "stop before a training write");
+      reg_write(TRAINING_BASE, {4'h0, training_beat(0, 0)[27:0]});
+      reg_check(STATUS, 32'h1, 32'hF, "commit cleared by a training write");
+      m_commit_valid = 1'b0;
+      set_enable(1'b1);
+      clear_errors();
+      reg_check(ERROR, 32'h0, 32'hFF, "ERROR cleared before the no_commit pair");
+
+      // End A's preamble with the enable cleared, so B takes its descriptor and returns its result at once
+      void'(offer_descriptor(1'b1));
+      void'(offer_descriptor(1'b1));
+      wait_descriptors_taken(desc_accepted_count + 2);
+      void'(queue_block(1'b1, 1'b1, PREAMBLE_0));
+      block = new_block(1'b1, 1'b0, PREAMBLE_1);
+      queue_beats(block, 0, 10);
+      wait_beat(block, 10);
+      set_enable(1'b0);
+      queue_beats(block, 11, 31);
+      void'(queue_burst(0));
+      queue_idle_blocks(1);
+      wait_drained("complete burst and a burst seen while disabled without a valid commit");
+      repeat (8) @(negedge clk_cfg);
+      reg_read(ERROR, data);
+      check(data[NO_COMMIT] == 1'b1,
+            $sformatf("ERROR read %h after two results without a valid commit; ERROR.no_commit must be 1", data));
+      clear_errors();
+      commit_training(1'b0);
+      set_enable(1'b1);
+    end
+    end_checks();
+
+    void'(offer_descriptor(1'b1));
+    wait_descriptors_taken(desc_accepted_count + 1);
+    void'(queue_burst(1));
+    queue_idle_blocks(1);
+    wait_drained("burst after the event pairs");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -2754,6 +3186,7 @@ module bta_tb;
     void'($value$plusargs("case=%s", case_names));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep_step=%d", sweep_step));
+    void'($value$plusargs("part=%s", part_names));
     void'($value$plusargs("backlog_check=%d", backlog_check));
     if ($value$plusargs("period_ns=%f", period)) begin
       dsp_period = period;
@@ -2816,6 +3249,18 @@ module bta_tb;
       "sweep": begin
         north_gap_permille = 0;
         run_sweep();
+      end
+      "result_order": begin
+        run_result_order();
+      end
+      "stopped_disabled": begin
+        run_stopped_disabled();
+      end
+      "access_after_reset": begin
+        run_access_after_reset();
+      end
+      "event_pairs": begin
+        run_event_pairs();
       end
       default: begin
         fail($sformatf("unknown +test=%s", test_name));
