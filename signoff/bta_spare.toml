@@ -76,8 +76,8 @@ reason = "Gray-coded FIFO pointers, one bit changing per step; synthesis merges 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_table_bridge.request_toggle", "u_table_bridge.ack_toggle", "u_table_bridge.flush_toggle", "u_table_bridge.limit_toggle", "u_table_bridge.event_toggle"]
-reason = "bridge handshake and event toggles, each a register that changes once per transfer"
+from = ["u_table_bridge.request_toggle", "u_table_bridge.ack_toggle", "u_table_bridge.flush_toggle", "u_table_bridge.limit_toggle", "u_table_bridge.event_count_gray"]
+reason = "bridge handshake toggles, each a register that changes once per transfer, and Gray-coded event counts, one bit changing per event, each bit bounded at one clk_dsp period"
 
 [[crossing]]
 scheme = "synchroniser"
