@@ -95,13 +95,9 @@
       "+test=case +case=extremes +seed=5",
       "+test=case +case=late_descriptor,number_reuse +seed=6",
       "+test=pairing +seed=7",
-      "+test=resets +seed=8",
+      "+test=resets,result_order,stopped_disabled,access_after_reset,event_pairs +seed=8",
       "+test=commit +seed=9",
-      "+test=sweep +seed=10",
-      "+test=result_order +seed=12",
-      "+test=stopped_disabled +seed=13",
-      "+test=access_after_reset +seed=14",
-      "+test=event_pairs +seed=15"
+      "+test=sweep +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

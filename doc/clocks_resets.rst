@@ -38,7 +38,8 @@ Crossings
 
 Every synchronizer is a ``bta_sync`` of two flops. Its first stage
 (``first_stage``) feeds only its second stage (``q``), and only the second
-stage reaches logic. A toggle carries one event each time it changes. A
+stage reaches logic. A toggle carries one event each time it changes, and a
+Gray-coded count carries one event for each step. A
 qualified crossing moves held data, which the sender keeps stable from before
 its toggle or pointer changes until the receiver has answered, and the
 receiver loads it on a register enable that follows from the synchronized
@@ -109,7 +110,7 @@ toggle or pointer.
      - ``held_info`` loaded into ``status_commit_info``
    * - error events (no descriptor, dropped, no commit, clamped)
      - clk_dsp to clk_cfg
-     - synchronizer, one toggle each
+     - synchronizer, a 4-bit Gray count each
      - ``bta_table_bridge`` ``u_event_sync``
    * - test_mode, scan_en
      - pins
@@ -120,10 +121,13 @@ The clk_dsp copy of the commit summary (``held_info``) is frozen while a commit
 runs and while the bridge is in reset. The clk_cfg copy is loaded only while
 no commit is pending or busy, so it never samples a summary that is changing.
 
-An event toggle can carry one event for each of its changes only if the changes
-are further apart than a ``clk_cfg`` period plus the synchronizer aperture.
-The datapath raises each kind of event at most once in 32 ``clk_dsp`` cycles
-(28 ns), which meets this.
+Each kind of error event is counted in ``clk_dsp`` in a 4-bit Gray count
+(``event_count_gray``), which can step on every ``clk_dsp`` edge (results are
+dropped one a cycle). The cfg side compares the synchronized count with the
+last one that it saw, sets the ERROR bit on any difference and adds the
+difference of the dropped count to DROP_COUNT. Between two ``clk_cfg`` samples
+a count steps at most 13 times (11.25 ``clk_dsp`` cycles in a ``clk_cfg``
+period plus the one-period path bound), below the 16 at which it would wrap.
 
 Constraining the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,7 +138,13 @@ synchronizer stage within one period of its own clock, so that two of its
 changes never overlap at the receiver. Held data must reach its capture
 register within one period of the capturing clock, which is the earliest that
 the synchronized qualifier can enable the capture. One ``clk_dsp`` period
-(888.889 ps) meets both for every crossing.
+(888.889 ps) meets both for every crossing, and constraints/func.sdc bounds
+every crossing path at it.
+
+The four STATUS levels cross independently. Commit busy falls one ``clk_dsp``
+cycle after commit valid or commit refused rises, so within this bound the
+result reaches its first stage before the fall of busy. A poll that reads
+commit busy low therefore also reads the commit's result.
 
 Transfer latencies
 ------------------
@@ -161,7 +171,7 @@ applies when the first synchronizer stage resolves late.
      - ``br_enable``, ``br_delay_limit`` or a ``br_flush`` pulse on the 3rd (4th) ``clk_dsp`` edge after the ``clk_cfg`` edge that first samples the request (one cycle before the edge that completes it)
    * - datapath status changes
      - STATUS follows on the 2nd (3rd) ``clk_cfg`` edge
-   * - error event (its toggle changes)
+   * - error event (its count steps)
      - ERROR and DROP_COUNT take it on the 4th (5th) ``clk_cfg`` edge
 
 The table access latency holds at the ``clk_dsp`` period, because the whole
@@ -191,7 +201,7 @@ domain leaves a reset on the same edge.
    * - rst_dsp_n
      - the datapath, slope table and commit state, the dsp sides of both FIFOs and the dsp side of the bridge
      - the mac sides of both FIFOs, so queued descriptors and results are lost
-     - the cfg side of the bridge. A table or training access in progress is acknowledged with read data 0, a commit request in flight is dropped, and COMMIT_INFO reads 0
+     - the cfg side of the bridge. A table or training access or a commit request that is offered or in flight waits, and is launched once the bridge's ``clk_cfg`` copy of the reset is inactive. A flush written meanwhile waits too. COMMIT_INFO reads 0
    * - rst_mac_n
      - the dsp sides of both FIFOs
      - the mac sides of both FIFOs (the whole MAC port)
@@ -202,7 +212,8 @@ domain leaves a reset on the same edge.
      - the registers to their defaults and the cfg side of the bridge. No acknowledge is given during the reset. COMMIT_INFO reads 0 during the reset and in the first cycle after it, and the last commit's summary from the next cycle on
 
 A table or training write that reached ``clk_dsp`` before ``rst_dsp_n`` took
-effect there stays written, even though its acknowledge carries read data 0.
+effect there is written again when it is launched after the reset, and its
+acknowledge then carries the result of that second access.
 A commit that is running when ``rst_cfg_n`` arrives runs to its end, and STATUS
 shows it busy until then.
 
@@ -213,15 +224,15 @@ reset.
 Reset sequence of the shared pointers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shared pointers are the four Gray pointers of the FIFOs and the toggles of
-the bridge (request, answer, flush, limit and the four events). Both sides of
+The shared pointers are the four Gray pointers of the FIFOs, the toggles of
+the bridge (request, answer, flush and limit) and its four event counts. Both sides of
 each pointer are cleared by both of the resets that meet there, and each side
 goes through the same steps in its own clock.
 
 #. As soon as its copy of either reset is active, the side freezes its
    pointer, drops its ready or valid, and stops using the far pointer.
 #. After its copy has been active for ``CLEAR_DELAY`` cycles, the side clears
-   its pointer (and the last value it saw of a far toggle) to 0 and holds it
+   its pointer (and the last value it saw of a far toggle or count) to 0 and holds it
    there.
 #. When both copies are inactive, the side runs again. The far pointer that it
    now reads is also 0.

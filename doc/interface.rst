@@ -336,8 +336,8 @@ Where requests meet
      - queued descriptors and results are lost; bursts that then find no descriptor return tag 0
    * - rst_cfg_n during a register or table access
      - the access is not acknowledged, and a table or training write may or may not have been done; registers return to their defaults, which stops the datapath at the next block boundary
-   * - rst_dsp_n during a table access
-     - the access is acknowledged with read data 0 and no effect
+   * - rst_dsp_n during a table access or commit request
+     - the access or commit waits and is launched once the bridge's ``clk_cfg`` copy of ``rst_dsp_n`` is inactive, so its acknowledge comes later than usual; an access that had reached ``clk_dsp`` is carried out again
    * - valid low inside a block
      - the beat count holds; the block is complete after its 32nd valid beat
    * - valid low across a burst boundary

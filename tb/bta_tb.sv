@@ -3181,6 +3181,7 @@ module bta_tb;
   initial begin : main
     string names[$];
     string name;
+    string tests[$];
     real period;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_names));
@@ -3197,10 +3198,20 @@ module bta_tb;
     mac_phase = real'(random_below(3200)) / 1000.0;
     cfg_phase = real'(random_below(10000)) / 1000.0;
     scan_phase = real'(random_below(10000)) / 1000.0;
-    case (test_name)
-      "sweep": watchdog_us = 400;
-      default: watchdog_us = 200;
-    endcase
+    // Split a comma list of tests, which run one after the other
+    name = "";
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        if (name.len() > 0) tests.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_name.substr(index, index)};
+      end
+    end
+    watchdog_us = 0;
+    foreach (tests[index]) begin
+      watchdog_us += tests[index] == "sweep" ? 400 : 200;
+    end
     $display("bench: test %s, case %s, seed %0d, clk_dsp period %0.6f ns", test_name, case_names, seed, dsp_period);
     clocks_started = 1'b1;
     result_ready_mode = 0;
@@ -3210,62 +3221,68 @@ module bta_tb;
       fail("assertions are not compiled in");
     end
 
-    case (test_name)
-      "workload": begin
-        run_workload();
-      end
-      "case": begin
-        // Split a comma list of cases
-        name = "";
-        for (int index = 0; index < case_names.len(); index++) begin
-          if (case_names[index] == ",") begin
-            names.push_back(name);
-            name = "";
-          end else begin
-            name = {name, case_names.substr(index, index)};
+    if (tests.size() == 0) fail("+test= names no test");
+    foreach (tests[test_index]) begin
+      north_gap_permille = 0;
+      north_hold_model = 1'b0;
+      result_ready_mode = 0;
+      case (tests[test_index])
+        "workload": begin
+          run_workload();
+        end
+        "case": begin
+          // Split a comma list of cases
+          name = "";
+          for (int index = 0; index < case_names.len(); index++) begin
+            if (case_names[index] == ",") begin
+              names.push_back(name);
+              name = "";
+            end else begin
+              name = {name, case_names.substr(index, index)};
+            end
+          end
+          if (name.len() > 0) names.push_back(name);
+          if (names.size() == 0) fail("+case= names no case");
+          result_ready_mode = 1;
+          foreach (names[index]) begin
+            run_case(names[index]);
           end
         end
-        if (name.len() > 0) names.push_back(name);
-        if (names.size() == 0) fail("+case= names no case");
-        result_ready_mode = 1;
-        foreach (names[index]) begin
-          run_case(names[index]);
+        "pairing": begin
+          north_gap_permille = 30;
+          north_hold_model = 1'b1;
+          run_pairing();
         end
-      end
-      "pairing": begin
-        north_gap_permille = 30;
-        north_hold_model = 1'b1;
-        run_pairing();
-      end
-      "resets": begin
-        north_hold_model = 1'b1;
-        run_resets();
-      end
-      "commit": begin
-        north_gap_permille = 30;
-        north_hold_model = 1'b1;
-        run_commit();
-      end
-      "sweep": begin
-        north_gap_permille = 0;
-        run_sweep();
-      end
-      "result_order": begin
-        run_result_order();
-      end
-      "stopped_disabled": begin
-        run_stopped_disabled();
-      end
-      "access_after_reset": begin
-        run_access_after_reset();
-      end
-      "event_pairs": begin
-        run_event_pairs();
-      end
-      default: begin
-        fail($sformatf("unknown +test=%s", test_name));
-      end
-    endcase
+        "resets": begin
+          north_hold_model = 1'b1;
+          run_resets();
+        end
+        "commit": begin
+          north_gap_permille = 30;
+          north_hold_model = 1'b1;
+          run_commit();
+        end
+        "sweep": begin
+          north_gap_permille = 0;
+          run_sweep();
+        end
+        "result_order": begin
+          run_result_order();
+        end
+        "stopped_disabled": begin
+          run_stopped_disabled();
+        end
+        "access_after_reset": begin
+          run_access_after_reset();
+        end
+        "event_pairs": begin
+          run_event_pairs();
+        end
+        default: begin
+          fail($sformatf("unknown +test=%s", tests[test_index]));
+        end
+      endcase
+    end
 
     // Nothing may be left over
     wait_drained("end of run");
