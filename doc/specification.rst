@@ -75,8 +75,9 @@ stands after the ``clk_dsp`` edge that samples the block's ``fft_sob``).
 Blocks that are not taken are dropped and nothing leaves for them.
 After ``CTRL.enable`` is cleared, the block in progress finishes, and
 ``STATUS.stopped`` is set once the payload buffer is empty, the fit has ended
-and no beat is in the pipeline. While the datapath is disabled, burst control
-still pairs descriptors: each block with ``burst`` and ``first`` high takes a
+and no beat is in the pipeline. Results that wait to be pushed do not hold
+``STATUS.stopped`` low, because bursts seen while disabled queue results too.
+While the datapath is disabled, burst control still pairs descriptors: each block with ``burst`` and ``first`` high takes a
 descriptor under the rules of section Descriptor pairing and returns an
 aborted result. After enable is set, ingress starts at the next ``sob``; the
 remaining blocks of a burst whose first block was not taken are idle.
@@ -543,8 +544,12 @@ Results
 
 A result is pushed when the quality of a complete burst is known, or when a
 burst with a descriptor is aborted. Results are pushed in the order of their
-bursts, so the quality of a burst must be known within 32 cycles of its last
-preamble beat, before the next burst can be aborted. A burst that found no
+bursts. The quality unit works serially, so a complete burst's quality is
+known about 75 cycles after the block that ends the burst, and the results of
+later bursts wait behind it. Each later burst takes at least one block (32
+cycles) before it returns a result, so at most three results can be queued
+behind a waiting complete burst, and burst control holds four in order. Any
+quality latency below 96 cycles fits that depth. A burst that found no
 valid commit at its first block has status bit 2 in its result, also when it
 is aborted, and each such result sets ``ERROR.no_commit``. If the result FIFO
 is full the result is dropped, ``DROP_COUNT`` counts it, ``ERROR.dropped`` is
