@@ -188,8 +188,8 @@ needs = ["build/flow/results/asap7/bta/base/1_synth.odb",
   "build/flow/results/asap7/bta/base/2_floorplan.odb", "build/flow/results/asap7/bta/base/3_place.odb",
   "build/flow/results/asap7/bta/base/4_cts.odb", "build/flow/results/asap7/bta/base/5_1_grt.odb",
   "build/flow/results/asap7/bta/base/5_route.odb", "build/flow/results/asap7/bta/base/6_final.odb",
-  "build/flow/results/asap7/bta/base/6_final.gds", "build/flow/results/asap7/bta/base/6_final.v",
-  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/flow/results/asap7/bta/base/6_final.v",
+  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb",
   "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/spare/patch/spare_placed.odb",
   "build/spare/patch/bta_spare.odb", "build/spare/timing/bta_spare.odb", "build/spare/timing/bta_spare.gds",
   "build/spare/timing/bta_spare.v", "build/spare/timing/bta_spare.spef"]
@@ -203,8 +203,8 @@ needs = ["build/flow/results/asap7/bta/base/1_synth.odb",
   "build/flow/results/asap7/bta/base/2_floorplan.odb", "build/flow/results/asap7/bta/base/3_place.odb",
   "build/flow/results/asap7/bta/base/4_cts.odb", "build/flow/results/asap7/bta/base/5_1_grt.odb",
   "build/flow/results/asap7/bta/base/5_route.odb", "build/flow/results/asap7/bta/base/6_final.odb",
-  "build/flow/results/asap7/bta/base/6_final.gds", "build/flow/results/asap7/bta/base/6_final.v",
-  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/flow/results/asap7/bta/base/6_final.v",
+  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb",
   "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/spare/patch/spare_placed.odb",
   "build/spare/patch/bta_spare.odb", "build/spare/timing/bta_spare.odb", "build/spare/timing/bta_spare.gds",
   "build/spare/timing/bta_spare.v", "build/spare/timing/bta_spare.spef"]
@@ -218,8 +218,8 @@ needs = ["build/flow/results/asap7/bta/base/1_synth.odb",
   "build/flow/results/asap7/bta/base/2_floorplan.odb", "build/flow/results/asap7/bta/base/3_place.odb",
   "build/flow/results/asap7/bta/base/4_cts.odb", "build/flow/results/asap7/bta/base/5_1_grt.odb",
   "build/flow/results/asap7/bta/base/5_route.odb", "build/flow/results/asap7/bta/base/6_final.odb",
-  "build/flow/results/asap7/bta/base/6_final.gds", "build/flow/results/asap7/bta/base/6_final.v",
-  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/flow/results/asap7/bta/base/6_final.v",
+  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb",
   "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/spare/patch/spare_placed.odb",
   "build/spare/patch/bta_spare.odb", "build/spare/timing/bta_spare.odb", "build/spare/timing/bta_spare.gds",
   "build/spare/timing/bta_spare.v", "build/spare/timing/bta_spare.spef"]
@@ -233,8 +233,8 @@ needs = ["build/flow/results/asap7/bta/base/1_synth.odb",
   "build/flow/results/asap7/bta/base/2_floorplan.odb", "build/flow/results/asap7/bta/base/3_place.odb",
   "build/flow/results/asap7/bta/base/4_cts.odb", "build/flow/results/asap7/bta/base/5_1_grt.odb",
   "build/flow/results/asap7/bta/base/5_route.odb", "build/flow/results/asap7/bta/base/6_final.odb",
-  "build/flow/results/asap7/bta/base/6_final.gds", "build/flow/results/asap7/bta/base/6_final.v",
-  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb", "build/eco/bta_eco.gds",
+  "build/flow/results/asap7/bta/base/6_final.v",
+  "build/flow/results/asap7/bta/base/6_final.spef", "build/eco/bta_eco.odb",
   "build/eco/bta_eco.v", "build/eco/bta_eco.spef", "build/spare/patch/spare_placed.odb",
   "build/spare/patch/bta_spare.odb", "build/spare/timing/bta_spare.odb", "build/spare/timing/bta_spare.gds",
   "build/spare/timing/bta_spare.v", "build/spare/timing/bta_spare.spef", "build/spare/views/bta.gds",
