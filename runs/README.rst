@@ -439,3 +439,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,243 logic cells
      - 18,195
      - release-1.4.rst
+   * - signoff-11
+     - make signoff THREADS=8 from an empty build folder at 2fb2a6f (port repairs, clk_dsp to clk_cfg bound at 888.889 ps), signed off at 3d55fa5 (twelve bench runs, new spare views, fault needs)
+     - SIGNOFF FAIL bta_spare (29 passed; electrical and goals failed, both in signoff/pending)
+     - +0.7
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 144,812 logic cells
+     - 18,285
+     - signoff-11.rst
