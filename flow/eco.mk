@@ -6,7 +6,8 @@
 # cells for their twins of another threshold voltage, with the same
 # footprint and pins, so that the routed wires stand (flow/scripts/eco_vt.tcl);
 # resize sizes cells and inserts hold buffers, and routes them
-# (flow/scripts/eco_resize.tcl, runs/eco-2). It is redone when the final database is rewritten or the
+# (flow/scripts/eco_resize.tcl, runs/eco-2). Either is followed by the slew
+# repair (flow/scripts/eco_slew.tcl), whose buffers are routed. It is redone when the final database is rewritten or the
 # content of its scripts and constraints changes.
 
 ECO_DIR = build/eco
@@ -53,11 +54,21 @@ export ECO_SKEW_HOLD_MARGIN = 5
 export ECO_PORT_TIMING = signoff
 export ECO_HOLD_TARGET = 5
 
+# Slew repair after the timing repair (flow/scripts/eco_slew.tcl): nets with
+# a load over the kit's 320 ps limit, which sign-off checks at every corner,
+# get buffers in front of their loads over the flow's target (25% under the
+# limit, as SLEW_MARGIN), at most 16 loads within 10 um to a buffer
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 25
+export ECO_SLEW_GROUP = 16
+export ECO_SLEW_RADIUS = 10
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
+
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_DELAY_STEPS = 3
 
 eco_INPUTS = flow/config.mk flow/finish.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_clock_taps.tcl flow/scripts/eco_clock_vt.tcl flow/scripts/eco_vt.tcl \
-  flow/scripts/eco_resize.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl \
+  flow/scripts/eco_resize.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_slew.tcl \
   constraints/func.sdc constraints/shift.sdc
 
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

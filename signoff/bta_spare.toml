@@ -130,10 +130,14 @@ reason = "The spare cells and their tie cells (every name starts with spare_) ar
 except = ["spare_*"]
 
 # Size of the step, from its change record and the frozen check, both
-# without fill: 1,188 spares and 4 delay cells, no start cell removed or
-# moved, and the 152 nets whose pins changed, the 64 nets whose wires the
-# route destroys for a cut on a pin, and the wires that the router redraws
-# around them (460 nets in all in run spare-1), bounded at 480
+# without fill: 1,188 spares and at most 4 delay cells, no start cell
+# removed or moved. The rerouted nets are the nets whose pins changed, the
+# nets whose wires the route destroys for a cut on a pin, and the wires that
+# the router redraws around them. On release 1.3's layout that was 460 nets
+# (run spare-1: 152 and 64 of the first two kinds), and on the layout of the
+# port repairs 491 (run signoff-11: 146 and 50); the redrawn neighbours went
+# from 244 to 295 between the two layouts. The bound is a tenth over the
+# figure of the current layout, 540.
 [[goal]]
 figure = "cells_added"
 max = 1192
@@ -148,7 +152,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 480
+max = 540
 
 # Hand-off views of the spare database, as make views-spare builds them
 [[rebuilt]]

@@ -125,3 +125,6 @@ if {![file readable $repair_script]} {
   stop "no repair script for ECO_REPAIR $::env(ECO_REPAIR)"
 }
 source $repair_script
+
+# Buffer the loads of nets whose routed slew passes the limit
+source [file join [file dirname [info script]] eco_slew.tcl]

@@ -116,3 +116,9 @@ foreach {side check} {max setup min hold} {
     > [file rootname $::env(ECO_TIMING_OUT)].$check.rpt
 }
 close $out
+
+# Slew over the limits, as a line of the log (flow/scripts/eco_slew.tcl
+# repairs it in func at both corners)
+set worst_slew_slack [sta::max_slew_check_slack]
+puts [format "eco_timing: %-5s %-4s slew  %d pins over their limit, worst slack %.1f ps" \
+  $mode $corner [sta::max_slew_violation_count] [expr {$worst_slew_slack > 1e20 ? 0.0 : $worst_slew_slack}]]

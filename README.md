@@ -149,7 +149,7 @@ on the placed database, and scripts/check_floorplan.tcl. CI calls it from
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan settings check |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with fill, and the final database, netlist, SPEF and GDS |
-| `make eco` | timing ECO on the final database: times both modes at both corners, moves any macro clock tap that hangs behind a clock gate (and routes its nets), gives a macro clock tap far from its plan the threshold twin nearest the plan, swaps cells on paths that miss setup for faster threshold twins and on hold misses for slower ones (same layout), slows the capturing clock buffer of a path that still fails by one threshold step (useful skew), and writes build/eco (database, GDS, netlist, SPEF, report.txt and changes.tsv); the spare step starts from its output |
+| `make eco` | timing ECO on the final database: times both modes at both corners, moves any macro clock tap that hangs behind a clock gate (and routes its nets), gives a macro clock tap far from its plan the threshold twin nearest the plan, swaps cells on paths that miss setup for faster threshold twins and on hold misses for slower ones (same layout), slows the capturing clock buffer of a path that still fails by one threshold step (useful skew), puts buffers in front of the far loads of any net whose routed slew passes 320 ps and routes them, and writes build/eco (database, GDS, netlist, SPEF, report.txt and changes.tsv); the spare step starts from its output |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make cell-shares`, `make clock-report`, `make scan-shift` | own checks on the timing ECO's database: hold and SLVT shares, clock tree and skew schedule, scan shift through every chain |
 | `make views` | views of the timing ECO's database in build/views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes) and their check against the netlist |
