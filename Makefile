@@ -55,9 +55,11 @@ ci-signoff:
 	signoff run signoff/bta.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # The release configuration reads the same RTL and bench, whose groups the
-# line above runs, so CI compares only its locked limits
+# line above runs, so CI compares its locked limits and reads its design
+# group (6 s). The lock group alone judges nothing on a checkout without the
+# locked limits next to it, and a run that judges nothing fails.
 ci-signoff-spare:
-	signoff run signoff/bta_spare.toml --only lock --out build/signoff/ci-spare
+	signoff run signoff/bta_spare.toml --only lock,design --out build/signoff/ci-spare
 
 early: place
 	signoff run signoff/bta.toml --early $(PLACED_ODB) --out build/signoff/early
