@@ -522,7 +522,15 @@ path elsewhere keeps the swaps that the rounds then make on the new path if
 they gain, and is undone with them otherwise. In run signoff-6 the leaf and
 branch buffers above lane 4's CORDIC pair registers went to LVT, and setup
 went from -6.3 to +4.3 ps (runs/signoff-6). A twin has the same size, pins and layout, so the routed wires and
-fillers stand. The route session then writes
+fillers stand. The session then repairs slew (flow/scripts/eco_slew.tcl):
+for each net with a load pin over the kit's 320 ps limit at either corner,
+the loads over 240 ps are taken worst first in groups of at most 16 within
+10 um of the group's worst pin, and each group gets a BUFx4f buffer in front
+of it at the group's centre, with only the new buffers legalized; the nets
+it touches lose their wires for the route session. In run signoff-12 four
+buffers took 62 of the 83 loads of a scan enable net of the commit unit's
+divider, and
+no pin missed slew after the route (runs/signoff-12). The route session then writes
 build/eco/bta_eco.odb, its DEF, netlist and SPEF, and the GDS is streamed
 from the DEF as the flow does. The stage times the result as before and
 writes build/eco/report.txt with the figures before and after, and

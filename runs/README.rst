@@ -450,3 +450,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,812 logic cells
      - 18,285
      - signoff-11.rst
+   * - signoff-12
+     - make signoff THREADS=8 at e6ff130 on the folder of signoff-11 (timing ECO with slew buffers onward), signed off again at 86214dd (new spare views, empty pending list)
+     - SIGNOFF PASS bta_spare (31 passed), every own check passing
+     - +0.7
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 144,816 logic cells
+     - 18,286
+     - signoff-12.rst

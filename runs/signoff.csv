@@ -31,16 +31,16 @@ bta_eco1,timed_endpoints,43448
 bta_eco1,wire_length_um,610501
 bta_spare,bench_cycles_per_block,32
 bta_spare,bench_latency_cycles,31
-bta_spare,cell_area_um2,18285.3
+bta_spare,cell_area_um2,18285.8
 bta_spare,core_area_um2,39613
 bta_spare,die_area_um2,41758.1
 bta_spare,excepted_endpoints,502
 bta_spare,exceptions,19
-bta_spare,hold_slack_ns,0.00547
+bta_spare,hold_slack_ns,0.005648
 bta_spare,max_delays_ns,14.1039
 bta_spare,period_ns,0.888889
 bta_spare,power_mw,105.986
-bta_spare,setup_slack_ns,0.000735
+bta_spare,setup_slack_ns,0.000732
 bta_spare,synth_cells,136878
 bta_spare,timed_endpoints,43792
-bta_spare,wire_length_um,613624
+bta_spare,wire_length_um,613644
