@@ -6,7 +6,7 @@ THREADS ?= 4
 
 # Whole-run targets
 .PHONY: own-checks-bta reset-x cell-shares clock-report scan-shift own-checks layout-picture cells-by-unit
-.PHONY: all cases check-model lint bench bench-widths test ci-signoff ci-signoff-spare early check-floorplan signoff clean
+.PHONY: all cases check-model lint bench quality-latency bench-widths test ci-signoff ci-signoff-spare early check-floorplan signoff clean
 
 all: place
 
@@ -24,6 +24,10 @@ lint:
 # Testbench on the RTL
 bench:
 	$(PYTHON) scripts/run_bench.py --build build/bench --threads $(THREADS)
+
+# Quality latency of complete bursts on the bench's runs (measurement only)
+quality-latency:
+	$(PYTHON) scripts/measure/quality_latency.py --build build/measure/quality_latency --threads $(THREADS)
 
 # Zero-rotation exactness at the ends of the coefficient range
 bench-widths:

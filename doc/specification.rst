@@ -545,17 +545,29 @@ Results
 A result is pushed when the quality of a complete burst is known, or when a
 burst with a descriptor is aborted. Results are pushed in the order of their
 bursts. The quality unit works serially, so a complete burst's quality is
-known about 75 cycles after the block that ends the burst, and the results of
-later bursts wait behind it. Each later burst takes at least one block (32
-cycles) before it returns a result, so at most three results can be queued
-behind a waiting complete burst, and burst control holds four in order. Any
-quality latency below 96 cycles fits that depth. A burst that found no
-valid commit at its first block has status bit 2 in its result, also when it
-is aborted, and each such result sets ``ERROR.no_commit``. If the result FIFO
-is full the result is dropped, ``DROP_COUNT`` counts it, ``ERROR.dropped`` is
-set, and the next result that is pushed has status bit ``dropped``. A result
-pushed while the result FIFO is in reset is dropped and counted as with a full
-FIFO.
+known at most 77 cycles after its last preamble beat at the ``fft`` port,
+whatever its payload, and the results of later bursts wait behind it. The
+result is queued two cycles after that beat, whether or not the burst has
+ended, so it can be pushed while the burst's payload is still arriving.
+Bursts start at least one block (32 cycles) apart, so at most three results
+can be queued behind a waiting complete burst, and burst control holds four
+in order. Any quality latency below 96 cycles fits that depth. A burst that
+found no valid commit at its first block has status bit 2 in its result,
+also when it is aborted, and each such result sets ``ERROR.no_commit``. If
+the result FIFO is full the result is dropped, ``DROP_COUNT`` counts it,
+``ERROR.dropped`` is set, and the next result that is pushed has status bit
+``dropped``. A result pushed while the result FIFO is in reset is dropped
+and counted as with a full FIFO.
+
+The figure of 77 cycles is measured by ``make quality-latency``
+(scripts/measure/quality_latency.py), which binds a monitor into the block
+on the bench's twelve runs: in run quality-latency-1 every one of 438
+complete bursts had its quality 77 cycles after its last preamble beat
+(2 cycles to burst control, 75 from there). The quality unit's serial
+multipliers and divider step fixed counts from the preamble's block ends and
+the slope, so gaps and payload do not move it; that the slope comes a fixed
+number of cycles after the last preamble beat rests on the measurement, not
+on a proof.
 
 .. list-table::
    :header-rows: 1

@@ -461,3 +461,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 144,816 logic cells
      - 18,286
      - signoff-12.rst
+   * - quality-latency-1
+     - make quality-latency at 3be5d30: the bench's twelve runs with a monitor bound into bta
+     - measurement: a complete burst's quality 77 cycles after its last preamble beat in all 438 complete bursts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - quality-latency-1.rst

@@ -54,7 +54,7 @@ database. SS is 0.63 V and 100 C. The limits are the block's
 |---|---|---|---|
 | sustained rate | 32 cycles a block | 32.0 | met |
 | last preamble beat to first payload beat | 32 cycles | 31 | met |
-| results in burst order | every result with its own values | four results held in order behind a complete burst's quality (about 75 cycles); bench run result_order | met |
+| results in burst order | every result with its own values | four results held in order behind a complete burst's quality (77 cycles after the last preamble beat, run quality-latency-1); bench run result_order | met |
 | line and branch coverage | 90% each | 99.7% lines (1,417 of 1,421), 99.0% branches (588 of 594) | met |
 | mutants caught | 85% of all, 70% of control | 93.3% (28 of 30) and 95.0% (19 of 20) | met |
 | standard cells | signoff ceiling 150,000 | 136,878 at synthesis, 144,816 placed and routed, 1,188 of them spares | within the ceiling |
@@ -152,6 +152,7 @@ on the placed database, and scripts/check_floorplan.tcl. CI calls it from
 | `make check-model` | checks the model's signal processing |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | builds and runs the testbench |
+| `make quality-latency` | the bench with a monitor bound into bta: cycles from each complete burst's last preamble beat to its quality |
 | `make bench-widths` | the extremes case at COEF_WIDTH 10 and 12 |
 | `make synth`, `make floorplan`, `make place` | flow stages; each redoes itself when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
@@ -217,7 +218,8 @@ on the placed database, and scripts/check_floorplan.tcl. CI calls it from
   takes, which no port shows. The third lets an event count step in the
   first 40 clk_dsp cycles of a bridge reset, which every reset that the
   specification allows clears again, so no legal input shows it.
-* A complete burst's quality takes about 75 cycles, above the 32 that would
-  let it be pushed before the next burst can be aborted; the result queue
-  holds four results in order behind it instead.
+* A complete burst's quality is known 77 cycles after its last preamble
+  beat (run quality-latency-1, measured on the bench, not proved), above the
+  32 that would let it be pushed before the next burst can be aborted; the
+  result queue holds four results in order behind it instead.
 * The bench's twelve runs take about 35.3 s, close to the 40 s budget.
