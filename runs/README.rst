@@ -472,3 +472,14 @@ as ``signoff run --record`` (``make signoff``) writes them.
      - 
      - 
      - quality-latency-1.rst
+   * - signoff-13
+     - make signoff THREADS=8 at 23e9633 from an empty build folder, stopped in the spare step at the session's landing time
+     - every stage to the timing ECO's routed database bit for bit signoff-12's; no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff-13.rst

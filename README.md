@@ -203,8 +203,10 @@ on the placed database, and scripts/check_floorplan.tcl. CI calls it from
 ## Open items and known limits
 
 * The signed-off database was built in two make runs on one folder (flow
-  stages at 2fb2a6f, timing ECO onward at e6ff130), not from an empty build
-  folder at one commit; that record run is still to be made.
+  stages at 2fb2a6f, timing ECO onward at e6ff130). Run signoff-13, one
+  make from an empty build folder at 23e9633, rebuilt every stage up to the
+  timing ECO's routed database bit for bit, and was stopped in the spare
+  step; a whole record run from an empty build folder is still to be made.
 * The SRAM timing views are typical only, so every path through a macro,
   the power and the IR drop are estimates (sign-off's notes).
 * Equivalence and the RTL check compare with scan_en and test_mode at 0,
